@@ -1,0 +1,2 @@
+# Supplies for the buffers that repair added since the grid was built
+global_connect

@@ -1,0 +1,118 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+
+# Fuse-bank keep-out
+# The chip's fuse bank owns the south-east die corner, so the keep-out is measured from the die edge, not the core.
+set keepout [ord::microns_to_dbu $::env(KEEPOUT_SIZE)]
+set keepout_x [expr {[$die xMax] - $keepout}]
+set keepout_y [expr {[$die yMin] + $keepout}]
+set blockage [odb::dbBlockage_create $block $keepout_x [$die yMin] [$die xMax] $keepout_y]
+$blockage setMaxDensity 0
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer $keepout_x [$die yMin] [$die xMax] $keepout_y
+  set fill_blockage [odb::dbObstruction_create $block $layer $keepout_x [$die yMin] [$die xMax] $keepout_y]
+  $fill_blockage setFillObstruction
+}
+
+# Pins
+# Buses keep their bit order along the edge, so the neighbours' pins line up.
+proc place_side {patterns side from to} {
+  set block [ord::get_db_block]
+  set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  set names [lsort -dictionary $names]
+  set layer [expr {$side in {north south} ? "Metal2" : "Metal3"}]
+  set size [expr {$side in {north south} ? {0.2 0.8} : {0.8 0.2}}]
+  set step [expr {($to - $from) / [llength $names]}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    switch $side {
+      west  { set location [list 0 $position] }
+      east  { set location [list $width $position] }
+      north { set location [list $position $height] }
+      south { set location [list $position 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+# Current field on the west edge of the residual band
+place_side {cur_*} west [expr {$core_y + 585}] [expr {$core_y + 795}]
+
+# DMA streams at the north ends of the two corridors
+place_side {ref_*} north [expr {$core_x + 692}] [expr {$core_x + 820}]
+place_side {prev_*} north [expr {$core_x + 1525}] [expr {$core_x + 1842}]
+
+# Records and decisions on the east edge of the record band
+place_side {rec_*} east [expr {$core_y + 1484}] [expr {$core_y + 1548}]
+place_side {dec_*} east [expr {$core_y + 1418}] [expr {$core_y + 1482}]
+
+# Register port under the register bridge
+place_side {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*} south [expr {$core_x + 15}] [expr {$core_x + 671}]
+
+# Test ports at the foot of the west corridor
+place_side {scan_en test_mode scan_in* scan_out*} south [expr {$core_x + 692}] [expr {$core_x + 820}]
+
+# Clocks and resets at the foot of the main corridor, where the tree's trunk starts
+place_side {rst_n clk reg_clk reg_rst_n} south [expr {$core_x + 1640}] [expr {$core_x + 1730}]
+
+# Scan flops
+# Every flop but a synchronizer's first stage becomes its scan twin here, because scan_replace crashes on IHP
+# once the grid exists. The scan data pin takes the flop's own D until the chains are stitched, so the function
+# is the same in every mode. The flop is rebuilt under its own name, since odb swaps only between equal pin lists.
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+set exempt 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_twin $master_name]} continue
+  set name [$inst getName]
+  set first_stage 0
+  foreach pattern $::env(SCAN_EXEMPT) {
+    if {[string match $pattern $name]} { set first_stage 1 }
+  }
+  if {$first_stage} {
+    incr exempt
+    continue
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
+  dict for {pin net} $connections {
+    [$twin findITerm $pin] connect $net
+  }
+  if {[dict exists $connections D]} {
+    [$twin findITerm SCD] connect [dict get $connections D]
+  }
+  [$twin findITerm SCE] connect $scan_enable
+  incr swapped
+}
+utl::info FLW 900 "Scan flops: $swapped flops replaced by their scan twins, $exempt synchronizer first stages kept."

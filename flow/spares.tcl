@@ -1,0 +1,164 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+# Groups reach 135 um here, so that the cells that repair adds later stay within 150 um of one
+set reach [ord::microns_to_dbu 135]
+set pitch [ord::microns_to_dbu 200]
+set core [$block getCoreArea]
+
+# Logic cell centres, and the pins where port buffers will go
+set centres {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    lappend centres [list $x $y]
+  }
+}
+
+proc covered {x y groups reach} {
+  foreach group $groups {
+    lassign $group gx gy
+    if {hypot($x - $gx, $y - $gy) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Group sites
+# A square grid of 200 um reaches every point within 141 um. Each grid cell's group sits at the centroid of its
+# own logic, so it never lands on a macro, and the greedy pass below covers what the grid leaves.
+set cells {}
+foreach centre $centres {
+  lassign $centre x y
+  set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
+  dict lappend cells $key $centre
+}
+set groups {}
+dict for {key members} $cells {
+  if {[llength $members] < 20} continue
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+foreach centre $centres {
+  lassign $centre x y
+  if {![covered $x $y $groups $reach]} {
+    lappend groups $centre
+  }
+}
+
+# Corridor ends
+# The DMA streams enter at the north ends of the two corridors, where late fixes to the ingest logic land.
+set top [expr {[$core yMax] - [ord::microns_to_dbu 240]}]
+foreach corridor {{686 826} {1512 1855}} {
+  lassign $corridor west east
+  set x [expr {[$core xMin] + [ord::microns_to_dbu [expr {($west + $east) / 2.0}]]}]
+  lappend groups [list $x $top]
+}
+
+# Tie-break cluster
+# Revision B's tie-break compares the centre candidate's pass result with the best SAD, so its gates sit at
+# the centroid of those registers.
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_search_engine.* $name]} continue
+  if {![string match *best* $name] && ![string match *pass_result* $name]} continue
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
+}
+if {$count == 0} {
+  utl::error FLW 920 "No best-SAD or pass-result registers found for the tie-break cluster."
+}
+set tiebreak [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+# Spare cells
+# Gates get dont_touch so repair leaves them alone. Flops stay free, because the tree builder stops on a
+# dont_touch sink. Their scan enable is the chip's, ready for stitching.
+set group_masters {
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1
+  sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_and4_1 sg13g2_mux2_1 sg13g2_a21oi_1
+}
+set tiebreak_masters [concat [lrepeat 14 sg13g2_xnor2_1] [lrepeat 6 sg13g2_and4_1] [lrepeat 4 sg13g2_and2_1] \
+  [lrepeat 2 sg13g2_or2_1] [lrepeat 4 sg13g2_inv_1]]
+set clock [$block findNet clk]
+set scan_enable [$block findNet scan_en]
+set tie_low [$db findMaster sg13g2_tielo]
+set tie_high [$db findMaster sg13g2_tiehi]
+set step [ord::microns_to_dbu 4]
+
+proc make_group {name masters x y} {
+  upvar block block db db clock clock scan_enable scan_enable tie_low tie_low tie_high tie_high step step fixed fixed
+  set low_pins {}
+  set high_pins {}
+  set index 0
+  foreach master_name $masters {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${name}_[string range $master_name 7 end]_$index]
+    $inst setLocation [expr {$x + ($index % 5) * $step}] [expr {$y + ($index / 5) * $step}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      switch [[$iterm getMTerm] getName] {
+        CLK { $iterm connect $clock }
+        SCE { $iterm connect $scan_enable }
+        RESET_B { lappend high_pins $iterm }
+        default { lappend low_pins $iterm }
+      }
+    }
+    if {![string match *df* $master_name]} {
+      lappend fixed $inst
+    }
+    incr index
+  }
+
+  # Ties, at most eight loads each
+  foreach {kind pins master port} [list low $low_pins $tie_low L_LO high $high_pins $tie_high L_HI] {
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      set tie_name ${name}_tie${kind}_[expr {$first / 8}]
+      set tie [odb::dbInst_create $block $master $tie_name]
+      $tie setLocation [expr {$x - $step}] [expr {$y + ($first / 8) * $step}]
+      $tie setPlacementStatus PLACED
+      lappend fixed $tie
+      set net [odb::dbNet_create $block $tie_name]
+      [$tie findITerm $port] connect $net
+      foreach iterm [lrange $pins $first [expr {$first + 7}]] {
+        $iterm connect $net
+      }
+    }
+  }
+  return $index
+}
+
+set fixed {}
+set spares 0
+set number 0
+foreach group $groups {
+  lassign $group x y
+  incr spares [make_group spare_group$number $group_masters $x $y]
+  incr number
+}
+lassign $tiebreak x y
+incr spares [make_group spare_tiebreak $tiebreak_masters $x $y]
+global_connect
+foreach inst $fixed {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 921 "Spare cells: $number groups and a tie-break cluster, $spares cells without ties."

@@ -1,0 +1,19 @@
+# A placed database with two floorplan faults, for the check to catch
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+# ref2 turned R180, pins away from the search engine
+foreach inst [$block getInsts] {
+  if {[string map {\\ ""} [$inst getName]] eq "u_ref_band.g_bank\[2\].u_sram.u_macro"} {
+    $inst setPlacementStatus PLACED
+    set location [$inst getLocation]
+    $inst setOrient R180
+    $inst setLocation {*}$location
+  }
+}
+
+# cur_tdata[0] moved to the north edge
+place_pin -pin_name {cur_tdata[0]} -layer Metal2 -location [list 400 [ord::dbu_to_microns [[$block getDieArea] yMax]]] \
+  -pin_size {0.2 0.8} -force_to_die_boundary
+
+write_db $::env(FAULTY_ODB)
