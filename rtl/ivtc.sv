@@ -109,7 +109,10 @@ module ivtc #(
   // tuser beat at the head and no other stream can be in DONE then.
   logic field_active;
   logic field_done;
+  logic field_start_next;
   logic stream_abort;
+
+  assign field_start_next = cur_waiting && prev_waiting && ref_waiting && !field_active && !field_start;
 
   assign stream_abort = (cur_framing_error || prev_framing_error || ref_framing_error) && field_active;
 
@@ -117,7 +120,7 @@ module ivtc #(
     if (!core_rst_n) begin
       field_start <= 1'b0;
     end else begin
-      field_start <= cur_waiting && prev_waiting && ref_waiting && !field_active && !field_start;
+      field_start <= field_start_next;
     end
   end
 
@@ -553,7 +556,7 @@ module ivtc #(
     .req_wdata          (req_wdata),
     .ack_level          (ack_level),
     .rdata              (rdata),
-    .field_start        (field_start),
+    .field_start_next   (field_start_next),
     .field_abort        (field_abort),
     .busy               (field_active),
     .cur_framing_error  (cur_error_flag),

@@ -2,7 +2,8 @@
 // synchronized request rises, and the acknowledge stays up until the
 // request falls. The read data and the acknowledge have no reset, so a core
 // reset after the answer does not disturb a transfer in flight. The field
-// context is latched here at every field start.
+// context is latched one cycle ahead of field_start, so every unit sees the
+// new field's values in the field_start cycle itself.
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +15,7 @@ module register_file (
   output logic        ack_level,
   output logic [31:0] rdata,
 
-  input  logic        field_start,
+  input  logic        field_start_next,
   input  logic        field_abort,
   input  logic        busy,
   input  logic        cur_framing_error,
@@ -138,7 +139,7 @@ module register_file (
     if (!rst_n) begin
       count <= '0;
       fields_seen <= '0;
-    end else if (field_start) begin
+    end else if (field_start_next) begin
       count <= count + 16'd1;
       if (fields_seen != 2'd2) begin
         fields_seen <= fields_seen + 2'd1;
@@ -160,7 +161,7 @@ module register_file (
       parity_reload <= 1'b1;
     end else if (control_write) begin
       parity_reload <= 1'b1;
-    end else if (field_start) begin
+    end else if (field_start_next) begin
       parity_reload <= 1'b0;
     end
   end
@@ -168,7 +169,7 @@ module register_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_next <= 1'b0;
-    end else if (field_start) begin
+    end else if (field_start_next) begin
       parity_next <= !parity_now;
     end else if (cur_field_skipped) begin
       parity_next <= !parity_next;
@@ -214,7 +215,7 @@ module register_file (
       field_flat_limit <= 16'h0100;
       field_class_min <= 12'h020;
       field_lock_fields <= 4'hA;
-    end else if (field_start) begin
+    end else if (field_start_next) begin
       field_lines <= lines_clamped;
       field_columns <= columns_clamped;
       field_parity <= parity_now;
