@@ -84,14 +84,23 @@ cycle where ``tvalid`` and ``tready`` are both high. A field is H lines of
 of a field only, and ``tlast`` on the last beat of each line. The source
 may hold ``tvalid`` low at any time.
 
-``tready`` is low while the core is in reset, while the stream waits at a
-field start for the other two, and while the band has no free slot for the
-line being written. In DISCARD a beat without ``tuser`` is accepted at
-once and dropped.
+Each ingest looks at a beat while ``tready`` is low and raises
+``tready`` for one cycle in the next cycle if it takes the beat, so
+``tready`` comes straight from a register and a stream transfers at most
+one beat every two cycles. That leaves the port budgets to the wires,
+since no path runs from an input to ``tready``, and it is several times the
+rate that a field needs. A beat is not taken while the core is in reset,
+while the stream waits at a field start for the other two, and while the
+band has no free slot for the line being written. In DISCARD every beat
+without ``tuser`` is taken and dropped.
 
 The record stream is an AXI4-Stream master. A record, once valid, is held
 with its ``tuser`` and ``tlast`` until taken, and ``rec_tvalid`` never
-falls without a transfer except at a core reset. The decision link works
+falls without a transfer except at a core reset. When a field is
+abandoned, the records already queued for ``rec_*`` are still sent, so
+the records of an abandoned field are a leading part of the records that
+the complete field would have given, and the next field's first record
+carries ``rec_tuser``. The decision link works
 the same way with ``dec_valid`` and ``dec_ready``. It is one word deep. If
 the word of one field has not been taken when the next field's would be
 sent, the pipeline waits, and the streams are back-pressured.

@@ -121,11 +121,19 @@ Each ingest is in one of four states.
 | DONE       | All H lines are written. The next beat must carry ``tuser``. |
 +------------+--------------------------------------------------------------+
 
+An ingest looks at each beat before it takes it. While ``tready`` is low
+it judges the beat at the head, and if it takes the beat it raises
+``tready`` for the next cycle, in which the source still holds it. So
+``tready`` is a register output, no path runs from an input port to an
+output port, and each stream moves at most one beat every two cycles. A
+full field of 32,400 beats then needs 64,800 cycles of the 718,080 that
+its blocks take.
+
 A field starts on all three streams in the same cycle. The start is taken
 when all three ingests hold a valid ``tuser`` beat at their heads, the
 previous field has been fully processed (its decision word is in the
 decision link and its last record in the record store), and the core is
-out of reset. In that cycle all three ``tready`` are high, the three
+out of reset. In the next cycle all three ``tready`` are high, the three
 ``tuser`` beats are written as pixels 0 to 3 of line 0, and the ingests
 enter ACTIVE. Because no stream can take a ``tuser`` beat ahead of the
 others, the three streams always stay on one field set, and the DMA's
@@ -145,9 +153,14 @@ In ACTIVE, each of these is a framing error of the stream:
 * no ``tlast`` on the last beat of a line (long line),
 * ``tuser`` on any beat but the first of the field (early ``tuser``).
 
-A framing error abandons the field in every unit. All three ingests go to
+Each check is made on the beat at the head, before it is taken. A
+framing error abandons the field in every unit. All three ingests go to
 DISCARD in the next cycle. The stream whose ``tuser`` came early does not
-accept that beat, so it is already at the head of the next field. The
+accept that beat, so it is already at the head of the next field. A
+missing ``tuser`` on a stream that is already in DISCARD cannot be told
+from the rest of a dropped field, because the streams carry no field
+number, so that stream stays one field ahead until the sources restart on
+a common field. The
 bands are emptied, the engine, residual unit and record store drop their
 blocks in flight, no further record of the field is sent, and no decision
 word is sent for it. The current-field record memory is not swapped in, so

@@ -1,7 +1,8 @@
 // Field stream slave: checks the framing of one field stream and writes its
-// lines into the line band. A field starts on all three streams together,
-// so a tuser beat waits at the head until the top level raises field_start.
-// A line is written only once the reader has released the slot it lands in.
+// lines into the line band. Each beat is looked at while tready is low and
+// taken in the next cycle, so tready is a register and a stream moves at
+// most one beat every two cycles. A field starts on all three streams
+// together, so a tuser beat waits at the head until the barrier opens.
 module field_ingest #(
   parameter int SLOT_BITS = 4,
   parameter int BANK_BITS = 2
@@ -15,6 +16,7 @@ module field_ingest #(
   input  logic                 s_tuser,
   input  logic                 s_tlast,
 
+  input  logic                 field_start_next,
   input  logic                 field_start,
   input  logic                 field_abort,
   input  logic [8:0]           field_lines,
@@ -49,9 +51,11 @@ module field_ingest #(
   logic [8:0] line;
   logic       skip_pending;
   logic       line_fits;
-  logic       first_beat_short;
+  logic       start_error;
+  logic       take_write;
+  logic       accepted;
 
-  // Position in the field
+  // Position of the beat at the head
   logic       line_end;
   logic [8:0] line_next;
   logic       field_end;
@@ -60,46 +64,65 @@ module field_ingest #(
   assign line_next = line + 9'd1;
   assign field_end = line_end && (line_next == field_lines);
 
-  // Handshake
-  logic plain_open;
-  logic tuser_open;
-  logic accepted;
+  // A beat is judged while tready is low. The source must hold it, so the
+  // verdict taken now applies to the beat that transfers in the next cycle.
+  logic head;
+  logic head_plain;
+  logic head_tuser;
 
-  assign plain_open = (state == DISCARD) || (state == DONE) || ((state == ACTIVE) && line_fits);
-  assign tuser_open = ((state != ACTIVE) && skip_pending) || ((state == WAIT) && field_start);
-  assign s_tready = rst_n && (s_tuser ? tuser_open : plain_open);
-  assign accepted = s_tvalid && s_tready;
+  assign head = s_tvalid && !s_tready;
+  assign head_plain = head && !s_tuser;
+  assign head_tuser = head && s_tuser;
 
-  // Beat checks
-  logic beat_taken;
+  // Checks on the head beat
   logic short_line;
   logic long_line;
   logic early_tuser;
-  logic beat_write;
-  logic line_advance;
+  logic write_head;
 
-  assign beat_taken = (state == ACTIVE) && accepted && !s_tuser;
-  assign short_line = beat_taken && s_tlast && !line_end;
-  assign long_line = beat_taken && !s_tlast && line_end;
-  assign early_tuser = (state == ACTIVE) && s_tvalid && s_tuser;
-  assign beat_write = beat_taken && !short_line && !long_line;
-  assign line_advance = beat_write && line_end;
+  assign short_line = (state == ACTIVE) && head_plain && line_fits && s_tlast && !line_end;
+  assign long_line = (state == ACTIVE) && head_plain && line_fits && !s_tlast && line_end;
+  assign early_tuser = (state == ACTIVE) && head_tuser;
+  assign write_head = (state == ACTIVE) && head_plain && line_fits && !short_line && !long_line;
 
-  assign framing_error = short_line || long_line || early_tuser || first_beat_short;
+  assign framing_error = short_line || long_line || early_tuser || start_error;
 
-  // Skipped fields
-  logic skip_taken;
+  // Skipped and missing fields
+  logic skip_head;
   logic done_plain;
 
-  assign skip_taken = accepted && s_tuser && skip_pending && (state != ACTIVE);
-  assign done_plain = (state == DONE) && accepted && !s_tuser;
+  assign skip_head = head_tuser && skip_pending && (state != ACTIVE);
+  assign done_plain = (state == DONE) && head_plain;
 
   // A stream that was already skipping this field gives no new skip to the
   // others, because they are skipping the same field.
   assign missing_tuser = done_plain && !skip_pending;
-  assign field_skipped = skip_taken || done_plain;
+  assign field_skipped = skip_head || done_plain;
 
-  assign waiting = (state == WAIT) && !skip_pending;
+  assign waiting = (state == WAIT) && head_tuser && !skip_pending;
+
+  // Ready for one cycle after each beat that may be taken
+  logic take_next;
+
+  assign take_next = !field_abort && (write_head || skip_head || ((state == DISCARD) && head_plain) || field_start_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_tready <= 1'b0;
+    end else begin
+      s_tready <= take_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_write <= 1'b0;
+    end else begin
+      take_write <= write_head && !field_abort;
+    end
+  end
+
+  assign accepted = s_tvalid && s_tready;
 
   // State
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,28 +133,28 @@ module field_ingest #(
     end else begin
       case (state)
         DISCARD: begin
-          if (s_tvalid && s_tuser && !skip_pending) begin
+          if (head_tuser && !skip_pending) begin
             state <= WAIT;
           end
         end
         WAIT: begin
           if (field_start) begin
             state <= ACTIVE;
-          end else if (skip_taken) begin
+          end else if (skip_head) begin
             state <= DISCARD;
           end
         end
         ACTIVE: begin
           if (framing_error) begin
             state <= DISCARD;
-          end else if (line_advance && field_end) begin
+          end else if (take_write && line_end && field_end) begin
             state <= DONE;
           end
         end
         DONE: begin
-          if (done_plain || skip_taken) begin
+          if (done_plain || skip_head) begin
             state <= DISCARD;
-          end else if (s_tvalid && s_tuser) begin
+          end else if (head_tuser) begin
             state <= WAIT;
           end
         end
@@ -145,24 +168,26 @@ module field_ingest #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skip_pending <= 1'b0;
-    end else if (skip_taken || done_plain) begin
+    end else if (skip_head || done_plain) begin
       skip_pending <= 1'b0;
     end else if (skip_field) begin
       skip_pending <= 1'b1;
     end
   end
 
-  // The tuser beat is never the last of a line, so tlast on it is a short
-  // line. It is reported in the next cycle, once the field has started.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_beat_short <= 1'b0;
-    end else begin
-      first_beat_short <= field_start && s_tlast;
-    end
-  end
+  // The tuser beat is pixels 0 to 3 of line 0, and the field is one beat
+  // wide at least, so the field's first beat never ends a line.
+  logic start_short;
+
+  assign start_short = field_start && s_tlast;
 
   // Beat and line counters
+  logic beat_write;
+  logic line_advance;
+
+  assign beat_write = take_write && accepted && !field_abort;
+  assign line_advance = beat_write && line_end;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
@@ -181,6 +206,16 @@ module field_ingest #(
     end
   end
 
+  // A start beat that carries tlast is a short line, reported in the next
+  // cycle through the same abort path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_error <= 1'b0;
+    end else begin
+      start_error <= start_short;
+    end
+  end
+
   // lines_done trails line by one cycle, in step with the band write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,24 +229,10 @@ module field_ingest #(
 
   // Band space
   logic [9:0] release_limit;
-  logic       fits_same;
-  logic       fits_next;
 
   assign release_limit = {1'b0, release_line} + 10'(DEPTH);
-  assign fits_same = {1'b0, line} < release_limit;
-  assign fits_next = {1'b0, line_next} < release_limit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_fits <= 1'b0;
-    end else if (field_start) begin
-      line_fits <= 1'b1;
-    end else if (line_advance) begin
-      line_fits <= fits_next;
-    end else begin
-      line_fits <= fits_same;
-    end
-  end
+  assign line_fits = {1'b0, line} < release_limit;
 
   // Band write
   logic [6:0]           write_beat;
@@ -234,10 +255,14 @@ module field_ingest #(
     wr_data <= s_tdata;
   end
 
-  // The barrier raises field_start only while every stream waits
+  // The barrier raises field_start only while every stream waits, and a
+  // scheduled beat always transfers, since the source holds a valid beat.
   always @(posedge clk) begin
     if (field_start) begin
       assert (state == WAIT && !skip_pending);
+    end
+    if (s_tready) begin
+      assert (s_tvalid);
     end
   end
 
