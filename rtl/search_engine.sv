@@ -385,7 +385,9 @@ module search_engine #(
     end
   end
 
-  // Vector from the best offset and the center of the block
+  // Vector from the best offset and the center of the block. Keep this stage
+  // to one small adder, because revision B puts its tie-break in front of it
+  // and needs 3 ns of setup slack here.
   logic signed [5:0] center_x;
   logic signed [2:0] center_y;
 
@@ -577,7 +579,7 @@ module search_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && loop_open && !loop_waited && block_first_pixel)
+    if (loop_open && !loop_waited && block_first_pixel)
       assert (loop_cycles <= 4'd8);
   end
 

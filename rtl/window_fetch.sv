@@ -149,6 +149,8 @@ module window_fetch #(
 
     window_start = 7'(center_x) + 7'(offset_base(fetch_pass[0]));
     staging_group = $signed({2'd0, block_col}) + (window_start >>> 4);
+    // The center span lies on one side of zero, so four groups from here
+    // cover the first line for every center in it
     prefetch_group = $signed({2'd0, next_col}) - 7'sd1 - (range_left ? 7'sd1 : 7'sd0);
   end
 
