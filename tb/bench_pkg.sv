@@ -1,0 +1,143 @@
+// Stream jobs and synthetic scenes for the ivtc testbench
+package bench_pkg;
+
+  import ivtc_model_pkg::*;
+
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_SHORT_LINE,
+    FAULT_LONG_LINE,
+    FAULT_EARLY_TUSER,
+    FAULT_MISSING_TUSER
+  } fault_t;
+
+  function automatic string fault_name(fault_t fault);
+    case (fault)
+      FAULT_SHORT_LINE: return "short line";
+      FAULT_LONG_LINE: return "long line";
+      FAULT_EARLY_TUSER: return "early tuser";
+      FAULT_MISSING_TUSER: return "missing tuser";
+      default: return "none";
+    endcase
+  endfunction
+
+  // Integer hash, so content never depends on the simulator's own seeding
+  function automatic int unsigned mix(int unsigned value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846ca68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  class prng;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = mix(seed + 32'h9e3779b9) | 1;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return next() % limit;
+    endfunction
+
+    function bit chance(int percent);
+      return (next() % 100) < percent;
+    endfunction
+  endclass
+
+  // One field on one stream, with an optional framing fault
+  class field_job;
+    field_image image;
+    int tag;
+    int beats_per_line;
+    int length;
+    fault_t fault;
+    int fault_beat;
+
+    function new(field_image image, int tag, fault_t fault = FAULT_NONE, int fault_beat = 0);
+      this.image = image;
+      this.tag = tag;
+      this.fault = fault;
+      this.fault_beat = fault_beat;
+      beats_per_line = image.width / 4;
+      length = image.lines * beats_per_line;
+      // An early tuser cuts the field, so the next job's tuser beat follows at once
+      if (fault == FAULT_EARLY_TUSER) length = fault_beat;
+    endfunction
+
+    function void beat(int index, output bit [31:0] data, output bit user, output bit last);
+      int y;
+      int group;
+      y = index / beats_per_line;
+      group = index % beats_per_line;
+      for (int k = 0; k < 4; k++) data[8 * k +: 8] = image.pixel[y * image.width + 4 * group + k];
+      user = (index == 0) && (fault != FAULT_MISSING_TUSER);
+      last = (group == beats_per_line - 1);
+      if (fault == FAULT_SHORT_LINE && index == fault_beat) last = 1;
+      if (fault == FAULT_LONG_LINE && index == fault_beat) last = 0;
+    endfunction
+  endclass
+
+  // Smooth random texture sampled at frame positions
+  class scene;
+    int lattice[64][64];
+    int fine[32][32];
+    int seed;
+
+    function new(int seed);
+      this.seed = seed;
+      foreach (lattice[a, b]) lattice[a][b] = mix(seed * 8191 + 64 * a + b) % 200 + 28;
+      foreach (fine[a, b]) fine[a][b] = int'(mix(seed * 131071 + 5000 + 32 * a + b) % 41) - 20;
+    endfunction
+
+    // Bilinear lattice at 8 pixels by 8 frame lines plus a finer grain, with a
+    // flat patch where the texture fades out
+    function int texture(int x, int y);
+      int gx;
+      int gy;
+      int fx;
+      int fy;
+      int top;
+      int bottom;
+      int value;
+      int grain;
+      gx = (x >>> 3) & 63;
+      gy = (y >>> 3) & 63;
+      fx = x & 7;
+      fy = y & 7;
+      top = lattice[gy][gx] * (8 - fx) + lattice[gy][(gx + 1) & 63] * fx;
+      bottom = lattice[(gy + 1) & 63][gx] * (8 - fx) + lattice[(gy + 1) & 63][(gx + 1) & 63] * fx;
+      value = (top * (8 - fy) + bottom * fy) >>> 6;
+      grain = fine[(y >>> 1) & 31][x & 31];
+      value = value + grain;
+      if (((x >>> 6) & 7) == 3 && ((y >>> 6) & 3) == 1) value = 128;
+      return clamp(value, 0, 255);
+    endfunction
+
+    // Field of the frame panned by (pan_x pixels, pan_y frame lines)
+    function field_image field(int lines, int width, int parity, int pan_x, int pan_y);
+      field_image image;
+      image = new(lines, width);
+      for (int y = 0; y < lines; y++)
+        for (int x = 0; x < width; x++) image.put(y, x, texture(x + pan_x, 2 * y + parity + pan_y));
+      return image;
+    endfunction
+
+    function field_image flat_field(int lines, int width, int value);
+      field_image image;
+      image = new(lines, width);
+      foreach (image.pixel[k]) image.pixel[k] = value[7:0];
+      return image;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1357 @@
+`timescale 1ns/1ps
+
+module ivtc_tb;
+
+  import ivtc_model_pkg::*;
+  import bench_pkg::*;
+
+  typedef enum int {PLAN_COMPLETE, PLAN_ABANDON, PLAN_SKIP} plan_t;
+
+  class field_set;
+    int tag;
+    plan_t plan;
+    field_image cur;
+    field_image prev;
+    field_image reference;
+    int fault_stream;
+    fault_t fault;
+    bit started;
+    bit decided;
+    longint abort_cycle;
+  endclass
+
+  class expected_field;
+    field_set set;
+    bit [31:0] records[];
+    block_detail_t detail[];
+    int columns;
+    int received;
+    int late;
+    bit [31:0] decision;
+    longint start_cycle;
+    longint end_cycle;
+    bit [31:0] host_words[32];
+    bit [31:0] hist_field;
+    bit [31:0] verdict_count;
+  endclass
+
+  // Clocks, resets and ports
+
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+
+  logic [31:0] cur_tdata;
+  logic cur_tvalid;
+  logic cur_tready;
+  logic cur_tuser;
+  logic cur_tlast;
+  logic [31:0] prev_tdata;
+  logic prev_tvalid;
+  logic prev_tready;
+  logic prev_tuser;
+  logic prev_tlast;
+  logic [31:0] ref_tdata;
+  logic ref_tvalid;
+  logic ref_tready;
+  logic ref_tuser;
+  logic ref_tlast;
+  logic [31:0] rec_tdata;
+  logic rec_tvalid;
+  logic rec_tready = 1;
+  logic rec_tuser;
+  logic rec_tlast;
+  logic [31:0] dec_data;
+  logic dec_valid;
+  logic dec_ready = 1;
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [8:0] scan_out;
+
+  int cur_tag;
+  int prev_tag;
+  int ref_tag;
+  int cur_beat;
+  int prev_beat;
+  int ref_beat;
+  bit cur_faulty;
+  bit prev_faulty;
+  bit ref_faulty;
+
+  ivtc dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .cur_tdata   (cur_tdata),
+    .cur_tvalid  (cur_tvalid),
+    .cur_tready  (cur_tready),
+    .cur_tuser   (cur_tuser),
+    .cur_tlast   (cur_tlast),
+    .prev_tdata  (prev_tdata),
+    .prev_tvalid (prev_tvalid),
+    .prev_tready (prev_tready),
+    .prev_tuser  (prev_tuser),
+    .prev_tlast  (prev_tlast),
+    .ref_tdata   (ref_tdata),
+    .ref_tvalid  (ref_tvalid),
+    .ref_tready  (ref_tready),
+    .ref_tuser   (ref_tuser),
+    .ref_tlast   (ref_tlast),
+    .rec_tdata   (rec_tdata),
+    .rec_tvalid  (rec_tvalid),
+    .rec_tready  (rec_tready),
+    .rec_tuser   (rec_tuser),
+    .rec_tlast   (rec_tlast),
+    .dec_data    (dec_data),
+    .dec_valid   (dec_valid),
+    .dec_ready   (dec_ready),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (9'h000),
+    .scan_out    (scan_out)
+  );
+
+  stream_source u_cur (
+    .clk        (clk),
+    .tdata      (cur_tdata),
+    .tvalid     (cur_tvalid),
+    .tuser      (cur_tuser),
+    .tlast      (cur_tlast),
+    .tready     (cur_tready),
+    .tag        (cur_tag),
+    .beat_index (cur_beat),
+    .faulty     (cur_faulty)
+  );
+
+  stream_source u_prev (
+    .clk        (clk),
+    .tdata      (prev_tdata),
+    .tvalid     (prev_tvalid),
+    .tuser      (prev_tuser),
+    .tlast      (prev_tlast),
+    .tready     (prev_tready),
+    .tag        (prev_tag),
+    .beat_index (prev_beat),
+    .faulty     (prev_faulty)
+  );
+
+  stream_source u_ref (
+    .clk        (clk),
+    .tdata      (ref_tdata),
+    .tvalid     (ref_tvalid),
+    .tuser      (ref_tuser),
+    .tlast      (ref_tlast),
+    .tready     (ref_tready),
+    .tag        (ref_tag),
+    .beat_index (ref_beat),
+    .faulty     (ref_faulty)
+  );
+
+  register_host u_host (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // Bench state
+
+  string test_name;
+  int unsigned seed;
+  real clk_period;
+  real reg_period;
+  real reg_phase;
+  prng random;
+  prng sink_random;
+  ivtc_model model;
+  scene texture;
+
+  field_set sets[$];
+  expected_field expected_records[$];
+  expected_field expected_decisions[$];
+  expected_field current;
+  expected_field last_complete;
+  int last_started;
+  bit reset_gap;
+
+  longint cycle;
+  longint reg_cycle;
+  longint last_activity;
+  longint cycle_limit;
+  int errors;
+  int starts;
+  int records_received;
+  int decisions_received;
+  int rc_expected;
+
+  int rec_percent;
+  int dec_percent;
+  bit rec_block;
+  bit dec_block;
+
+  // Core reset tracking for the port checks
+  int edges_in_reset;
+  int edges_after_release;
+  bit first_release_check;
+  longint beats_at_release;
+
+  // Hold checks on the output links
+  bit rec_holding;
+  bit [33:0] rec_held;
+  bit dec_holding;
+  bit [31:0] dec_held;
+
+  // Reporting
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR: %s (cycle %0d)", message, cycle);
+    if (errors == 20) finish_bench();
+  endfunction
+
+  function void finish_bench();
+    int errors_total;
+    errors_total = errors + u_host.errors;
+    $display("cycles %0d reg_cycles %0d starts %0d records %0d decisions %0d register_accesses %0d",
+             cycle, reg_cycle, starts, records_received, decisions_received, u_host.accesses);
+    if (errors_total == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors_total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Clocks
+
+  initial begin
+    clk_period = 9.259;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0;
+    #(reg_phase);
+    forever begin
+      #(reg_period / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge clk) cycle++;
+
+  always @(posedge reg_clk) reg_cycle++;
+
+  // Watchdogs
+
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      finish_bench();
+    end
+    if (reg_ack) last_activity = cycle;
+    if (cycle - last_activity > 300000) begin
+      fail("watchdog: no transfer on any port for 300000 cycles");
+      finish_bench();
+    end
+  end
+
+  // Sinks
+
+  always @(negedge clk) begin
+    rec_tready <= !rec_block && sink_random.chance(rec_percent);
+    dec_ready <= !dec_block && sink_random.chance(dec_percent);
+  end
+
+  // Field starts and stream transfers
+
+  function void start_field(int tag);
+    field_set set;
+    expected_field entry;
+    if (tag < 0 || tag >= sets.size()) begin
+      fail($sformatf("field start with unknown tag %0d", tag));
+      return;
+    end
+    set = sets[tag];
+    if (set.plan == PLAN_SKIP) fail($sformatf("field set %0d started but its field should have been skipped", tag));
+    for (int t = last_started + 1; t < tag; t++) begin
+      if (sets[t].plan == PLAN_SKIP) model.skip_field();
+      else if (!reset_gap) fail($sformatf("field set %0d never started", t));
+    end
+    reset_gap = 0;
+    last_started = tag;
+    set.started = 1;
+    starts++;
+
+    model.start_field(set.cur, set.prev, set.reference);
+    entry = new();
+    entry.set = set;
+    entry.records = model.records;
+    entry.detail = model.detail;
+    entry.columns = model.columns;
+    entry.start_cycle = cycle;
+    if (set.plan == PLAN_COMPLETE) begin
+      model.finish_field();
+      entry.decision = model.decision;
+      for (int k = 0; k < 32; k++) entry.host_words[k] = model.read_register(ADDR_RATIO_HIST + (k / 16) * 16 + k % 16);
+      entry.hist_field = model.read_register(ADDR_HIST_FIELD);
+      entry.verdict_count = model.read_register(ADDR_VERDICT_COUNT);
+      expected_decisions.push_back(entry);
+    end else begin
+      model.abandon_field();
+    end
+    expected_records.push_back(entry);
+  endfunction
+
+  function void lone_tuser(string stream, int tag);
+    if (tag < 0 || tag >= sets.size() || sets[tag].plan != PLAN_SKIP)
+      fail($sformatf("%s took the tuser beat of field set %0d outside a common field start", stream, tag));
+  endfunction
+
+  function void note_abort(int tag);
+    if (tag >= 0 && tag < sets.size() && sets[tag].abort_cycle == 0) sets[tag].abort_cycle = cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    bit cur_start;
+    bit prev_start;
+    bit ref_start;
+    cur_start = cur_tvalid && cur_tready && cur_tuser;
+    prev_start = prev_tvalid && prev_tready && prev_tuser;
+    ref_start = ref_tvalid && ref_tready && ref_tuser;
+    if ((cur_tvalid && cur_tready) || (prev_tvalid && prev_tready) || (ref_tvalid && ref_tready))
+      last_activity = cycle;
+    if (cur_start && prev_start && ref_start) begin
+      if (cur_tag != prev_tag || cur_tag != ref_tag)
+        fail($sformatf("field start on different field sets: cur %0d prev %0d ref %0d", cur_tag, prev_tag, ref_tag));
+      start_field(cur_tag);
+    end else begin
+      if (cur_start) lone_tuser("cur", cur_tag);
+      if (prev_start) lone_tuser("prev", prev_tag);
+      if (ref_start) lone_tuser("ref", ref_tag);
+    end
+    if (cur_tvalid && cur_tready && cur_faulty) note_abort(cur_tag);
+    if (prev_tvalid && prev_tready && prev_faulty) note_abort(prev_tag);
+    if (ref_tvalid && ref_tready && ref_faulty) note_abort(ref_tag);
+  end
+
+  // Record checker
+
+  function void check_record(bit [31:0] data, bit user, bit last);
+    int index;
+    if (user) begin
+      if (current != null && current.set.plan == PLAN_COMPLETE && current.received != current.records.size())
+        fail($sformatf("field set %0d ended after %0d of %0d records", current.set.tag, current.received,
+                       current.records.size()));
+      if (expected_records.size() == 0) begin
+        fail($sformatf("record %08h with tuser but no field has started", data));
+        current = null;
+        return;
+      end
+      current = expected_records.pop_front();
+      // An abandoned field that sent nothing is passed over once its successor has started
+      while (current.set.plan == PLAN_ABANDON && expected_records.size() > 0) current = expected_records.pop_front();
+    end
+    if (current == null) begin
+      fail($sformatf("record %08h outside any field", data));
+      return;
+    end
+    index = current.received;
+    if (index >= current.records.size()) begin
+      fail($sformatf("field set %0d: extra record %08h", current.set.tag, data));
+      return;
+    end
+    if (data !== current.records[index]) begin
+      block_detail_t d;
+      d = current.detail[index];
+      fail($sformatf({"field set %0d block %0d (row %0d column %0d): record %08h, expected %08h ",
+                      "(center %0d,%0d vector %0d,%0d sad %0d r0 %0d r1 %0d bin %0d verdict %0d)"},
+                     current.set.tag, index, index / current.columns, index % current.columns, data,
+                     current.records[index], d.center_x, d.center_y, d.vector_x, d.vector_y, d.sad, d.r0, d.r1,
+                     d.bin, d.verdict));
+    end
+    if (user !== (index == 0))
+      fail($sformatf("field set %0d block %0d: rec_tuser %0d", current.set.tag, index, user));
+    if (last !== ((index + 1) % current.columns == 0))
+      fail($sformatf("field set %0d block %0d: rec_tlast %0d", current.set.tag, index, last));
+    if (current.set.plan == PLAN_ABANDON && current.set.abort_cycle != 0 && cycle > current.set.abort_cycle + 4) begin
+      current.late++;
+      if (current.late > 1)
+        fail($sformatf("field set %0d: record %0d sent %0d cycles after the field was abandoned", current.set.tag,
+                       index, cycle - current.set.abort_cycle));
+    end
+    current.received++;
+    if (current.received == current.records.size()) begin
+      current.end_cycle = cycle;
+      if (current.set.plan == PLAN_COMPLETE) last_complete = current;
+    end
+    records_received++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rec_tvalid && rec_tready) begin
+      check_record(rec_tdata, rec_tuser, rec_tlast);
+      last_activity = cycle;
+    end
+    if (rec_holding && edges_in_reset == 0 && (!rec_tvalid || {rec_tuser, rec_tlast, rec_tdata} !== rec_held))
+      fail("rec_* changed while a record waited for rec_tready");
+    rec_holding = rec_tvalid && !rec_tready && rst_n;
+    rec_held = {rec_tuser, rec_tlast, rec_tdata};
+  end
+
+  // Decision checker
+
+  always @(posedge clk) begin
+    if (dec_valid && dec_ready) begin
+      last_activity = cycle;
+      decisions_received++;
+      if (expected_decisions.size() == 0) fail($sformatf("unexpected decision word %08h", dec_data));
+      else begin
+        expected_field entry;
+        entry = expected_decisions.pop_front();
+        if (dec_data !== entry.decision)
+          fail($sformatf("field set %0d: decision %08h, expected %08h", entry.set.tag, dec_data, entry.decision));
+        entry.set.decided = 1;
+      end
+    end
+    if (dec_holding && edges_in_reset == 0 && (!dec_valid || dec_data !== dec_held))
+      fail("dec_data changed while the decision waited for dec_ready");
+    dec_holding = dec_valid && !dec_ready && rst_n;
+    dec_held = dec_data;
+  end
+
+  // Ports held quiet while the core is in reset
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_in_reset++;
+      edges_after_release = 0;
+    end else if (edges_in_reset > 0) begin
+      edges_after_release++;
+      if (edges_after_release >= 3) edges_in_reset = 0;
+    end
+    if ((!rst_n && edges_in_reset >= 4) || (rst_n && edges_in_reset >= 4 && edges_after_release <= 2)) begin
+      if (cur_tready || prev_tready || ref_tready) fail("a stream tready is high during core reset");
+      if (rec_tvalid) fail("rec_tvalid is high during core reset");
+      if (dec_valid) fail("dec_valid is high during core reset");
+    end
+  end
+
+  // Field sets
+
+  function field_set new_set(field_image cur, field_image prev, field_image reference, plan_t plan = PLAN_COMPLETE);
+    field_set set;
+    set = new();
+    set.tag = sets.size();
+    set.plan = plan;
+    set.cur = cur;
+    set.prev = prev;
+    set.reference = reference;
+    set.fault_stream = -1;
+    set.fault = FAULT_NONE;
+    sets.push_back(set);
+    return set;
+  endfunction
+
+  // Queue a field set on the three streams, with an optional fault on one
+  function void send_set(field_image cur, field_image prev, field_image reference, int fault_stream = -1,
+                         fault_t fault = FAULT_NONE, int fault_beat = 0);
+    field_set set;
+    field_job job;
+    plan_t plan;
+    plan = PLAN_COMPLETE;
+    if (fault == FAULT_MISSING_TUSER) plan = PLAN_SKIP;
+    else if (fault != FAULT_NONE) plan = PLAN_ABANDON;
+    set = new_set(cur, prev, reference, plan);
+    set.fault_stream = fault_stream;
+    set.fault = fault;
+    job = new(cur, set.tag, (fault_stream == 0) ? fault : FAULT_NONE, fault_beat);
+    u_cur.push(job);
+    job = new(prev, set.tag, (fault_stream == 1) ? fault : FAULT_NONE, fault_beat);
+    u_prev.push(job);
+    job = new(reference, set.tag, (fault_stream == 2) ? fault : FAULT_NONE, fault_beat);
+    u_ref.push(job);
+  endfunction
+
+  function void gate_sources(int tag);
+    u_cur.release_tag = tag;
+    u_prev.release_tag = tag;
+    u_ref.release_tag = tag;
+  endfunction
+
+  function void set_valid_percent(int percent);
+    u_cur.valid_percent = percent;
+    u_prev.valid_percent = percent;
+    u_ref.valid_percent = percent;
+  endfunction
+
+  function bit sources_empty();
+    return u_cur.pending() == 0 && u_prev.pending() == 0 && u_ref.pending() == 0;
+  endfunction
+
+  function bit all_decided();
+    foreach (sets[t]) if (sets[t].plan == PLAN_COMPLETE && !sets[t].decided) return 0;
+    return 1;
+  endfunction
+
+  // Wait until every queued set has been processed and its records are in
+  task automatic wait_done(int settle = 40);
+    while (!(sources_empty() && all_decided() && expected_decisions.size() == 0
+             && (current == null || current.set.plan != PLAN_COMPLETE || current.received == current.records.size())
+             && (expected_records.size() == 0 || only_abandoned_left())))
+      @(posedge clk);
+    repeat (settle) @(posedge clk);
+  endtask
+
+  function bit only_abandoned_left();
+    foreach (expected_records[k]) if (expected_records[k].set.plan == PLAN_COMPLETE) return 0;
+    return 1;
+  endfunction
+
+  // Register access with the model's shadow kept in step
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    u_host.write(address, data);
+    model.write_register(address, data);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    u_host.read(address, data);
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, string what = "");
+    bit [31:0] data;
+    u_host.read(address, data);
+    if (data !== expected) fail($sformatf("register 0x%02h %s: read %08h, expected %08h", address, what, data, expected));
+  endtask
+
+  // STATUS when idle: the model's cadence bits and parity, the RC bits the bench caused
+  task automatic status_expect(string what);
+    bit [31:0] expected;
+    expected = model.read_register(ADDR_STATUS);
+    expected[11:8] = rc_expected[3:0];
+    reg_expect(ADDR_STATUS, expected, what);
+    rc_expected = 0;
+  endtask
+
+  task automatic registers_expect(string what);
+    status_expect(what);
+    reg_expect(ADDR_FIELD_COUNT, model.read_register(ADDR_FIELD_COUNT), what);
+    reg_expect(ADDR_VERDICT_COUNT, model.read_register(ADDR_VERDICT_COUNT), what);
+    reg_expect(ADDR_HIST_FIELD, model.read_register(ADDR_HIST_FIELD), what);
+  endtask
+
+  task automatic histograms_expect(string what);
+    for (int k = 0; k < 16; k++) reg_expect(ADDR_RATIO_HIST + k, model.read_register(ADDR_RATIO_HIST + k), what);
+    for (int k = 0; k < 16; k++) reg_expect(ADDR_MOTION_HIST + k, model.read_register(ADDR_MOTION_HIST + k), what);
+  endtask
+
+  task automatic configure(int lines, int columns, int flat_limit = 256, int class_min = 32, int lock_fields = 10);
+    reg_write(ADDR_FIELD_SIZE, (columns << 16) | lines);
+    reg_write(ADDR_FLAT_LIMIT, flat_limit);
+    reg_write(ADDR_CADENCE_CONFIG, (lock_fields << 16) | class_min);
+  endtask
+
+  // Resets
+
+  task automatic power_up();
+    rst_n = 0;
+    reg_rst_n = 0;
+    repeat (6) @(posedge reg_clk);
+    #(random.below(17) + 1.3);
+    reg_rst_n = 1;
+    #(random.below(23) + 0.7);
+    rst_n = 1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  function void flush_expectations();
+    expected_records.delete();
+    expected_decisions.delete();
+    current = null;
+    reset_gap = 1;
+    // The field in progress is lost with its decision
+    foreach (sets[t]) if (sets[t].started) sets[t].decided = 1;
+  endfunction
+
+  // Core reset for a number of cycles, released off the clock edge
+  task automatic core_reset(int length);
+    #(random.below(7) + 0.4);
+    rst_n = 0;
+    repeat (length) @(posedge clk);
+    #(clk_period * 0.37);
+    flush_expectations();
+    model.reset();
+    rc_expected = 0;
+    rst_n = 1;
+  endtask
+
+  // Scenes
+
+  function int film_frame(int t);
+    int base;
+    base = t + 100;
+    return 2 * (base / 5) + (((base % 5) < 2) ? 0 : 1);
+  endfunction
+
+  function field_image film_field(int t, int lines, int width, int parity);
+    int frame;
+    frame = film_frame(t);
+    return texture.field(lines, width, parity, 7 * frame + (frame % 3) * 3, 2 * frame);
+  endfunction
+
+  function field_image video_field(int t, int lines, int width, int parity);
+    return texture.field(lines, width, parity, 3 * t + (t % 4), 2 * t);
+  endfunction
+
+  // A set whose field n shows the same frame as field n-1, with field n-2 moved
+  function void send_same(int lines, int columns, int parity, int variant);
+    int width;
+    int pan_x;
+    int pan_y;
+    width = 16 * columns;
+    pan_x = 40 * variant;
+    pan_y = 16 * variant;
+    send_set(texture.field(lines, width, parity, pan_x, pan_y),
+             texture.field(lines, width, 1 - parity, pan_x, pan_y),
+             texture.field(lines, width, parity, pan_x - 6, pan_y - 4));
+  endfunction
+
+  // A set whose field n is a new instant, moved steadily since field n-2
+  function void send_new(int lines, int columns, int parity, int variant);
+    int width;
+    int pan_x;
+    int pan_y;
+    width = 16 * columns;
+    pan_x = 40 * variant;
+    pan_y = 16 * variant;
+    send_set(texture.field(lines, width, parity, pan_x + 6, pan_y + 4),
+             texture.field(lines, width, 1 - parity, pan_x + 3, pan_y + 2),
+             texture.field(lines, width, parity, pan_x, pan_y));
+  endfunction
+
+  function void send_flat(int lines, int columns);
+    field_image image;
+    image = texture.flat_field(lines, 16 * columns, 90);
+    send_set(image, image, image);
+  endfunction
+
+  // Steady motion of (dx pixels, dy lines) from field n-2 to field n
+  function void send_motion(int lines, int columns, int parity, int base_x, int base_y, int dx, int dy);
+    int width;
+    width = 16 * columns;
+    send_set(texture.field(lines, width, parity, base_x, base_y),
+             texture.field(lines, width, 1 - parity, base_x - dx / 2, base_y - dy),
+             texture.field(lines, width, parity, base_x - dx, base_y - 2 * dy));
+  endfunction
+
+  function void send_film(int t, int lines, int columns, int parity_base = 0);
+    int width;
+    width = 16 * columns;
+    send_set(film_field(t, lines, width, (t + parity_base) % 2), film_field(t - 1, lines, width, (t + 1 + parity_base) % 2),
+             film_field(t - 2, lines, width, (t + parity_base) % 2));
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    int fields;
+    int lines;
+    int columns;
+    fields = 3;
+    void'($value$plusargs("fields=%d", fields));
+    lines = 270;
+    columns = 30;
+    cycle_limit = 900000 * (fields + 1);
+    for (int t = 0; t < fields; t++) send_film(t, lines, columns);
+    wait_done();
+    registers_expect("after the workload");
+    histograms_expect("after the workload");
+    if (last_complete != null) begin
+      longint span;
+      span = last_complete.end_cycle - last_complete.start_cycle;
+      $display("last field: %0d blocks in %0d cycles from its start", last_complete.records.size(), span);
+      $display("FIGURE cycles_per_block %0d", span / last_complete.records.size());
+    end else fail("no field completed");
+  endtask
+
+  task automatic run_cadence();
+    int lines;
+    int columns;
+    int parity;
+    int variant;
+    int pattern[5];
+    bit saw_lock32;
+    bit saw_break;
+    bit saw_lock22;
+    bit saw_u_in_lock;
+    lines = 24;
+    columns = 6;
+    cycle_limit = 2000000;
+    configure(lines, columns, 256, 4, 2);
+    pattern = '{CLASS_N, CLASS_S, CLASS_N, CLASS_S, CLASS_S};
+    parity = 0;
+    variant = 0;
+
+    // Two no-data fields, then 3:2 until lock
+    for (int k = 0; k < 2; k++) begin
+      send_new(lines, columns, parity, variant++);
+      parity ^= 1;
+    end
+    for (int k = 0; k < 12; k++) begin
+      if (k == 9) send_flat(lines, columns);
+      else if (pattern[k % 5] == CLASS_S) send_same(lines, columns, parity, variant++);
+      else send_new(lines, columns, parity, variant++);
+      parity ^= 1;
+    end
+    wait_done();
+    $display("3:2 section done, lock %0d cadence %0d phase %0d", model.locked, model.cadence, model.phase);
+    saw_lock32 = model.locked && model.cadence == 1;
+    registers_expect("locked to 3:2");
+
+    // An edit: S where the pattern expects N
+    send_same(lines, columns, parity, variant++);
+    parity ^= 1;
+    wait_done();
+    saw_break = !model.locked && model.cadence_break;
+    registers_expect("after the cadence break");
+
+    // Video, every field a new instant
+    for (int k = 0; k < 6; k++) begin
+      send_new(lines, columns, parity, variant++);
+      parity ^= 1;
+    end
+    wait_done();
+    if (model.locked) fail("model locked on video");
+
+    // 2:2 until lock
+    for (int k = 0; k < 8; k++) begin
+      if (k % 2 == 0) send_new(lines, columns, parity, variant++);
+      else send_same(lines, columns, parity, variant++);
+      parity ^= 1;
+    end
+    wait_done();
+    saw_lock22 = model.locked && model.cadence == 2;
+    registers_expect("locked to 2:2");
+    if (!saw_lock32 || !saw_break || !saw_lock22)
+      fail($sformatf("scenario not reached: 3:2 lock %0d, break %0d, 2:2 lock %0d", saw_lock32, saw_break, saw_lock22));
+    $display("cadence: 3:2 lock %0d, break %0d, 2:2 lock %0d", saw_lock32, saw_break, saw_lock22);
+  endtask
+
+  task automatic run_framing();
+    int lines;
+    int columns;
+    int beats_per_line;
+    int parity;
+    int t;
+    string stream_names[3];
+    fault_t faults[4];
+    lines = 24;
+    columns = 4;
+    beats_per_line = 4 * columns;
+    cycle_limit = 3000000;
+    stream_names = '{"cur", "prev", "ref"};
+    faults = '{FAULT_SHORT_LINE, FAULT_LONG_LINE, FAULT_EARLY_TUSER, FAULT_MISSING_TUSER};
+    configure(lines, columns, 256, 4, 2);
+    t = 0;
+    send_film(t++, lines, columns);
+    send_film(t++, lines, columns);
+    wait_done();
+    for (int s = 0; s < 3; s++)
+      for (int f = 0; f < 4; f++) begin
+        int line;
+        int beat;
+        line = 1 + random.below(lines - 2);
+        case (faults[f])
+          FAULT_SHORT_LINE: beat = line * beats_per_line + random.below(beats_per_line - 1);
+          FAULT_LONG_LINE: begin
+            // The ref stream's long line falls on the field's last beat, where the error must win
+            if (s == 2) line = lines - 1;
+            beat = line * beats_per_line + beats_per_line - 1;
+          end
+          FAULT_EARLY_TUSER: beat = line * beats_per_line + random.below(beats_per_line);
+          default: beat = 0;
+        endcase
+        $display("fault: %s on %s at beat %0d", fault_name(faults[f]), stream_names[s], beat);
+        send_film(t++, lines, columns);
+        send_set(film_field(t, lines, 16 * columns, t % 2), film_field(t - 1, lines, 16 * columns, (t + 1) % 2),
+                 film_field(t - 2, lines, 16 * columns, t % 2), s, faults[f], beat);
+        t++;
+        send_film(t++, lines, columns);
+        send_film(t++, lines, columns);
+        wait_done(100);
+        rc_expected = (1 << s) | ((faults[f] != FAULT_MISSING_TUSER) ? 8 : 0);
+        registers_expect($sformatf("after a %s on %s", fault_name(faults[f]), stream_names[s]));
+        status_expect("on the second read");
+      end
+  endtask
+
+  task automatic run_backpressure();
+    int lines;
+    int columns;
+    int t;
+    longint taken_before;
+    lines = 24;
+    columns = 6;
+    cycle_limit = 3000000;
+    configure(lines, columns, 256, 4, 2);
+    set_valid_percent(70);
+    rec_percent = 40;
+    dec_percent = 30;
+    t = 0;
+    for (int k = 0; k < 4; k++) send_film(t++, lines, columns);
+    wait_done();
+
+    // Long stall on rec_tready in mid-field: the stall must reach every tready
+    send_film(t++, lines, columns);
+    send_film(t++, lines, columns);
+    set_valid_percent(100);
+    while (records_received < 4 * 36 + 3) @(posedge clk);
+    rec_block = 1;
+    repeat (3000) @(posedge clk);
+    taken_before = u_cur.beats_taken + u_prev.beats_taken + u_ref.beats_taken;
+    repeat (5000) @(posedge clk);
+    if (u_cur.beats_taken + u_prev.beats_taken + u_ref.beats_taken != taken_before)
+      fail("streams still took beats 3000 cycles into a rec_tready stall");
+    if (cur_tready || prev_tready || ref_tready) fail("a tready stayed high through a rec_tready stall");
+    rec_block = 0;
+    wait_done();
+
+    // Decisions not taken: one in the link and one field in flight at most
+    dec_block = 1;
+    for (int k = 0; k < 4; k++) send_film(t++, lines, columns);
+    repeat (60000) @(posedge clk);
+    if (starts - decisions_received > 2)
+      fail($sformatf("%0d fields started with only %0d decisions taken", starts, decisions_received));
+    $display("decision stall: %0d starts, %0d decisions taken", starts, decisions_received);
+    dec_block = 0;
+    wait_done();
+
+    // Random stalls everywhere
+    set_valid_percent(55);
+    rec_percent = 70;
+    dec_percent = 10;
+    for (int k = 0; k < 3; k++) send_film(t++, lines, columns);
+    wait_done();
+    registers_expect("after back-pressure");
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [31:0] value;
+    int addresses[$];
+    cycle_limit = 2000000;
+
+    // Reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    for (int a = 1; a < 9; a++) reg_expect(a, model.read_register(a), "reset value");
+    histograms_expect("reset value");
+
+    // Read-back of the RW registers
+    for (int k = 0; k < 6; k++) begin
+      value = random.next();
+      reg_write(ADDR_CONTROL, value & 32'h1);
+      reg_write(ADDR_FIELD_SIZE, value & 32'h001f_01ff);
+      reg_write(ADDR_FLAT_LIMIT, value & 32'h0000_ffff);
+      reg_write(ADDR_CADENCE_CONFIG, random.next() & 32'h000f_0fff);
+      for (int a = 1; a < 6; a++) if (a != ADDR_STATUS) reg_expect(a, model.read_register(a), "read-back");
+    end
+
+    // Unmapped addresses read 0
+    addresses = '{8'h09, 8'h0a, 8'h0f, 8'h30, 8'h3f, 8'h40, 8'h7f, 8'h80, 8'hc3, 8'hff};
+    foreach (addresses[k]) reg_expect(addresses[k], 0, "unmapped");
+
+    // Writes to read-only and unmapped addresses are ignored
+    configure(16, 4, 256, 4, 2);
+    reg_write(ADDR_CONTROL, 0);
+    addresses = '{ADDR_ID, ADDR_FIELD_COUNT, ADDR_VERDICT_COUNT, ADDR_HIST_FIELD, 8'h10, 8'h25, 8'h09, 8'h30, 8'hff};
+    foreach (addresses[k]) u_host.write(addresses[k], 32'hffff_ffff);
+    for (int a = 0; a < 9; a++) reg_expect(a, model.read_register(a), "after writes to read-only addresses");
+
+    // A field, then the statistics
+    for (int t = 0; t < 3; t++) send_film(t, 16, 4);
+    wait_done();
+    registers_expect("after three fields");
+    histograms_expect("after three fields");
+
+    // STATUS writes do not clear, reads do
+    send_film(3, 16, 4);
+    send_set(film_field(4, 16, 64, 0), film_field(3, 16, 64, 1), film_field(2, 16, 64, 0), 1, FAULT_SHORT_LINE, 70);
+    send_film(5, 16, 4);
+    wait_done(100);
+    u_host.write(ADDR_STATUS, 32'hffff_ffff);
+    rc_expected = 2 | 8;
+    status_expect("after a STATUS write");
+    status_expect("on the second read");
+
+    // Clamped field size: LINES 5 and COLUMNS 1 run as 8 x 2 and read back as written
+    reg_write(ADDR_FIELD_SIZE, 32'h0001_0005);
+    reg_expect(ADDR_FIELD_SIZE, 32'h0001_0005, "clamped size");
+    for (int t = 6; t < 9; t++) send_film(t, 8, 2);
+    wait_done();
+    registers_expect("after clamped fields");
+
+    run_status_race();
+  endtask
+
+  // Framing errors arrive while the host keeps reading STATUS. Every error
+  // must show in exactly one read, allowing for the set-wins rule.
+  typedef struct {
+    longint request;
+    longint answer;
+    bit flagged;
+  } status_read_t;
+
+  task automatic run_status_race();
+    int lines;
+    int first_tag;
+    bit [31:0] data;
+    status_read_t reads[$];
+    longint events[$];
+    int reported;
+    lines = 8;
+    configure(lines, 2, 256, 4, 2);
+    first_tag = sets.size();
+    for (int k = 0; k < 40; k++)
+      send_set(film_field(k, lines, 32, k % 2), film_field(k - 1, lines, 32, (k + 1) % 2),
+               film_field(k - 2, lines, 32, k % 2), 0, FAULT_SHORT_LINE, 8 * (1 + random.below(6)) + random.below(7));
+    send_film(41, lines, 2);
+    while (!sources_empty()) begin
+      status_read_t entry;
+      entry.request = cycle;
+      u_host.read(ADDR_STATUS, data);
+      entry.answer = cycle;
+      entry.flagged = data[8];
+      reads.push_back(entry);
+      repeat (random.below(30)) @(posedge reg_clk);
+    end
+    wait_done(100);
+    for (int k = 0; k < 2; k++) begin
+      status_read_t entry;
+      entry.request = cycle;
+      u_host.read(ADDR_STATUS, data);
+      entry.answer = cycle;
+      entry.flagged = data[8];
+      reads.push_back(entry);
+    end
+    for (int t = first_tag; t < sets.size(); t++) if (sets[t].abort_cycle != 0) events.push_back(sets[t].abort_cycle);
+    if (events.size() != 40) fail($sformatf("%0d of 40 short lines seen", events.size()));
+    reported = 0;
+    foreach (reads[i]) begin
+      longint window_start;
+      int possible;
+      int certain;
+      window_start = (i == 0) ? 0 : reads[i - 1].request - 6;
+      possible = 0;
+      certain = 0;
+      foreach (events[e]) begin
+        if (events[e] > window_start && events[e] <= reads[i].answer) possible++;
+        if (i > 0 && events[e] > reads[i - 1].answer + 6 && events[e] < reads[i].request - 6) certain++;
+      end
+      if (reads[i].flagged) reported++;
+      if (reads[i].flagged && possible == 0)
+        fail($sformatf("STATUS read %0d reported a cur framing error that no new error explains", i));
+      if (!reads[i].flagged && certain > 0)
+        fail($sformatf("STATUS read %0d lost %0d cur framing errors set before it was requested", i, certain));
+    end
+    $display("status race: %0d STATUS reads reported 40 framing errors in %0d reads", reported, reads.size());
+  endtask
+
+  task automatic run_edges();
+    int lines;
+    int columns;
+    int parity;
+    int moves[4][2];
+    cycle_limit = 3000000;
+    moves = '{'{32, 4}, '{-32, -4}, '{32, -4}, '{-32, 4}};
+    lines = 24;
+    columns = 6;
+    configure(lines, columns, 256, 4, 2);
+    parity = 0;
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 4; k++) begin
+        send_motion(lines, columns, parity, 30 * k + 100 * m, 8 * k, moves[m][0], moves[m][1]);
+        parity ^= 1;
+      end
+    wait_done();
+    check_vector_extremes();
+
+    // Half-height last row, and a one-line last row
+    configure(22, 4, 256, 4, 2);
+    for (int k = 0; k < 3; k++) begin
+      send_motion(22, 4, parity, 17 * k, 4 * k, 20, 3);
+      parity ^= 1;
+    end
+    wait_done();
+    configure(9, 3, 256, 4, 2);
+    for (int k = 0; k < 2; k++) begin
+      send_motion(9, 3, parity, 5 * k, 2 * k, -12, 1);
+      parity ^= 1;
+    end
+    wait_done();
+
+    // Full height at two columns through the clamp of COLUMNS, and 30 columns at 8 lines
+    reg_write(ADDR_FIELD_SIZE, 32'h0001_012c);
+    for (int k = 0; k < 2; k++) begin
+      send_motion(270, 2, parity, 9 * k, 2 * k, 10, 2);
+      parity ^= 1;
+    end
+    wait_done();
+    reg_write(ADDR_FIELD_SIZE, 32'h001f_0008);
+    send_motion(8, 30, parity, 0, 0, -7, -1);
+    parity ^= 1;
+    wait_done();
+    registers_expect("after the edge fields");
+  endtask
+
+  bit seen_vector[4];
+
+  function void check_vector_extremes();
+    if (!seen_vector[0] || !seen_vector[1] || !seen_vector[2] || !seen_vector[3])
+      fail($sformatf("vectors at the search limits not reached (+32 %0d, -32 %0d, +4 %0d, -4 %0d)", seen_vector[0],
+                     seen_vector[1], seen_vector[2], seen_vector[3]));
+  endfunction
+
+  always @(posedge clk) begin
+    if (rec_tvalid && rec_tready) begin
+      if ($signed(rec_tdata[6:0]) == 32) seen_vector[0] = 1;
+      if ($signed(rec_tdata[6:0]) == -32) seen_vector[1] = 1;
+      if ($signed(rec_tdata[10:7]) == 4) seen_vector[2] = 1;
+      if ($signed(rec_tdata[10:7]) == -4) seen_vector[3] = 1;
+    end
+  end
+
+  task automatic run_parity();
+    int lines;
+    int columns;
+    int t;
+    cycle_limit = 2000000;
+    lines = 16;
+    columns = 4;
+    configure(lines, columns, 256, 4, 2);
+    reg_write(ADDR_CONTROL, 1);
+    t = 0;
+    for (int k = 0; k < 3; k++) begin
+      send_film(t, lines, columns, 1);
+      t++;
+    end
+    wait_done();
+    status_expect("bottom field start");
+
+    // A field lost to a missing tuser still counts
+    send_set(film_field(t, lines, 64, (t + 1) % 2), film_field(t - 1, lines, 64, t % 2),
+             film_field(t - 2, lines, 64, (t + 1) % 2), 0, FAULT_MISSING_TUSER, 0);
+    t++;
+    for (int k = 0; k < 2; k++) begin
+      send_film(t, lines, columns, 1);
+      t++;
+    end
+    wait_done(100);
+    rc_expected = 1;
+    registers_expect("after a skipped field");
+
+    // A CONTROL write reloads the parity at the next start
+    reg_write(ADDR_CONTROL, 0);
+    for (int k = 0; k < 3; k++) begin
+      send_film(t, lines, columns, 1 - t % 2);
+      t++;
+    end
+    wait_done();
+    reg_write(ADDR_CONTROL, 1);
+    for (int k = 0; k < 2; k++) begin
+      send_film(t, lines, columns, 1 - t % 2);
+      t++;
+    end
+    wait_done();
+    registers_expect("after parity reloads");
+  endtask
+
+  task automatic run_histogram();
+    int lines;
+    int columns;
+    int blocks;
+    int swaps_seen;
+    cycle_limit = 2000000;
+    lines = 16;
+    columns = 4;
+    blocks = 16;
+    configure(lines, columns, 256, 4, 2);
+    for (int t = 0; t < 3; t++) send_film(t, lines, columns);
+    wait_done();
+    swaps_seen = 0;
+    for (int k = 0; k < 10; k++) begin
+      bit [31:0] field_before;
+      bit [31:0] field_after;
+      bit [31:0] words[32];
+      expected_field old_field;
+      expected_field new_field;
+      int target;
+      old_field = last_complete;
+      send_film(3 + k, lines, columns);
+      while (last_complete == old_field && !(current != null && current.set.tag == sets.size() - 1
+                                             && current.received >= blocks - 1 - k / 2))
+        @(posedge clk);
+      repeat (random.below(200)) @(posedge clk);
+      reg_read(ADDR_HIST_FIELD, field_before);
+      for (int w = 0; w < 32; w++) reg_read(ADDR_RATIO_HIST + (w / 16) * 16 + w % 16, words[w]);
+      reg_read(ADDR_HIST_FIELD, field_after);
+      wait_done();
+      new_field = last_complete;
+      if (field_before != old_field.hist_field && field_before != new_field.hist_field)
+        fail($sformatf("HIST_FIELD %08h before the reads matches neither field", field_before));
+      if (field_after != old_field.hist_field && field_after != new_field.hist_field)
+        fail($sformatf("HIST_FIELD %08h after the reads matches neither field", field_after));
+      if (field_before != field_after) swaps_seen++;
+      begin
+        bit seen_new;
+        seen_new = 0;
+        for (int w = 0; w < 32; w++) begin
+          bit is_old;
+          bit is_new;
+          is_old = words[w] == old_field.host_words[w];
+          is_new = words[w] == new_field.host_words[w];
+          if (!is_old && !is_new) fail($sformatf("histogram word %0d read %08h belongs to neither field", w, words[w]));
+          if (field_before == field_after && field_before == old_field.hist_field && !is_old)
+            fail($sformatf("histogram word %0d changed without a swap", w));
+          if (field_before == field_after && field_before == new_field.hist_field && !is_new)
+            fail($sformatf("histogram word %0d is stale after the swap", w));
+          if (is_new && !is_old) seen_new = 1;
+          if (seen_new && is_old && !is_new) fail($sformatf("histogram word %0d went back to the old field", w));
+        end
+      end
+    end
+    $display("histogram reads: %0d of 10 spanned a swap", swaps_seen);
+    if (swaps_seen == 0) fail("no histogram read spanned a swap");
+    histograms_expect("after the histogram fields");
+  endtask
+
+  // Register access that a reset may meet at any phase
+  task automatic run_resets();
+    int lines;
+    int columns;
+    int t;
+    bit [31:0] data;
+    cycle_limit = 3000000;
+    lines = 24;
+    columns = 4;
+    configure(lines, columns, 256, 4, 2);
+    t = 0;
+    for (int k = 0; k < 2; k++) send_film(t++, lines, columns);
+    wait_done();
+
+    // Core reset in mid-field, with beats waiting at every stream
+    gate_sources(sets.size());
+    send_film(t++, lines, columns);
+    send_film(t++, lines, columns);
+    while (records_received < 2 * 24 + 3) @(posedge clk);
+    begin
+      longint taken[3];
+      int first_edge[3];
+      int clock_edge;
+      core_reset(8);
+      taken = '{u_cur.beats_taken, u_prev.beats_taken, u_ref.beats_taken};
+      first_edge = '{0, 0, 0};
+      for (clock_edge = 1; clock_edge <= 6; clock_edge++) begin
+        @(posedge clk);
+        #0.1;
+        if (first_edge[0] == 0 && u_cur.beats_taken != taken[0]) first_edge[0] = clock_edge;
+        if (first_edge[1] == 0 && u_prev.beats_taken != taken[1]) first_edge[1] = clock_edge;
+        if (first_edge[2] == 0 && u_ref.beats_taken != taken[2]) first_edge[2] = clock_edge;
+      end
+      $display("core reset: first beats after release on edges cur %0d prev %0d ref %0d", first_edge[0], first_edge[1],
+               first_edge[2]);
+      foreach (first_edge[s])
+        if (first_edge[s] != 3) fail($sformatf("stream %0d: first beat after the core reset on edge %0d, not edge 3", s,
+                                               first_edge[s]));
+    end
+    while (u_cur.pending() > 1 || u_prev.pending() > 1 || u_ref.pending() > 1) @(posedge clk);
+    configure(lines, columns, 256, 4, 2);
+    status_expect("after a core reset");
+    gate_sources(1 << 30);
+    send_film(t++, lines, columns);
+    wait_done();
+
+    // Register resets at every phase of an access, with fields running
+    for (int k = 0; k < 3; k++) send_film(t++, lines, columns);
+    for (int phase = 0; phase < 24; phase++) begin
+      bit [31:0] answer;
+      bit abandoned;
+      fork
+        u_host.access(0, ADDR_FLAT_LIMIT, 0, answer, abandoned);
+        begin
+          #(3.0 + phase * 7.3);
+          reg_rst_n = 0;
+          repeat (3 + phase % 4) @(posedge reg_clk);
+          #(reg_period * 0.3);
+          reg_rst_n = 1;
+        end
+      join
+      if (!abandoned && answer != 256) fail($sformatf("phase %0d: FLAT_LIMIT read %08h", phase, answer));
+      // Access at once: the first edge after the synchronizer releases
+      reg_expect(ADDR_ID, ID_VALUE, $sformatf("first access after register reset at phase %0d", phase));
+    end
+    wait_done();
+    registers_expect("after register resets");
+
+    // Core resets at every phase of a write
+    for (int phase = 0; phase < 24; phase++) begin
+      bit [31:0] answer;
+      bit abandoned;
+      fork
+        u_host.access(1, ADDR_FLAT_LIMIT, 32'h1234, answer, abandoned);
+        begin
+          #(2.0 + phase * 6.1);
+          core_reset(4 + phase % 5);
+        end
+      join
+      if (abandoned) fail("write abandoned by a core reset alone");
+      reg_read(ADDR_FLAT_LIMIT, answer);
+      if (answer != 32'h1234 && answer != 32'h100)
+        fail($sformatf("phase %0d: FLAT_LIMIT %08h after a write met a core reset", phase, answer));
+      model.write_register(ADDR_FLAT_LIMIT, answer);
+    end
+
+    // Core resets at every phase of a STATUS read with RC bits set
+    for (int phase = 0; phase < 16; phase++) begin
+      bit [31:0] answer;
+      bit abandoned;
+      configure(lines, columns, 256, 4, 2);
+      send_set(film_field(t, lines, 64, 0), film_field(t - 1, lines, 64, 1), film_field(t - 2, lines, 64, 0), 2,
+               FAULT_SHORT_LINE, 20);
+      t++;
+      send_film(t++, lines, columns);
+      wait_done(60);
+      fork
+        u_host.access(0, ADDR_STATUS, 0, answer, abandoned);
+        begin
+          #(2.0 + phase * 9.7);
+          core_reset(5);
+        end
+      join
+      if (abandoned) fail("STATUS read abandoned by a core reset alone");
+      if (answer[11:8] != 4'b1100 && answer[11:8] != 4'b0000)
+        fail($sformatf("phase %0d: STATUS %08h from a read that met a core reset", phase, answer));
+      status_expect($sformatf("after a STATUS read that met a core reset at phase %0d", phase));
+    end
+
+    // Register resets at every phase of a STATUS read with RC bits set
+    configure(lines, columns, 256, 4, 2);
+    for (int phase = 0; phase < 16; phase++) begin
+      bit [31:0] answer;
+      bit abandoned;
+      send_set(film_field(t, lines, 64, 0), film_field(t - 1, lines, 64, 1), film_field(t - 2, lines, 64, 0), 1,
+               FAULT_SHORT_LINE, 20);
+      t++;
+      send_film(t++, lines, columns);
+      wait_done(60);
+      fork
+        u_host.access(0, ADDR_STATUS, 0, answer, abandoned);
+        begin
+          #(2.0 + phase * 9.7);
+          reg_rst_n = 0;
+          repeat (4) @(posedge reg_clk);
+          #(reg_period * 0.6);
+          reg_rst_n = 1;
+        end
+      join
+      if (!abandoned && answer[11:8] != 4'b1010)
+        fail($sformatf("phase %0d: STATUS %08h from a read completed before a register reset", phase, answer));
+      reg_read(ADDR_STATUS, answer);
+      if (!abandoned && answer[11:8] != 0)
+        fail($sformatf("phase %0d: STATUS %08h, RC bits not cleared by the completed read", phase, answer));
+      else if (abandoned && answer[11:8] != 4'b1010 && answer[11:8] != 4'b0000)
+        fail($sformatf("phase %0d: STATUS %08h after a read lost to a register reset", phase, answer));
+      rc_expected = 0;
+      status_expect($sformatf("second read after a register reset at phase %0d", phase));
+    end
+
+    // Both resets together during a write: no access is performed
+    for (int phase = 0; phase < 8; phase++) begin
+      bit [31:0] answer;
+      bit abandoned;
+      fork
+        u_host.access(1, ADDR_FLAT_LIMIT, 32'h4321, answer, abandoned);
+        begin
+          #(2.0 + phase * 11.3);
+          rst_n = 0;
+          reg_rst_n = 0;
+          repeat (12) @(posedge reg_clk);
+          #(reg_period * 0.45);
+          flush_expectations();
+          model.reset();
+          reg_rst_n = 1;
+          rst_n = 1;
+        end
+      join
+      repeat (4) @(posedge reg_clk);
+      reg_expect(ADDR_FLAT_LIMIT, 32'h100, $sformatf("after both resets at phase %0d", phase));
+    end
+
+    // Traffic after all of it
+    configure(lines, columns, 256, 4, 2);
+    for (int k = 0; k < 3; k++) send_film(t++, lines, columns);
+    wait_done();
+    registers_expect("after the reset sequence");
+  endtask
+
+  // Main
+
+  initial begin
+    int spread;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    sink_random = new(seed + 17);
+    // Register clock within 0.4% of 20 ns, and a phase offset, both from the seed
+    spread = random.below(9);
+    reg_period = 20.0 * (1.0 + (spread - 4) * 0.001);
+    spread = random.below(1900);
+    reg_phase = 0.5 + spread / 100.0;
+    u_cur.seed(seed * 3 + 1);
+    u_prev.seed(seed * 3 + 2);
+    u_ref.seed(seed * 3 + 3);
+    model = new();
+    texture = new(seed);
+    last_started = -1;
+    cycle_limit = 1000000;
+    rec_percent = 100;
+    dec_percent = 100;
+    $display("test %s seed %0d clk %0.3f ns reg_clk %0.3f ns phase %0.2f ns", test_name, seed, clk_period, reg_period,
+             reg_phase);
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "cadence": run_cadence();
+      "framing": run_framing();
+      "backpressure": run_backpressure();
+      "resets": run_resets();
+      "registers": run_registers();
+      "edges": run_edges();
+      "parity": run_parity();
+      "histogram": run_histogram();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
