@@ -111,32 +111,32 @@ if {$mode eq "flow"} {
 
 # Crossings
 # Every bound below is one core period, and none has a hold check, because the two clocks have no fixed phase.
-# Register crossings name the nets that leave each register, since the flow's scan swap replaces the flops.
 
 # Request level from the bridge into the core's synchronizer
-set_max_delay 9.0 -ignore_clock_latency -through [get_nets req_level] -to [get_clocks clk]
+set_max_delay 9.0 -ignore_clock_latency -from [get_cells u_register_bridge.req_level*] -to [get_cells u_register_file.u_request_sync.stage1*]
 # Request level, no hold check across the clocks
-set_false_path -hold -through [get_nets req_level] -to [get_clocks clk]
+set_false_path -hold -from [get_cells u_register_bridge.req_level*] -to [get_cells u_register_file.u_request_sync.stage1*]
 
 # Acknowledge level from the core into the bridge's synchronizer
-set_max_delay 9.0 -ignore_clock_latency -through [get_nets ack_level] -to [get_clocks reg_clk]
+set_max_delay 9.0 -ignore_clock_latency -from [get_cells u_register_file.ack_level*] -to [get_cells u_register_bridge.u_ack_sync.stage1*]
 # Acknowledge level, no hold check across the clocks
-set_false_path -hold -through [get_nets ack_level] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_cells u_register_file.ack_level*] -to [get_cells u_register_bridge.u_ack_sync.stage1*]
 
 # Core reset flag into the bridge's synchronizer, so that the bridge knows when both domains are in reset
-set_max_delay 9.0 -ignore_clock_latency -through [get_nets core_rst_n] -to [get_clocks reg_clk]
+set_max_delay 9.0 -ignore_clock_latency -from [get_cells u_rst_core.stage2*] -to [get_cells u_register_bridge.u_core_reset_sync.stage1*]
 # Core reset flag, no hold check across the clocks
-set_false_path -hold -through [get_nets core_rst_n] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_cells u_rst_core.stage2*] -to [get_cells u_register_bridge.u_core_reset_sync.stage1*]
 
 # Read data, held by the core from before its acknowledge rises until the next access
-set_max_delay 9.0 -ignore_clock_latency -through [get_nets rdata*] -to [get_clocks reg_clk]
+set_max_delay 9.0 -ignore_clock_latency -from [get_cells u_register_file.rdata*] -to [get_cells u_register_bridge.reg_rdata*]
 # Read data, no hold check across the clocks
-set_false_path -hold -through [get_nets rdata*] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_cells u_register_file.rdata*] -to [get_cells u_register_bridge.reg_rdata*]
 
 # Request fields, held by the bridge from before the request level rises until the acknowledge returns
-set_max_delay 9.0 -ignore_clock_latency -through [get_nets {req_we req_addr* req_wdata*}] -to [get_clocks clk]
+set request_fields [get_cells {u_register_bridge.req_we* u_register_bridge.req_addr* u_register_bridge.req_wdata*}]
+set_max_delay 9.0 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
 # Request fields, no hold check across the clocks
-set_false_path -hold -through [get_nets {req_we req_addr* req_wdata*}] -to [get_clocks clk]
+set_false_path -hold -from $request_fields -to [get_clocks clk]
 
 # Reset inputs, asynchronous at the pins and sampled by their own synchronizers
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]

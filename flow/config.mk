@@ -29,6 +29,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SCAN_EXEMPT = *_sync.stage1* u_rst_*.stage1*
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export SYNTH_ARGS = -noabc
@@ -47,7 +49,6 @@ export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export SCAN_EXEMPT = *_sync.stage1* u_rst_*.stage1*
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_HALO = 20
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -70,6 +71,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # Stage restarts on the project's own scripts
 IVTC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(IVTC_RESULTS)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
 $(IVTC_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/config.mk
 $(IVTC_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/supply_check.tcl
 $(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/spares.tcl

@@ -71,48 +71,15 @@ place_side {scan_en test_mode scan_in* scan_out*} south [expr {$core_x + 692}] [
 # Clocks and resets at the foot of the main corridor, where the tree's trunk starts
 place_side {rst_n clk reg_clk reg_rst_n} south [expr {$core_x + 1640}] [expr {$core_x + 1730}]
 
-# Scan flops
-# Every flop but a synchronizer's first stage becomes its scan twin here, because scan_replace crashes on IHP
-# once the grid exists. The scan data pin takes the flop's own D until the chains are stitched, so the function
-# is the same in every mode. The flop is rebuilt under its own name, since odb swaps only between equal pin lists.
-set scan_twin {
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-}
-set db [ord::get_db]
+# Scan pins
+# Synthesis left the scan flops' scan pins open. The scan data pin takes the flop's own D until the chains are
+# stitched, so the function is the same in every mode, and the enable is the chip's scan_en.
 set scan_enable [$block findNet scan_en]
-set swapped 0
-set exempt 0
+set connected 0
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![dict exists $scan_twin $master_name]} continue
-  set name [$inst getName]
-  set first_stage 0
-  foreach pattern $::env(SCAN_EXEMPT) {
-    if {[string match $pattern $name]} { set first_stage 1 }
-  }
-  if {$first_stage} {
-    incr exempt
-    continue
-  }
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend connections [[$iterm getMTerm] getName] $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
-  dict for {pin net} $connections {
-    [$twin findITerm $pin] connect $net
-  }
-  if {[dict exists $connections D]} {
-    [$twin findITerm SCD] connect [dict get $connections D]
-  }
-  [$twin findITerm SCE] connect $scan_enable
-  incr swapped
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
+  [$inst findITerm SCE] connect $scan_enable
+  incr connected
 }
-utl::info FLW 900 "Scan flops: $swapped flops replaced by their scan twins, $exempt synchronizer first stages kept."
+utl::info FLW 900 "Scan flops: $connected connected to scan_en, scan data on D until stitching."
