@@ -636,7 +636,8 @@ module ivtc_tb;
   endfunction
 
   // A set whose field n is a new instant, moved steadily since field n-2
-  function void send_new(int lines, int columns, int parity, int variant);
+  function void send_new(int lines, int columns, int parity, int variant, int fault_stream = -1,
+                        fault_t fault = FAULT_NONE, int fault_beat = 0);
     int width;
     int pan_x;
     int pan_y;
@@ -645,7 +646,7 @@ module ivtc_tb;
     pan_y = 16 * variant;
     send_set(texture.field(lines, width, parity, pan_x + 6, pan_y + 4),
              texture.field(lines, width, 1 - parity, pan_x + 3, pan_y + 2),
-             texture.field(lines, width, parity, pan_x, pan_y));
+             texture.field(lines, width, parity, pan_x, pan_y), fault_stream, fault, fault_beat);
   endfunction
 
   function void send_flat(int lines, int columns);
@@ -676,7 +677,7 @@ module ivtc_tb;
     int fields;
     int lines;
     int columns;
-    fields = 3;
+    fields = 4;
     void'($value$plusargs("fields=%d", fields));
     lines = 270;
     columns = 30;
@@ -751,6 +752,23 @@ module ivtc_tb;
     wait_done();
     saw_lock22 = model.locked && model.cadence == 2;
     registers_expect("locked to 2:2");
+
+    // An abandoned field drops the lock, and the next decision reports the break
+    send_new(lines, columns, parity, variant++, 0, FAULT_SHORT_LINE, 5 * 4 * columns + 3);
+    parity ^= 1;
+    wait_done(100);
+    begin
+      bit [31:0] data;
+      reg_read(ADDR_STATUS, data);
+      if (data[5] || data[11:8] != 4'b1001)
+        fail($sformatf("STATUS %08h after a field abandoned while locked: lock must drop, cur and abandon bits set",
+                       data));
+      rc_expected = 0;
+    end
+    send_same(lines, columns, parity, variant++);
+    parity ^= 1;
+    wait_done();
+    if (!model.cadence_break) fail("model did not report the break after the abandoned field");
     if (!saw_lock32 || !saw_break || !saw_lock22)
       fail($sformatf("scenario not reached: 3:2 lock %0d, break %0d, 2:2 lock %0d", saw_lock32, saw_break, saw_lock22));
     $display("cadence: 3:2 lock %0d, break %0d, 2:2 lock %0d", saw_lock32, saw_break, saw_lock22);
@@ -827,6 +845,11 @@ module ivtc_tb;
     while (records_received < 4 * 36 + 3) @(posedge clk);
     rec_block = 1;
     repeat (3000) @(posedge clk);
+    begin
+      bit [31:0] data;
+      reg_read(ADDR_STATUS, data);
+      if (!data[7]) fail($sformatf("STATUS %08h does not show a field in progress during a stall", data));
+    end
     taken_before = u_cur.beats_taken + u_prev.beats_taken + u_ref.beats_taken;
     repeat (5000) @(posedge clk);
     if (u_cur.beats_taken + u_prev.beats_taken + u_ref.beats_taken != taken_before)
@@ -1319,7 +1342,10 @@ module ivtc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random = new(seed);
+    // Clocks and stalls differ between runs even at one seed
+    spread = 0;
+    foreach (test_name[k]) spread = spread * 31 + test_name[k];
+    random = new(seed ^ spread);
     sink_random = new(seed + 17);
     // Register clock within 0.4% of 20 ns, and a phase offset, both from the seed
     spread = random.below(9);
