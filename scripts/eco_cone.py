@@ -17,11 +17,12 @@ def load_top(path, top):
 
 
 class Netlist:
-    def __init__(self, module, sequential):
+    def __init__(self, module, sequential, aliases=()):
         self.cells = module["cells"]
         self.sequential = sequential
         self.driver = {}
         self.bit_name = {}
+        self.bit_names = {}
         for name, cell in self.cells.items():
             for port, bits in cell["connections"].items():
                 if cell["port_directions"].get(port) != "output":
@@ -30,12 +31,21 @@ class Netlist:
                     self.driver[bit] = (name, port, index)
         for name, port in module["ports"].items():
             for index, bit in enumerate(port["bits"]):
-                self.bit_name.setdefault(bit, f"port:{name}[{index}]")
+                self.bit_names.setdefault(bit, []).append(f"port:{name}[{index}]")
         for name, net in module["netnames"].items():
             if net.get("hide_name"):
                 continue
             for index, bit in enumerate(net["bits"]):
-                self.bit_name.setdefault(bit, f"net:{name}[{index}]")
+                self.bit_names.setdefault(bit, []).append(f"net:{name}[{index}]")
+        for bit, names in self.bit_names.items():
+            self.bit_name[bit] = min(names)
+        self.by_name = {name: bit for bit, names in self.bit_names.items() for name in names}
+        self.alias = {}
+        for pair in aliases:
+            new_name, old_name = pair.split("=")
+            if new_name not in self.by_name or old_name not in self.by_name:
+                sys.exit(f"eco_cone: alias {pair} names a net that is not in the netlist")
+            self.alias[self.by_name[new_name]] = self.by_name[old_name]
         self.memo = {}
 
     def is_register(self, cell_name):
@@ -44,6 +54,8 @@ class Netlist:
     def signature(self, bit):
         if isinstance(bit, str):
             return f"const:{bit}"
+        if bit in self.alias:
+            return self.signature(self.alias[bit])
         if bit in self.memo:
             return self.memo[bit]
         self.memo[bit] = "loop"
@@ -93,15 +105,25 @@ class Netlist:
         return seen
 
 
+def literal(pattern):
+    return pattern.replace("[", "[[]")
+
+
+def register_labels(netlist, name):
+    cell = netlist.cells[name]
+    outputs = [b for port, bits in cell["connections"].items()
+               if cell["port_directions"].get(port) == "output" for b in bits]
+    return [label for b in outputs for label in netlist.bit_names.get(b, [])]
+
+
 def register_inputs(netlist, patterns, data_pins):
+    patterns = [literal(p) for p in patterns]
     roots = []
     registers = []
     for name, cell in netlist.cells.items():
         if not netlist.is_register(name):
             continue
-        outputs = [b for port, bits in cell["connections"].items()
-                   if cell["port_directions"].get(port) == "output" for b in bits]
-        labels = [netlist.bit_name.get(b, "") for b in outputs] + [name]
+        labels = register_labels(netlist, name) + [name]
         if not any(fnmatch.fnmatch(label, pattern) for label in labels for pattern in patterns):
             continue
         registers.append(name)
@@ -116,13 +138,17 @@ def main():
     parser.add_argument("--changed", required=True, help="revision B netlist, Yosys JSON")
     parser.add_argument("--top", required=True)
     parser.add_argument("--registers", required=True, nargs="+", help="patterns of the changed registers")
+    parser.add_argument("--nets", nargs="*", default=[],
+                        help="count only the cone of these net labels of the change, which feed existing logic")
     parser.add_argument("--sequential", nargs="+", default=["sg13g2_dfrbp*", "sg13g2_dfrbpq*", "sg13g2_sdf*", "sg13g2_dllr*", "sg13g2_dlhq*", "RM_IHPSG13*"])
     parser.add_argument("--data-pins", nargs="+", default=["D"])
     parser.add_argument("--limit", type=int, default=30)
+    parser.add_argument("--alias", nargs="*", default=[],
+                        help="NEW=OLD net labels: a net of the change that takes the place of an existing one")
     options = parser.parse_args()
 
     base = Netlist(load_top(options.base, options.top), options.sequential)
-    changed = Netlist(load_top(options.changed, options.top), options.sequential)
+    changed = Netlist(load_top(options.changed, options.top), options.sequential, options.alias)
 
     registers, roots = register_inputs(changed, options.registers, options.data_pins)
     if not registers:
@@ -130,9 +156,16 @@ def main():
     base_registers, _ = register_inputs(base, options.registers, options.data_pins)
 
     base_signatures = {base.cell_signature(name) for name in base.cells if not base.is_register(name)}
+    if options.nets:
+        missing = [name for name in options.nets if name not in changed.by_name]
+        if missing:
+            sys.exit("eco_cone: nets not in the netlist: " + " ".join(missing))
+        roots = [changed.by_name[name] for name in options.nets]
     cone = changed.cone(roots)
     added = sorted(name for name in cone if changed.cell_signature(name) not in base_signatures)
-    added_registers = sorted(set(registers) - set(base_registers))
+    base_labels = {label for name in base_registers for label in register_labels(base, name)}
+    added_registers = sorted(name for name in registers
+                             if not base_labels.intersection(register_labels(changed, name)))
 
     by_type = {}
     for name in added:

@@ -1,0 +1,79 @@
+include = "signoff/ivtc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ivtc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ivtc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ivtc/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# constraints/ivtc.sdc reads SIGNOFF_MODE and sources the mode's own case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/ivtc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ivtc.sdc"]
+
+# Clocks, resets, test controls and scan data
+[[timing.port]]
+name = ["clk", "reg_clk"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "reg_rst_n"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+# Register handshake levels and the core-in-reset flag, each into a sync_cell
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_level", "ack_level", "u_rst_core.stage2"]
+reason = "four-phase request and acknowledge levels and the core-in-reset flag, each through a two-flop sync_cell"
+
+# Data held stable while the handshake crosses
+[[crossing]]
+scheme = "qualified"
+from = ["rdata", "req_we", "req_addr", "req_wdata"]
+reason = "the core's read data and the bridge's request fields stay stable until the level that enables their capture has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pins, asserted and released through reset_sync on their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every reset synchronizer output released in shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops before the power grid and the chains are stitched after placement; scan_out is tied low in the RTL"
