@@ -22,6 +22,39 @@ sdc = ["constraints/ivtc.sdc"]
 name = "shift"
 sdc = ["constraints/ivtc.sdc"]
 
+# The interfaces keep their functional budgets in shift, where both clocks run at 25 MHz
+[[timing.port]]
+name = ["cur_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["prev_*", "ref_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["rec_*", "dec_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 # Clocks, resets, test controls and scan data
 [[timing.port]]
 name = ["clk", "reg_clk"]
@@ -38,13 +71,11 @@ driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["shift"]
 input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift"]
 output_ns = [0.0, 4.0]
 load_ff = 10
 
