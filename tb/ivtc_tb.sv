@@ -190,15 +190,15 @@ module ivtc_tb;
   int last_started;
   bit reset_gap;
 
-  longint cycle;
-  longint reg_cycle;
-  longint last_activity;
+  longint cycle = 0;
+  longint reg_cycle = 0;
+  longint last_activity = 0;
   longint cycle_limit;
-  int errors;
-  int starts;
-  int records_received;
-  int decisions_received;
-  int rc_expected;
+  int errors = 0;
+  int starts = 0;
+  int records_received = 0;
+  int decisions_received = 0;
+  int rc_expected = 0;
 
   int rec_percent;
   int dec_percent;
@@ -206,15 +206,16 @@ module ivtc_tb;
   bit dec_block;
 
   // Core reset tracking for the port checks
-  int edges_in_reset;
-  int edges_after_release;
-  bit first_release_check;
-  longint beats_at_release;
+  int edges_in_reset = 0;
+  int edges_after_release = 0;
+  // Outputs are judged only once the power-up reset has acted, because the
+  // gate-level runs start every flop at a random value
+  bit live = 0;
 
   // Hold checks on the output links
-  bit rec_holding;
+  bit rec_holding = 0;
   bit [33:0] rec_held;
-  bit dec_holding;
+  bit dec_holding = 0;
   bit [31:0] dec_held;
 
   // Reporting
@@ -334,9 +335,9 @@ module ivtc_tb;
     bit cur_start;
     bit prev_start;
     bit ref_start;
-    cur_start = cur_tvalid && cur_tready && cur_tuser;
-    prev_start = prev_tvalid && prev_tready && prev_tuser;
-    ref_start = ref_tvalid && ref_tready && ref_tuser;
+    cur_start = live && cur_tvalid && cur_tready && cur_tuser;
+    prev_start = live && prev_tvalid && prev_tready && prev_tuser;
+    ref_start = live && ref_tvalid && ref_tready && ref_tuser;
     if ((cur_tvalid && cur_tready) || (prev_tvalid && prev_tready) || (ref_tvalid && ref_tready))
       last_activity = cycle;
     if (cur_start && prev_start && ref_start) begin
@@ -382,8 +383,7 @@ module ivtc_tb;
     if (data !== current.records[index]) begin
       block_detail_t d;
       d = current.detail[index];
-      fail($sformatf({"field set %0d block %0d (row %0d column %0d): record %08h, expected %08h ",
-                      "(center %0d,%0d vector %0d,%0d sad %0d r0 %0d r1 %0d bin %0d verdict %0d)"},
+      fail($sformatf("field set %0d block %0d (row %0d column %0d): record %08h, expected %08h (center %0d,%0d vector %0d,%0d sad %0d r0 %0d r1 %0d bin %0d verdict %0d)",
                      current.set.tag, index, index / current.columns, index % current.columns, data,
                      current.records[index], d.center_x, d.center_y, d.vector_x, d.vector_y, d.sad, d.r0, d.r1,
                      d.bin, d.verdict));
@@ -407,20 +407,20 @@ module ivtc_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rec_tvalid && rec_tready) begin
+    if (live && rec_tvalid && rec_tready) begin
       check_record(rec_tdata, rec_tuser, rec_tlast);
       last_activity = cycle;
     end
     if (rec_holding && edges_in_reset == 0 && (!rec_tvalid || {rec_tuser, rec_tlast, rec_tdata} !== rec_held))
       fail("rec_* changed while a record waited for rec_tready");
-    rec_holding = rec_tvalid && !rec_tready && rst_n;
+    rec_holding = live && rec_tvalid && !rec_tready && rst_n;
     rec_held = {rec_tuser, rec_tlast, rec_tdata};
   end
 
   // Decision checker
 
   always @(posedge clk) begin
-    if (dec_valid && dec_ready) begin
+    if (live && dec_valid && dec_ready) begin
       last_activity = cycle;
       decisions_received++;
       if (expected_decisions.size() == 0) fail($sformatf("unexpected decision word %08h", dec_data));
@@ -434,7 +434,7 @@ module ivtc_tb;
     end
     if (dec_holding && edges_in_reset == 0 && (!dec_valid || dec_data !== dec_held))
       fail("dec_data changed while the decision waited for dec_ready");
-    dec_holding = dec_valid && !dec_ready && rst_n;
+    dec_holding = live && dec_valid && !dec_ready && rst_n;
     dec_held = dec_data;
   end
 
@@ -576,6 +576,8 @@ module ivtc_tb;
     rst_n = 0;
     reg_rst_n = 0;
     repeat (6) @(posedge reg_clk);
+    live = 1;
+    u_host.checking = 1;
     #(random.below(17) + 1.3);
     reg_rst_n = 1;
     #(random.below(23) + 0.7);
@@ -1045,7 +1047,7 @@ module ivtc_tb;
     registers_expect("after the edge fields");
   endtask
 
-  bit seen_vector[4];
+  bit seen_vector[4] = '{0, 0, 0, 0};
 
   function void check_vector_extremes();
     if (!seen_vector[0] || !seen_vector[1] || !seen_vector[2] || !seen_vector[3])
@@ -1054,7 +1056,7 @@ module ivtc_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rec_tvalid && rec_tready) begin
+    if (live && rec_tvalid && rec_tready) begin
       if ($signed(rec_tdata[6:0]) == 32) seen_vector[0] = 1;
       if ($signed(rec_tdata[6:0]) == -32) seen_vector[1] = 1;
       if ($signed(rec_tdata[10:7]) == 4) seen_vector[2] = 1;
@@ -1105,6 +1107,20 @@ module ivtc_tb;
     end
     wait_done();
     registers_expect("after parity reloads");
+
+    // Writes during a field apply from the next start
+    send_film(t, lines, columns, 1 - t % 2);
+    t++;
+    while (current == null || current.set.tag != sets.size() - 1 || current.received < 4) @(posedge clk);
+    reg_write(ADDR_FLAT_LIMIT, 2000);
+    reg_write(ADDR_FIELD_SIZE, (3 << 16) | 12);
+    wait_done();
+    for (int k = 0; k < 2; k++) begin
+      send_film(t, 12, 3, 1 - t % 2);
+      t++;
+    end
+    wait_done();
+    registers_expect("after writes during a field");
   endtask
 
   task automatic run_histogram();
