@@ -54,13 +54,23 @@
     "files": [
       "model/ivtc_model_pkg.sv",
       "tb/bench_pkg.sv",
+      "tb/stream_source.sv",
+      "tb/register_host.sv",
       "tb/ivtc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cadence",
+      "+test=framing",
+      "+test=backpressure +seed=2",
+      "+test=resets",
+      "+test=registers",
+      "+test=edges +seed=3",
+      "+test=parity",
+      "+test=histogram"
     ]
   },
   "spec": "doc/plan.rst",
