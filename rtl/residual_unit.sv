@@ -328,9 +328,11 @@ module residual_unit (
         end
     end
 
-    // Pixels rotate by one at every walk step, so pixel (j, i) is at the bottom
+    // Pixels rotate by one at every walk step, so pixel (j, i) is at the bottom.
+    // The register follows blk_pixels all through IDLE, so blk_valid stays off
+    // the load enable of its 512 flops.
     always_ff @(posedge clk) begin
-        if (blk_valid && blk_ready) begin
+        if (state == IDLE) begin
             pixels <= blk_pixels;
         end else if (walk_step) begin
             pixels <= {pixels[7:0], pixels[511:8]};
@@ -403,7 +405,7 @@ module residual_unit (
 
     // Residual sums and ratio bin
     always_ff @(posedge clk) begin
-        if (blk_valid && blk_ready) begin
+        if (state == IDLE) begin
             residual_zero <= '0;
             residual_half <= '0;
         end else if (diff_valid) begin
