@@ -285,20 +285,16 @@ module residual_unit (
                 // Line a is read first and copied, line b stays in the capture register
                 FETCH: begin
                     step <= step + 2'd1;
-                    case (step)
-                        2'd0: begin
-                            prev_rd_addr <= {slot_b, group};
-                        end
-                        2'd1: begin
-                            prev_rd_en <= 1'b0;
-                        end
-                        2'd2: begin
-                        end
-                        default: begin
-                            group_loaded <= 1'b1;
-                            state <= PIXELS;
-                        end
-                    endcase
+                    if (step == 2'd0) begin
+                        prev_rd_addr <= {slot_b, group};
+                    end
+                    if (step == 2'd1) begin
+                        prev_rd_en <= 1'b0;
+                    end
+                    if (step == 2'd3) begin
+                        group_loaded <= 1'b1;
+                        state <= PIXELS;
+                    end
                 end
 
                 DRAIN: begin
