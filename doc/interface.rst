@@ -97,9 +97,10 @@ without ``tuser`` is taken and dropped.
 The record stream is an AXI4-Stream master. A record, once valid, is held
 with its ``tuser`` and ``tlast`` until taken, and ``rec_tvalid`` never
 falls without a transfer except at a core reset. When a field is
-abandoned, the records already queued for ``rec_*`` are still sent, so
-the records of an abandoned field are a leading part of the records that
-the complete field would have given, and the next field's first record
+abandoned, the record already offered on ``rec_*`` (``rec_tvalid`` high)
+is still sent and no later record of that field is. The records of an
+abandoned field are therefore a leading part of the records that the
+complete field would have given, and the next field's first record
 carries ``rec_tuser``. The decision link works
 the same way with ``dec_valid`` and ``dec_ready``. It is one word deep. If
 the word of one field has not been taken when the next field's would be
@@ -296,8 +297,9 @@ Requests that meet
 |                                        | access is performed                             |
 +----------------------------------------+-------------------------------------------------+
 
-After a reset ends, the first cycle with the synchronized reset released
-may carry a transfer: a stream beat on the first rising edge of ``clk``
-after the core reset synchronizer releases, and a register request on the
-first rising edge of ``reg_clk`` after the register reset synchronizer
-releases, when no transfer is draining.
+An access may be offered in the first cycle after a reset ends. A stream
+beat offered in the first ``clk`` cycle after the core reset synchronizer
+releases is judged in that cycle and taken in the next, as every beat is.
+A register request offered in the first ``reg_clk`` cycle after the
+register reset synchronizer releases is taken in that cycle, when no
+transfer is draining.
