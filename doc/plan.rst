@@ -448,10 +448,17 @@ sets it to 0. When the 3:2 count reaches LOCK_FIELDS the unit locks to
 3:2 takes priority, because a 2:2 stream never gives two 3:2 matches in a
 row while a 3:2 stream gives at most two 2:2 matches in a row.
 
-While locked, the phase advances by one every field. A field whose class
-is S or N and differs from the pattern at the new phase breaks the lock:
-the unit unlocks, both counts clear, and the decision word and STATUS
-report a cadence break. A U field keeps the lock.
+While locked, the phase advances by one every field and the run counts
+hold. A field whose class is S or N and differs from the pattern at the
+new phase breaks the lock: the unit unlocks, both counts clear, and the
+decision word and STATUS report a cadence break. A U field keeps the lock.
+
+An abandoned field clears the class history and both run counts and drops
+the lock. It sends no decision word, so a lock dropped this way is
+reported by the cadence-break bit of the next decision word. An abandon
+that arrives while a finished field's decision word still waits for the
+decision link cancels that word. Lock, phase and cadence change in STATUS
+in the cycle the decision word is loaded, so the two always agree.
 
 Decision
 --------

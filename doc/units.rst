@@ -11,8 +11,9 @@ its data until then.
 Field context
 =============
 
-``register_file`` latches these at ``field_start`` and holds them for the
-field. Every unit that needs them takes them from there.
+``register_file`` latches these one cycle ahead of ``field_start``, from
+the start condition ``field_start_next``, and holds them for the field, so
+every unit sees the new field's values in the ``field_start`` cycle. Every unit that needs them takes them from there.
 
 +------------------------+--------+--------------------------------------------------+
 | Signal                 | Width  | Meaning                                          |
@@ -209,9 +210,9 @@ residual_unit
 record_store
 ============
 
-Inputs ``test_mode``, ``field_start``, ``field_abort``,
-``field_columns``, ``field_new_size``, the ``res_*`` hand-off (it drives
-``res_ready``), ``colo_req`` and ``colo_block``, and ``rec_tready``.
+Inputs ``field_start``, ``field_abort``, ``field_columns``,
+``field_new_size``, the ``res_*`` hand-off (it drives ``res_ready`` and
+takes the column, last flag, vector, best SAD and verdict), ``colo_req`` and ``colo_block``, and ``rec_tready``.
 Outputs ``colo_ack``, ``colo_vx``, ``colo_vy``, the ``rec_*`` stream and
 ``field_end``, a pulse once the field's last record has been written to
 memory and taken by ``rec_*``. The memories are ``g_bank[0..1].u_sram``.
