@@ -43,11 +43,14 @@ every unit sees the new field's values in the ``field_start`` cycle. Every unit 
 | ``field_lock_fields``  | 4      | LOCK_FIELDS, clamped to 1 to 15                  |
 +------------------------+--------+--------------------------------------------------+
 
-The top level forms ``field_start`` as the AND of the three ingests'
-``waiting`` outputs and ``pipeline_idle``, and ``field_abort`` as the OR
-of their ``framing_error`` outputs while a field is active.
-``pipeline_idle`` is set by the core reset, by ``field_abort`` and by the
-cadence unit's ``field_done``, and cleared by ``field_start``.
+The top level forms ``field_start_next`` as the AND of the three
+ingests' ``waiting`` outputs and no field being active, and registers it
+as ``field_start``. The ingests raise ``tready`` in the ``field_start``
+cycle from ``field_start_next``. The OR of the ingests' ``framing_error``
+outputs while a field is active aborts the field: the ingests see it at
+once and the other units one cycle later as ``field_abort``. A field is
+active from ``field_start`` until the abort or the cadence unit's
+``field_done``.
 
 field_ingest
 ============
@@ -65,7 +68,8 @@ Parameters: ``SLOT_BITS`` (4 for ref and prev, 3 for cur) and
 +-----------------------+-----+-------+--------------------------------------------------+
 | ``s_tready``          | out |       |                                                  |
 +-----------------------+-----+-------+--------------------------------------------------+
-| ``field_start``,      | in  |       | From the top level and ``register_file``         |
+| ``field_start_next``, | in  |       | From the top level and ``register_file``         |
+| ``field_start``,      |     |       |                                                  |
 | ``field_abort``,      |     |       |                                                  |
 | ``field_lines``,      |     |       |                                                  |
 | ``field_columns``     |     |       |                                                  |
