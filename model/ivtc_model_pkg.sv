@@ -140,6 +140,11 @@ package ivtc_model_pkg;
     bit cadence_break;
     bit [31:0] decision;
 
+    // STATUS follows the last decision word loaded
+    int status_phase;
+    int status_cadence;
+    bit status_lock;
+
     function new();
       reset();
     endfunction
@@ -180,6 +185,9 @@ package ivtc_model_pkg;
       field_class = CLASS_U;
       cadence_break = 0;
       decision = 0;
+      status_phase = 0;
+      status_cadence = 0;
+      status_lock = 0;
     endfunction
 
     function void clear_statistics();
@@ -211,9 +219,9 @@ package ivtc_model_pkg;
       if (address == ADDR_ID) value = ID_VALUE;
       else if (address == ADDR_CONTROL) value = control;
       else if (address == ADDR_STATUS) begin
-        value[2:0] = phase[2:0];
-        value[4:3] = cadence[1:0];
-        value[5] = locked;
+        value[2:0] = status_phase[2:0];
+        value[4:3] = status_cadence[1:0];
+        value[5] = status_lock;
         value[6] = parity;
       end
       else if (address == ADDR_FIELD_SIZE) value = field_size;
@@ -439,7 +447,8 @@ package ivtc_model_pkg;
       in_field = 0;
     endfunction
 
-    // A framing error abandons the field
+    // A framing error abandons the field. STATUS keeps the last decision's
+    // cadence bits, and the next decision reports a lock dropped here.
     function void abandon_field();
       previous_valid = 0;
       if (locked) break_pending = 1;
@@ -557,6 +566,9 @@ package ivtc_model_pkg;
       decision[10:9] = field_class[1:0];
       decision[11] = cadence_break;
       decision[31:16] = this_count[15:0];
+      status_phase = decision[6:4];
+      status_cadence = decision[3:2];
+      status_lock = decision[7];
     endfunction
 
   endclass

@@ -759,14 +759,8 @@ module ivtc_tb;
     send_new(lines, columns, parity, variant++, 0, FAULT_SHORT_LINE, 5 * 4 * columns + 3);
     parity ^= 1;
     wait_done(100);
-    begin
-      bit [31:0] data;
-      reg_read(ADDR_STATUS, data);
-      if (data[5] || data[11:8] != 4'b1001)
-        fail($sformatf("STATUS %08h after a field abandoned while locked: lock must drop, cur and abandon bits set",
-                       data));
-      rc_expected = 0;
-    end
+    rc_expected = 4'b1001;
+    status_expect("after a field abandoned while locked");
     send_same(lines, columns, parity, variant++);
     parity ^= 1;
     wait_done();
@@ -1007,13 +1001,21 @@ module ivtc_tb;
     int moves[4][2];
     cycle_limit = 3000000;
     moves = '{'{32, 4}, '{-32, -4}, '{32, -4}, '{-32, 4}};
-    lines = 24;
-    columns = 6;
+    // Wide enough that a +32 match lies far from the row start, where the
+    // left vector of the predictor is zero
+    lines = 16;
+    columns = 10;
     configure(lines, columns, 256, 4, 2);
     parity = 0;
+    // Each direction starts at half speed, so the co-located vectors reach 16,
+    // the center can climb to its clamp and the vectors to their limits
     for (int m = 0; m < 4; m++)
-      for (int k = 0; k < 4; k++) begin
-        send_motion(lines, columns, parity, 30 * k + 100 * m, 8 * k, moves[m][0], moves[m][1]);
+      for (int k = 0; k < 5; k++) begin
+        int dx;
+        int dy;
+        dx = (k == 0) ? moves[m][0] / 2 : moves[m][0];
+        dy = (k == 0) ? moves[m][1] / 2 : moves[m][1];
+        send_motion(lines, columns, parity, 30 * k + 100 * m, 8 * k, dx, dy);
         parity ^= 1;
       end
     wait_done();
@@ -1182,6 +1184,68 @@ module ivtc_tb;
     histograms_expect("after the histogram fields");
   endtask
 
+  // Random sizes, faults, stream gaps and sink stalls. A missing tuser is only
+  // sent after a complete field, because a stream still discarding an
+  // abandoned field cannot see it.
+  task automatic run_stress();
+    int t;
+    bit after_complete;
+    cycle_limit = 3000000;
+    t = 0;
+    after_complete = 0;
+    for (int batch = 0; batch < 6; batch++) begin
+      int lines;
+      int columns;
+      int beats_per_line;
+      lines = 8 + random.below(20);
+      columns = 2 + random.below(4);
+      beats_per_line = 4 * columns;
+      configure(lines, columns, 100 + random.below(600), 2 + random.below(6), 1 + random.below(3));
+      set_valid_percent(40 + random.below(61));
+      rec_percent = 30 + random.below(71);
+      dec_percent = 20 + random.below(81);
+      rc_expected = 0;
+      for (int k = 0; k < 4; k++) begin
+        int roll;
+        int stream;
+        int line;
+        int beat;
+        fault_t fault;
+        roll = random.below(100);
+        stream = random.below(3);
+        line = random.below(lines);
+        fault = FAULT_NONE;
+        beat = 0;
+        if (roll < 10) begin
+          fault = FAULT_SHORT_LINE;
+          beat = line * beats_per_line + random.below(beats_per_line - 1);
+        end else if (roll < 18) begin
+          fault = FAULT_LONG_LINE;
+          beat = line * beats_per_line + beats_per_line - 1;
+        end else if (roll < 25) begin
+          fault = FAULT_EARLY_TUSER;
+          beat = line * beats_per_line + random.below(beats_per_line);
+          if (beat == 0) beat = 1;
+        end else if (roll < 32 && after_complete) begin
+          fault = FAULT_MISSING_TUSER;
+        end
+        if (fault != FAULT_NONE) begin
+          $display("stress: %s on stream %0d at beat %0d of a %0d x %0d field", fault_name(fault), stream, beat, lines,
+                   columns);
+          rc_expected |= (1 << stream) | ((fault != FAULT_MISSING_TUSER) ? 8 : 0);
+        end
+        send_set(film_field(t, lines, 16 * columns, t % 2), film_field(t - 1, lines, 16 * columns, (t + 1) % 2),
+                 film_field(t - 2, lines, 16 * columns, t % 2), (fault == FAULT_NONE) ? -1 : stream, fault, beat);
+        t++;
+        after_complete = (fault == FAULT_NONE);
+      end
+      send_film(t++, lines, columns);
+      after_complete = 1;
+      wait_done(100);
+      registers_expect($sformatf("after stress batch %0d", batch));
+    end
+  endtask
+
   // Register access that a reset may meet at any phase
   task automatic run_resets();
     int lines;
@@ -1217,8 +1281,10 @@ module ivtc_tb;
       end
       $display("core reset: first beats after release on edges cur %0d prev %0d ref %0d", first_edge[0], first_edge[1],
                first_edge[2]);
+      // The synchronizer releases on edge 2, the beat is judged in the next
+      // cycle and taken on edge 4
       foreach (first_edge[s])
-        if (first_edge[s] != 3) fail($sformatf("stream %0d: first beat after the core reset on edge %0d, not edge 3", s,
+        if (first_edge[s] != 4) fail($sformatf("stream %0d: first beat after the core reset on edge %0d, not edge 4", s,
                                                first_edge[s]));
     end
     while (u_cur.pending() > 1 || u_prev.pending() > 1 || u_ref.pending() > 1) @(posedge clk);
@@ -1391,6 +1457,7 @@ module ivtc_tb;
       "edges": run_edges();
       "parity": run_parity();
       "histogram": run_histogram();
+      "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
