@@ -103,6 +103,12 @@ if {$mode eq "flow"} {
   set test_controls [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_side -max 2.0 $test_controls
   set_input_delay {*}$core_side -min 0.0 $test_controls
+  # Test controls into the core domain get four core periods (37.0 ns). In func both ports are held at 0 by case
+  # analysis, so no such path exists there. They change only in shift, between edges of the 25 MHz shift clock,
+  # so each change has a whole shift period of 40 ns (4.3 core periods) to settle at every flop.
+  set_multicycle_path -setup 4 -from $test_controls -to [get_clocks clk]
+  # Hold stays on the launch edge, as for a single-cycle path, so the flow still repairs hold from these ports
+  set_multicycle_path -hold 3 -from $test_controls -to [get_clocks clk]
   # Test controls into the register domain, bounded at one core period
   set_max_delay 9.0 -ignore_clock_latency -from $test_controls -to [get_clocks reg_clk]
   # Test controls into the register domain, no hold check across the clocks

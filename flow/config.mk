@@ -39,8 +39,14 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
-export DIE_AREA = 0 0 2660.16 1912.68
-export CORE_AREA = 10.08 11.34 2650.08 1901.34
+# Utilization counts the standard cells (spares included) and the macros over the core less the keep-out's part
+# of it, so the core area is (cells + macros) / 0.53 + keep-out. The placed, repaired design holds 1.093 mm2 of
+# cells (1.081 mm2 measured with 124 spare groups, plus 49 groups of 238 um2 to reach a 2.5% spare share) and
+# 2.034 mm2 of macros. The keep-out takes 289.92 x 288.66 um of the core, 0.084 mm2. That gives 5.984 mm2, and at
+# 1.4:1 a core of 2894.40 x 2067.66 um, which is 6030 sites by 547 rows. The placed design then read 53.1% with
+# 1.097 mm2 of cells. It stays within a point of 53% while the cell area stays within about 5% of that.
+export DIE_AREA = 0 0 2914.56 2090.34
+export CORE_AREA = 10.08 11.34 2904.48 2079.00
 export KEEPOUT_SIZE = 300
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -48,6 +54,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_HALO = 20
@@ -58,6 +65,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
@@ -72,8 +81,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # Stage restarts on the project's own scripts
 IVTC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(IVTC_RESULTS)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
-$(IVTC_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/config.mk
+$(IVTC_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/scan_pins.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/bands.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/config.mk
+$(IVTC_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/bands.tcl
 $(IVTC_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/supply_check.tcl
 $(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/spares.tcl
+$(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl

@@ -51,35 +51,32 @@ proc place_side {patterns side from to} {
   }
 }
 
+source [file join [file dirname [info script]] bands.tcl]
+
 # Current field on the west edge of the residual band
-place_side {cur_*} west [expr {$core_y + 585}] [expr {$core_y + 795}]
+lassign $residual_band south north
+place_side {cur_*} west [expr {$core_y + $south + 5}] [expr {$core_y + $north - 5}]
 
 # DMA streams at the north ends of the two corridors
-place_side {ref_*} north [expr {$core_x + 692}] [expr {$core_x + 820}]
-place_side {prev_*} north [expr {$core_x + 1525}] [expr {$core_x + 1842}]
+lassign $corridor west east
+place_side {ref_*} north [expr {$core_x + $west + 6}] [expr {$core_x + $east - 6}]
+lassign $main_corridor west east
+place_side {prev_*} north [expr {$core_x + $west + 13}] [expr {$core_x + $east - 13}]
 
 # Records and decisions on the east edge of the record band
-place_side {rec_*} east [expr {$core_y + 1484}] [expr {$core_y + 1548}]
-place_side {dec_*} east [expr {$core_y + 1418}] [expr {$core_y + 1482}]
+lassign $record_band south north
+set middle [expr {($south + $north) / 2}]
+place_side {rec_*} east [expr {$core_y + $middle + 1}] [expr {$core_y + $north - 2}]
+place_side {dec_*} east [expr {$core_y + $south + 2}] [expr {$core_y + $middle - 1}]
 
-# Register port under the register bridge
-place_side {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*} south [expr {$core_x + 15}] [expr {$core_x + 671}]
+# Register port under the register bridge in column A
+place_side {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*} south [expr {$core_x + 15}] [expr {$core_x + $band_width - 15}]
 
 # Test ports at the foot of the west corridor
-place_side {scan_en test_mode scan_in* scan_out*} south [expr {$core_x + 692}] [expr {$core_x + 820}]
+lassign $corridor west east
+place_side {scan_en test_mode scan_in* scan_out*} south [expr {$core_x + $west + 6}] [expr {$core_x + $east - 6}]
 
 # Clocks and resets at the foot of the main corridor, where the tree's trunk starts
-place_side {rst_n clk reg_clk reg_rst_n} south [expr {$core_x + 1640}] [expr {$core_x + 1730}]
-
-# Scan pins
-# Synthesis left the scan flops' scan pins open. The scan data pin takes the flop's own D until the chains are
-# stitched, so the function is the same in every mode, and the enable is the chip's scan_en.
-set scan_enable [$block findNet scan_en]
-set connected 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
-  [$inst findITerm SCE] connect $scan_enable
-  incr connected
-}
-utl::info FLW 900 "Scan flops: $connected connected to scan_en, scan data on D until stitching."
+lassign $main_corridor west east
+set middle [expr {($west + $east) / 2}]
+place_side {rst_n clk reg_clk reg_rst_n} south [expr {$core_x + $middle - 45}] [expr {$core_x + $middle + 45}]

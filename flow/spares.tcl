@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 # Groups reach 135 um here, so that the cells that repair adds later stay within 150 um of one
 set reach [ord::microns_to_dbu 135]
-set pitch [ord::microns_to_dbu 200]
+# The pitch sets the spare share. At 160 um the groups come to about 2.5% of the placed instances.
+set pitch [ord::microns_to_dbu 160]
 set core [$block getCoreArea]
 
 # Logic cell centres, and the pins where port buffers will go
@@ -33,7 +34,7 @@ proc covered {x y groups reach} {
 }
 
 # Group sites
-# A square grid of 200 um reaches every point within 141 um. Each grid cell's group sits at the centroid of its
+# A square grid of 160 um reaches every point within 113 um. Each grid cell's group sits at the centroid of its
 # own logic, so it never lands on a macro, and the greedy pass below covers what the grid leaves.
 set cells {}
 foreach centre $centres {
@@ -62,9 +63,10 @@ foreach centre $centres {
 
 # Corridor ends
 # The DMA streams enter at the north ends of the two corridors, where late fixes to the ingest logic land.
-set top [expr {[$core yMax] - [ord::microns_to_dbu 240]}]
-foreach corridor {{686 826} {1512 1855}} {
-  lassign $corridor west east
+source [file join [file dirname [info script]] bands.tcl]
+set top [expr {[$core yMax] - [ord::microns_to_dbu [expr {$band_height + 20}]]}]
+foreach span [list $corridor $main_corridor] {
+  lassign $span west east
   set x [expr {[$core xMin] + [ord::microns_to_dbu [expr {($west + $east) / 2.0}]]}]
   lappend groups [list $x $top]
 }

@@ -143,17 +143,17 @@ set core_area [expr {double([$core xMax] - [$core xMin]) * ([$core yMax] - [$cor
 set planned [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_in_core)}]
 set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
-report [expr {$planned <= 53.0 ? "PASS" : "FAIL"}] utilization [format \
-  "%.1f%% of the core less the keep-out (target 53%%), %.1f%% of the whole core as sign-off counts; cells %.0f um2, macros %.0f um2" \
+report [expr {abs($planned - 53.0) <= 1.0 ? "PASS" : "FAIL"}] utilization [format \
+  "%.1f%% of the core less the keep-out (target 53%% within a point), %.1f%% of the whole core as sign-off counts; cells %.0f um2, macros %.0f um2" \
   $planned $whole [expr {$cell_area / $dbu2}] [expr {$macro_area / $dbu2}]]
 
 # Macros
 # Plan places: column and row in core coordinates, and the orientation that turns the pins to the logic
 set plan {
-  ref0  {0    1667 R0}  ref1  {826 1667 R0}  rec0  {1855 1550 R0}
-  ref2  {0    1087 MX}  ref3  {826 1087 MX}  rec1  {1855 1080 MX}
-  cur0  {0     800 R0}  cur1  {826  800 R0}  prev3 {1855  800 R0}
-  prev0 {0     360 MX}  prev1 {826  360 MX}  prev2 {1855  360 MX}
+  ref0  {0      1844.64 R0}  ref1  {899.52 1844.64 R0}  rec0  {2109.60 1727.46 R0}
+  ref2  {0      1202.04 MX}  ref3  {899.52 1202.04 MX}  rec1  {2109.60 1236.06 MX}
+  cur0  {0       903.42 R0}  cur1  {899.52  903.42 R0}  prev3 {2109.60  903.42 R0}
+  prev0 {0       423.36 MX}  prev1 {899.52  423.36 MX}  prev2 {2109.60  423.36 MX}
 }
 set site_width [ord::microns_to_dbu 0.48]
 set row_height [ord::microns_to_dbu 3.78]

@@ -1,0 +1,13 @@
+# Synthesis leaves the scan flops' scan pins open. The scan data pin takes the flop's own D until the chains are
+# stitched, so the function is the same in every mode, and the enable is the chip's scan_en. This runs ahead of
+# the floorplan's check_setup, which would otherwise count each open scan pin as an unconstrained endpoint.
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+set connected 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
+  [$inst findITerm SCE] connect $scan_enable
+  incr connected
+}
+utl::info FLW 900 "Scan flops: $connected connected to scan_en, scan data on D until stitching."
