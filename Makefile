@@ -6,8 +6,12 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ivtc/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/ivtc/base
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/ivtc/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME)
+SIGNOFF_CONFIG = signoff/ivtc.toml
+SIGNOFF_CORES ?= 7
+PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place global-place timing-place check-flow check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan place global-place timing-place endpoint-summary place-image check-flow check-floorplan \
+  check-floorplan-fault signoff-early eco-count ci clean-flow
 
 # Flow stages
 # ORFS keeps a database after every step and restarts from the first one whose inputs changed.
@@ -24,9 +28,16 @@ global-place:
 place:
 	$(ORFS) place
 
-# Slack after placement, slow and fast corners
+# Placed design
 timing-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+endpoint-summary:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_summary.tcl RUN_LOG_NAME_STEM=3_endpoints
+
+place-image:
+	echo 'read_db $(RESULTS)/3_place.odb; write_def $(WORK_HOME)/3_place.def' | openroad -no_init -no_splash
+	$(PYTHON_EXE) scripts/place_image.py $(WORK_HOME)/3_place.def runs/ivtc_placed.png 300
 
 # Checks on the placed design
 check-flow: global-place
@@ -43,6 +54,68 @@ check-floorplan-fault:
 	  > $(WORK_HOME)/faulty_check.txt; test $$? -eq 1
 	grep -E '^FAIL (macro_ref2|pins_current_field) ' $(WORK_HOME)/faulty_check.txt
 	test `grep -cE '^FAIL (macro_ref2|pins_current_field) ' $(WORK_HOME)/faulty_check.txt` -eq 2
+
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# Revision B cone count
+# Both revisions are synthesized with their hierarchy from the same file list, B from a patched copy of rtl/.
+ECO_DIR = build/eco
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TIE_BREAK_NETS = $(foreach bit,0 1 2 3 4 5,'net:u_search_engine.chosen_column[$(bit)]') \
+  $(foreach bit,0 1 2,'net:u_search_engine.chosen_row[$(bit)]')
+
+$(ECO_DIR)/a.json: $(DESIGN_FILES) scripts/eco_synth.ys.tcl
+	mkdir -p $(ECO_DIR)
+	ECO_RTL=rtl ECO_OUT=$@ ECO_FILES="$(DESIGN_FILES)" yosys -q -l $(ECO_DIR)/a.log -c scripts/eco_synth.ys.tcl
+
+$(ECO_DIR)/b.json: $(DESIGN_FILES) $(wildcard eco/*.patch) scripts/eco_synth.ys.tcl
+	rm -rf $(ECO_DIR)/b_rtl
+	mkdir -p $(ECO_DIR)/b_rtl
+	cp -r rtl $(ECO_DIR)/b_rtl/rtl
+	for patch in eco/*.patch; do patch -p1 -d $(ECO_DIR)/b_rtl < $$patch || exit 1; done
+	ECO_RTL=$(ECO_DIR)/b_rtl/rtl ECO_OUT=$@ ECO_FILES="$(DESIGN_FILES)" yosys -q -l $(ECO_DIR)/b.log -c scripts/eco_synth.ys.tcl
+
+eco-count: $(ECO_DIR)/a.json $(ECO_DIR)/b.json
+	python3 scripts/eco_cone.py --base $(ECO_DIR)/a.json --changed $(ECO_DIR)/b.json --top ivtc \
+	  --registers 'net:u_search_engine.*vector_x*' 'net:u_search_engine.*vector_y*' --nets $(TIE_BREAK_NETS) \
+	  > $(ECO_DIR)/cone_tie_break.txt; tie_break=$$?; \
+	python3 scripts/eco_cone.py --base $(ECO_DIR)/a.json --changed $(ECO_DIR)/b.json --top ivtc \
+	  --registers 'net:u_register_file.cadence_break_flag*' 'net:rdata[15]' \
+	  > $(ECO_DIR)/cone_sticky_break.txt; sticky_break=$$?; \
+	echo "tie-break:"; cat $(ECO_DIR)/cone_tie_break.txt; \
+	echo "sticky cadence break:"; cat $(ECO_DIR)/cone_sticky_break.txt; \
+	test $$tie_break -eq 0 && test $$sticky_break -eq 0
+
+# Continuous integration
+# Every step runs even after a failure, and prints one line. Mutants run beside the flow, which takes 8 cores.
+ci:
+	@mkdir -p build/ci; \
+	passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  if "$$@" > build/ci/$$name.log 2>&1; then \
+	    echo "ci: $$name passed"; passed=$$((passed + 1)); \
+	  else \
+	    tail -n 30 build/ci/$$name.log; echo "ci: $$name failed"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	step signoff-bench signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants > build/ci/signoff-mutants.log 2>&1 & \
+	mutants=$$!; \
+	step global-place $(MAKE) --no-print-directory global-place; \
+	step flow-logs scripts/check_flow_logs.sh $(LOGS); \
+	step detail-place $(MAKE) --no-print-directory place; \
+	step signoff-early signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early; \
+	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step check-floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
+	if wait $$mutants; then \
+	  echo "ci: signoff-mutants passed"; passed=$$((passed + 1)); \
+	else \
+	  tail -n 30 build/ci/signoff-mutants.log; echo "ci: signoff-mutants failed"; failed=$$((failed + 1)); \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(WORK_HOME)
