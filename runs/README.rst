@@ -1,0 +1,43 @@
+Runs
+====
+
+Every run takes the block through OpenROAD-flow-scripts with flow/config.mk in build/flow, at the slow and fast
+corners with 8 threads. Timing is read on the placed database at the slow corner (1.08 V, 125 C) by
+make timing-place, with scan flops, clock gates, 5% derates, 250 ps of setup uncertainty and ideal clocks. Hold
+is shown before any hold repair. Cell area is the standard-cell area with spares, followed by the utilization
+over the core less the keep-out. No run has reached the clock tree, so there is no routing overflow or DRC count
+yet.
+
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| Run | Commit    | Stage     | WNS (ns) | TNS (ns)  | Hold (ns) | Overflow   | DRC     | Cell area        |
++=====+===========+===========+==========+===========+===========+============+=========+==================+
+| 001 | e76b5ad   | placement | -3.550   | -2,340.3  | -0.568    | not routed | not run | 1.074 mm2, 63.4% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 002 | 01f12c6   | placement | -2.885   | -12,742.8 | -0.544    | not routed | not run | 1.082 mm2, 63.5% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 003 | a6a8859   | placement | +0.179   | 0         | -0.535    | not routed | not run | 1.081 mm2, 63.5% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 004 | 8a7cd29 + | placement | +0.205   | 0         | -0.443    | not routed | not run | 1.089 mm2, 52.9% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 005 | e1bdcb5 + | placement | +0.060   | 0         | -0.396    | not routed | not run | 1.097 mm2, 53.1% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+
+Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 and 005 the derived
+outline of 2,894.4 x 2,067.66 um. A commit marked + means that the RTL also had changes that were not yet
+committed (the window fetch and register file rework).
+
+Records
+-------
+
+* :doc:`sad_columns`: the SAD column count from trial synthesis.
+* :doc:`001_first_synthesis`: the design is twice the planned size.
+* :doc:`001_keepout_grid`: keep-out blockages, row cutting and supply connections.
+* :doc:`002_scan_swap`: scan flops from synthesis, and the crossings named by register.
+* :doc:`003_placed_timing`: the test controls' multicycle in the flow mode and the placement repair.
+* :doc:`004_outline`: the outline derived from the placed cell area.
+* :doc:`005_spares_vector_stage`: spare pitch, vector stage reserve and a clean check_setup.
+
+The picture ivtc_placed.png shows run 005 after detailed placement, with the macros in blue, the search engine
+in orange, the residual unit in green, the record store in purple, statistics and cadence in teal, registers
+in brown, the ingests and bands in yellow, spares in red and unnamed logic in grey. It is made by
+make place-image.
