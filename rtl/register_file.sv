@@ -131,16 +131,30 @@ module register_file (
     end
   end
 
-  // Field count and the early fields after reset
+  // Field count and the early fields after reset. The start strobe arrives
+  // late, so we count each start one cycle later from a registered copy and
+  // keep the strobe out of the carry chain. Starts are never back to back,
+  // so the count has always caught up by the next start.
   logic [15:0] count;
+  logic        count_step;
   logic [1:0]  fields_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_step <= 1'b0;
       count <= '0;
+    end else begin
+      count_step <= field_start_next;
+      if (count_step) begin
+        count <= count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fields_seen <= '0;
     end else if (field_start_next) begin
-      count <= count + 16'd1;
       if (fields_seen != 2'd2) begin
         fields_seen <= fields_seen + 2'd1;
       end
