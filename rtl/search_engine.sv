@@ -261,32 +261,41 @@ module search_engine #(
     end
   end
 
-  // Pixel feed: pass, block line and pixel of the next slot
+  // Pixel feed: pass, block line and pixel of the next slot. The first line
+  // of a block is aligned into the line register in the cycle after launch,
+  // while the columns are idle, and the feed starts one cycle later.
+  logic       align;
   logic       feeding;
   logic [3:0] feed_pass;
   logic [1:0] feed_line;
   logic [3:0] feed_pixel;
+  logic       feed_first;
   logic       feed_go;
   logic       line_ready;
   logic       load;
-  logic       load_prefetch;
   logic       last_pass_seen;
 
-  assign load = feed_go && feed_pixel == 4'd0;
-  assign load_prefetch = load && feed_pass == 4'd0 && feed_line == 2'd0;
-  assign feed_go = feeding && (feed_pixel != 4'd0 || (feed_pass == 4'd0 && feed_line == 2'd0) || line_ready);
+  assign feed_first = feed_pass == 4'd0 && feed_line == 2'd0;
+  assign feed_go = feeding && (feed_pixel != 4'd0 || feed_first || line_ready);
+  assign load = feed_go && feed_pixel == 4'd0 && !feed_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      align <= 1'b0;
       feeding <= 1'b0;
       feed_pass <= '0;
       feed_line <= '0;
       feed_pixel <= '0;
       last_pass_seen <= 1'b0;
     end else if (clear) begin
+      align <= 1'b0;
       feeding <= 1'b0;
       last_pass_seen <= 1'b0;
     end else begin
+      align <= 1'b0;
+      if (align)
+        feeding <= 1'b1;
+
       if (feed_go) begin
         feed_pixel <= feed_pixel + 4'd1;
         if (feed_pixel == 4'd15) begin
@@ -304,7 +313,7 @@ module search_engine #(
       if (launch) begin
         last_pass_seen <= 1'b0;
         if (next_exists) begin
-          feeding <= 1'b1;
+          align <= 1'b1;
           feed_pass <= '0;
           feed_line <= '0;
           feed_pixel <= '0;
@@ -432,7 +441,7 @@ module search_engine #(
   logic capture;
   logic array_enable;
 
-  assign array_enable = feed_go || difference_valid || accumulate || capture;
+  assign array_enable = align || feed_go || difference_valid || accumulate || capture;
 
   clock_gate u_array_gate (
     .clk       (clk),
@@ -471,8 +480,8 @@ module search_engine #(
     .prefetch_enable (prefetch_enable),
     .prefetch_done   (prefetch_done),
     .feed_pass       (feed_pass),
+    .align           (align),
     .load            (load),
-    .load_prefetch   (load_prefetch),
     .shift           (feed_go && feed_pixel != 4'd0),
     .line_ready      (line_ready),
     .capture         (capture),

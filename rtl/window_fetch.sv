@@ -33,8 +33,8 @@ module window_fetch #(
   input  logic                     prefetch_enable,
   output logic                     prefetch_done,
   input  logic [3:0]               feed_pass,
+  input  logic                     align,
   input  logic                     load,
-  input  logic                     load_prefetch,
   input  logic                     shift,
   output logic                     line_ready,
   output logic                     capture,
@@ -80,9 +80,10 @@ module window_fetch #(
 
   localparam int LINE_BITS = WIDTH * 8;
 
-  localparam logic [1:0] EMPTY   = 2'd0;
-  localparam logic [1:0] FILLING = 2'd1;
-  localparam logic [1:0] READY   = 2'd2;
+  localparam logic [1:0] EMPTY    = 2'd0;
+  localparam logic [1:0] FILLING  = 2'd1;
+  localparam logic [1:0] READY    = 2'd2;
+  localparam logic [1:0] ALIGNING = 2'd3;
 
   localparam logic [1:0] EDGE_NONE  = 2'd0;
   localparam logic [1:0] EDGE_LEFT  = 2'd1;
@@ -257,7 +258,24 @@ module window_fetch #(
     end
   end
 
-  assign capture = tag_valid[2];
+  // Staging shift of each lane, taken with its job
+  logic [3:0] staging_shift [LANES];
+  logic       aligning;
+
+  always_ff @(posedge clk) begin
+    if (job_take && staging_wanted)
+      staging_shift[fetch_lane] <= window_start[3:0];
+  end
+
+  always_comb begin
+    aligning = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (staging_state[lane] == ALIGNING)
+        aligning = 1'b1;
+    end
+  end
+
+  assign capture = tag_valid[2] || aligning;
 
   // Line order and buffer states
   logic capture_last;
@@ -309,13 +327,18 @@ module window_fetch #(
         end
       end
 
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (staging_state[lane] == ALIGNING)
+          staging_state[lane] <= READY;
+      end
+
       if (capture_last && !tag_prefetch[2])
-        staging_state[tag_lane[2]] <= READY;
+        staging_state[tag_lane[2]] <= ALIGNING;
 
       if (capture_last && tag_final[2])
         prefetch_done <= 1'b1;
 
-      if (load && !load_prefetch) begin
+      if (load) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (lane_used(feed_pass, lane))
             staging_state[lane] <= EMPTY;
@@ -358,6 +381,9 @@ module window_fetch #(
   logic [GROUPS*128-1:0] prefetch [3][LANES];
   logic [LINE_BITS-1:0]  line     [LANES];
 
+  // A complete staging line is shifted into place in the cycle after its last
+  // group lands, so the line load is a plain copy. Shifting at load time put
+  // the fanout trees of the shift selects on the line register path.
   always_ff @(posedge array_clk) begin
     if (tag_valid[2]) begin
       if (tag_prefetch[2])
@@ -365,25 +391,28 @@ module window_fetch #(
       else
         staging[tag_lane[2]][tag_read[2]*128 +: 128] <= group_pixels;
     end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (staging_state[lane] == ALIGNING)
+        staging[lane] <= staging[lane] >> {staging_shift[lane], 3'd0};
+    end
   end
 
-  // Line registers, aligned on load and shifted one pixel a cycle
-  logic [3:0] pass_start;
-  logic [4:0] align_shift;
-
-  assign pass_start = 4'(center_x + offset_base(feed_pass[0]));
-  assign align_shift = load_prefetch ? center_shift : {1'b0, pass_start[3:0]};
-
+  // Line registers. The first line of a block is aligned from the prefetch
+  // buffer on a cycle of its own, so its slot select and shift come straight
+  // from the center registers, and later lines are copied from staging.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [GROUPS*128-1:0] source;
-    logic [LINE_BITS-1:0]  aligned;
+    logic [GROUPS*128-1:0] first_source;
+    logic [LINE_BITS-1:0]  first_aligned;
 
-    assign source = load_prefetch ? prefetch[center_slot][lane] : staging[lane];
-    assign aligned = LINE_BITS'(source >> {align_shift, 3'd0});
+    assign first_source = prefetch[center_slot][lane];
+    assign first_aligned = LINE_BITS'(first_source >> {center_shift, 3'd0});
 
     always_ff @(posedge array_clk) begin
-      if (load)
-        line[lane] <= aligned;
+      if (align)
+        line[lane] <= first_aligned;
+      else if (load)
+        line[lane] <= staging[lane][LINE_BITS-1:0];
       else if (shift)
         line[lane] <= {line[lane][LINE_BITS-1 -: 8], line[lane][LINE_BITS-1:8]};
     end
