@@ -102,7 +102,6 @@ package ivtc_model_pkg;
     int starts_since_reset;
     bit no_data;
     bit colo_valid;
-    bit in_field;
 
     // Record memories
     bit [31:0] records[];
@@ -160,7 +159,6 @@ package ivtc_model_pkg;
       parity_load = 1;
       field_count = 0;
       starts_since_reset = 0;
-      in_field = 0;
       previous_valid = 0;
       previous_lines = 0;
       previous_columns = 0;
@@ -264,7 +262,6 @@ package ivtc_model_pkg;
       if (starts_since_reset < 2) starts_since_reset++;
 
       colo_valid = previous_valid && previous_lines == lines && previous_columns == columns;
-      in_field = 1;
 
       if (cur.lines != lines || cur.width != width || prev.lines != lines || prev.width != width
           || reference.lines != lines || reference.width != width)
@@ -444,7 +441,6 @@ package ivtc_model_pkg;
       host_valid = 1;
 
       update_cadence();
-      in_field = 0;
     endfunction
 
     // A framing error abandons the field. STATUS keeps the last decision's
@@ -460,7 +456,6 @@ package ivtc_model_pkg;
       matched32 = 0;
       matched22 = 0;
       foreach (history[k]) history[k] = CLASS_U;
-      in_field = 0;
     endfunction
 
     // Cadence unit

@@ -76,9 +76,6 @@ module ivtc_tb;
   int cur_tag;
   int prev_tag;
   int ref_tag;
-  int cur_beat;
-  int prev_beat;
-  int ref_beat;
   bit cur_faulty;
   bit prev_faulty;
   bit ref_faulty;
@@ -131,7 +128,6 @@ module ivtc_tb;
     .tlast      (cur_tlast),
     .tready     (cur_tready),
     .tag        (cur_tag),
-    .beat_index (cur_beat),
     .faulty     (cur_faulty)
   );
 
@@ -143,7 +139,6 @@ module ivtc_tb;
     .tlast      (prev_tlast),
     .tready     (prev_tready),
     .tag        (prev_tag),
-    .beat_index (prev_beat),
     .faulty     (prev_faulty)
   );
 
@@ -155,7 +150,6 @@ module ivtc_tb;
     .tlast      (ref_tlast),
     .tready     (ref_tready),
     .tag        (ref_tag),
-    .beat_index (ref_beat),
     .faulty     (ref_faulty)
   );
 
@@ -705,7 +699,6 @@ module ivtc_tb;
     bit saw_lock32;
     bit saw_break;
     bit saw_lock22;
-    bit saw_u_in_lock;
     lines = 24;
     columns = 6;
     cycle_limit = 2000000;

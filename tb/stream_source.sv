@@ -7,7 +7,6 @@ module stream_source (
   output logic        tlast,
   input  logic        tready,
   output int          tag,
-  output int          beat_index,
   output bit          faulty
 );
 
@@ -32,7 +31,6 @@ module stream_source (
     tuser = 0;
     tlast = 0;
     tag = -1;
-    beat_index = 0;
     faulty = 0;
   end
 
@@ -73,7 +71,6 @@ module stream_source (
     tuser = user;
     tlast = last;
     tag = job.tag;
-    beat_index = beat;
     faulty = (job.fault != FAULT_NONE) && (beat == job.fault_beat);
     tvalid = 1;
   endfunction
