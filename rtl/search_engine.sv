@@ -441,13 +441,28 @@ module search_engine #(
   logic capture;
   logic array_enable;
 
-  assign array_enable = align || feed_go || difference_valid || accumulate || capture;
+  assign array_enable = feed_go || difference_valid || accumulate || capture;
 
   clock_gate u_array_gate (
     .clk       (clk),
     .enable    (array_enable),
     .test_mode (test_mode),
     .gated_clk (array_clk)
+  );
+
+  // Line clock, on to align a first line, load a later one or shift. The
+  // line registers then need no hold path, and their selects come from
+  // registers rather than from the feed decision.
+  logic line_clk;
+  logic line_enable;
+
+  assign line_enable = align || (feed_go && !(feed_first && feed_pixel == 4'd0));
+
+  clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_enable),
+    .test_mode (test_mode),
+    .gated_clk (line_clk)
   );
 
   // Window lines
@@ -461,6 +476,7 @@ module search_engine #(
   ) u_window_fetch (
     .clk             (clk),
     .array_clk       (array_clk),
+    .line_clk        (line_clk),
     .rst_n           (rst_n),
     .clear           (clear),
     .last_line       (last_line),
@@ -482,7 +498,7 @@ module search_engine #(
     .feed_pass       (feed_pass),
     .align           (align),
     .load            (load),
-    .shift           (feed_go && feed_pixel != 4'd0),
+    .line_start      (feed_pixel == 4'd0),
     .line_ready      (line_ready),
     .capture         (capture),
     .ref_rd_en       (ref_rd_en),

@@ -14,6 +14,7 @@ module window_fetch #(
 ) (
   input  logic                     clk,
   input  logic                     array_clk,
+  input  logic                     line_clk,
   input  logic                     rst_n,
   input  logic                     clear,
   input  logic [8:0]               last_line,
@@ -35,7 +36,7 @@ module window_fetch #(
   input  logic [3:0]               feed_pass,
   input  logic                     align,
   input  logic                     load,
-  input  logic                     shift,
+  input  logic                     line_start,
   output logic                     line_ready,
   output logic                     capture,
   output logic                     ref_rd_en,
@@ -408,12 +409,12 @@ module window_fetch #(
     assign first_source = prefetch[center_slot][lane];
     assign first_aligned = LINE_BITS'(first_source >> {center_shift, 3'd0});
 
-    always_ff @(posedge array_clk) begin
+    always_ff @(posedge line_clk) begin
       if (align)
         line[lane] <= first_aligned;
-      else if (load)
+      else if (line_start)
         line[lane] <= staging[lane][LINE_BITS-1:0];
-      else if (shift)
+      else
         line[lane] <= {line[lane][LINE_BITS-1 -: 8], line[lane][LINE_BITS-1:8]};
     end
 
