@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=edges +seed=3",
       "+test=parity",
-      "+test=histogram"
+      "+test=histogram",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",

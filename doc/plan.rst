@@ -436,11 +436,16 @@ The 3:2 pattern is ``P32 = (N, S, N, S, S)`` and the 2:2 pattern is
 five complete fields, h0 (this field) to h4.
 
 * A 3:2 match at phase q holds when ``h(i) = P32((q - i) mod 5)`` for
-  i = 0 to 4. The five rotations differ, so q is unique.
+  i = 0 to 4, where the place of phase 4 also takes U. The five rotations
+  differ, and at most one place takes U, so q is unique.
 * A 2:2 match at phase q holds when ``h(i) = P22((q - i) mod 2)`` for
   i = 0 to 3.
 
-U never matches. While unlocked, each cadence keeps a run count. A match
+Phase 4 is the third field of a three-field frame. It repeats the first
+field of its frame, which is field n-2, so the search finds a zero vector,
+R0 equals R1 and its blocks come out flat. That field is therefore U on
+clean film and is allowed to be. Everywhere else U never matches. While
+unlocked, each cadence keeps a run count. A match
 whose phase is one after the phase of a match in the previous field adds
 one (saturating at 15). Any other match sets the count to 1, and no match
 sets it to 0. When the 3:2 count reaches LOCK_FIELDS the unit locks to
@@ -455,10 +460,10 @@ decision word and STATUS report a cadence break. A U field keeps the lock.
 
 An abandoned field clears the class history and both run counts and drops
 the lock. It sends no decision word, so a lock dropped this way is
-reported by the cadence-break bit of the next decision word. An abandon
-that arrives while a finished field's decision word still waits for the
-decision link cancels that word. Lock, phase and cadence change in STATUS
-in the cycle the decision word is loaded, so the two always agree.
+reported by the cadence-break bit of the next decision word. STATUS shows
+the lock dropped at once (lock 0, cadence none, phase 0). Otherwise lock,
+phase and cadence change in STATUS in the cycle the decision word is
+loaded, so the two agree.
 
 Decision
 --------

@@ -443,14 +443,17 @@ package ivtc_model_pkg;
       update_cadence();
     endfunction
 
-    // A framing error abandons the field. STATUS keeps the last decision's
-    // cadence bits, and the next decision reports a lock dropped here.
+    // A framing error abandons the field. The lock drops at once, in STATUS
+    // too, and the next decision reports a lock dropped here.
     function void abandon_field();
       previous_valid = 0;
       if (locked) break_pending = 1;
       locked = 0;
       cadence = 0;
       phase = 0;
+      status_lock = 0;
+      status_cadence = 0;
+      status_phase = 0;
       run32 = 0;
       run22 = 0;
       matched32 = 0;
@@ -491,7 +494,7 @@ package ivtc_model_pkg;
         bit hit;
         hit = 1;
         for (int i = 0; i < 5; i++)
-          if (history[i] != pattern32((q - i + 10) % 5)) hit = 0;
+          if (history[i] != pattern32((q - i + 10) % 5) && !((q - i + 10) % 5 == 4 && history[i] == CLASS_U)) hit = 0;
         if (hit) begin
           now32 = 1;
           q32 = q;

@@ -96,11 +96,15 @@ module cadence_detector (
             recent[age] = history[age - 1];
         end
 
+        // The third field of a three-field frame repeats the first, so its
+        // vector is zero and its class is U. That place takes U as well as S.
         for (int candidate = 0; candidate < 5; candidate++) begin
             hits_32[candidate] = 1'b1;
             for (int age = 0; age < 5; age++) begin
                 if (recent[age] != pattern_32(3'((candidate + 5 - age) % 5))) begin
-                    hits_32[candidate] = 1'b0;
+                    if (((candidate + 5 - age) % 5 != 4) || (recent[age] != CLASS_UNDECIDED)) begin
+                        hits_32[candidate] = 1'b0;
+                    end
                 end
             end
         end
