@@ -21,7 +21,7 @@ test or run that covers the fix. Bench runs are named by their plusargs
    * - 1
      - One SRAM read cannot start the next block. The first accumulation needs 33 window pixels in nine 4-pixel words, so one ref macro is read three times and the first pixel arrives in cycle 9 or 10, past the limit of 8.
      - High
-     - The SRAM leaves the loop. The next block's first window line is prefetched during the center-row pass for every center the median can give. The loop is 6 cycles with 2 spare.
+     - The SRAM leaves the loop. The next block's first window line is prefetched during the center-row pass for every center the median can give. The loop is 7 cycles with 1 spare, after the alignment got a cycle of its own for timing.
      - Loop-length assertion in ``search_engine``, active in every bench run; ``test=workload`` throughput
    * - 2
      - A single line register stalls at every line change: 19 changes of 3 or 4 reads cost about 76 cycles against a margin of 24.

@@ -269,6 +269,9 @@ Requests that meet
 | Band write and band read on one macro  | Never on one slot: the release line keeps the   |
 |                                        | writer out of every slot that can still be read |
 +----------------------------------------+-------------------------------------------------+
+| FIELD_COUNT read in the cycle after a  | The read returns the count before that start,   |
+| field start                            | since the counter steps one cycle later         |
++----------------------------------------+-------------------------------------------------+
 | Framing errors on two streams in one   | One abandon, both error bits set                |
 | cycle                                  |                                                 |
 +----------------------------------------+-------------------------------------------------+

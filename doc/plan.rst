@@ -314,10 +314,17 @@ the columns the loop takes at most 8 cycles, and the RTL asserts it.
 | 5     | Line select and pixel alignment from the prefetch buffer into    |
 |       | the line register                                                |
 +-------+------------------------------------------------------------------+
-| 6     | First window pixel at the columns                                |
+| 6     | First block pixel from the block buffer, line register holds     |
 +-------+------------------------------------------------------------------+
-| 7, 8  | Spare                                                            |
+| 7     | First window pixel at the columns                                |
 +-------+------------------------------------------------------------------+
+| 8     | Spare                                                            |
++-------+------------------------------------------------------------------+
+
+The alignment has a cycle of its own (cycle 5), because the shifter from
+the prefetch buffer to the line register was the slowest path of the
+first placement (-1.39 ns). The loop therefore takes 7 cycles with one
+spare.
 
 The SRAM stays out of the loop. The first accumulation needs 48 window
 pixels of one line, and a pixel group of the ref band is 16 pixels, so an
@@ -333,14 +340,17 @@ lines.
 A line feeds the columns for 16 cycles, and the next line needs three or
 four group reads. The line register is therefore double-buffered, and
 every later line of a block is read from the band while the previous one
-is in use. The current block's 64 pixels are read from the cur band ahead
+is in use. Each later line is shifted into place inside its staging buffer
+in the cycle after its last group arrives, so loading the line register is
+a plain copy. The line registers have a clock gate of their own, beside
+the one on the SAD array. The current block's 64 pixels are read from the cur band ahead
 of time into a block buffer.
 
 Throughput
 ----------
 
 At 33 columns a block takes five passes of 64 cycles, 320 cycles of
-accumulation, plus the loop. The budget is 352 cycles per block, so a
+accumulation, plus the loop, 327 cycles in all. The budget is 352 cycles per block, so a
 full field of 2,040 blocks takes at most 718,080 cycles, 6.65 ms of the
 16.7 ms field period of 1080i59.94 (0.72 M of 1.80 M cycles). Cycles per
 block scale inversely with the column count: 17 columns need ten passes
