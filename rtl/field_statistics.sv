@@ -19,6 +19,7 @@ module field_statistics (
     input  logic        field_end,
 
     input  logic [4:0]  hist_addr,
+    input  logic        hist_load,
     output logic [11:0] hist_data,
     output logic [11:0] last_same,
     output logic [11:0] last_new,
@@ -159,10 +160,12 @@ module field_statistics (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hist_data <= '0;
-        end else if (hist_addr[4]) begin
-            hist_data <= host_motion[hist_addr[3:0]];
-        end else begin
-            hist_data <= host_ratio[hist_addr[3:0]];
+        end else if (hist_load) begin
+            if (hist_addr[4]) begin
+                hist_data <= host_motion[hist_addr[3:0]];
+            end else begin
+                hist_data <= host_ratio[hist_addr[3:0]];
+            end
         end
     end
 

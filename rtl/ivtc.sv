@@ -472,6 +472,7 @@ module ivtc #(
 
   // Statistics
   logic [4:0]  hist_addr;
+  logic        hist_load;
   logic [11:0] hist_data;
   logic [11:0] last_same;
   logic [11:0] last_new;
@@ -493,6 +494,7 @@ module ivtc #(
     .stat_vy      (res_vy),
     .field_end    (field_end),
     .hist_addr    (hist_addr),
+    .hist_load    (hist_load),
     .hist_data    (hist_data),
     .last_same    (last_same),
     .last_new     (last_new),
@@ -571,6 +573,7 @@ module ivtc #(
     .cadence            (cadence),
     .cadence_break      (cadence_break),
     .hist_addr          (hist_addr),
+    .hist_load          (hist_load),
     .hist_data          (hist_data),
     .last_same          (last_same),
     .last_new           (last_new),

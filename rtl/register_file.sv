@@ -31,6 +31,7 @@ module register_file (
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [4:0]  hist_addr,
+  output logic        hist_load,
   input  logic [11:0] hist_data,
   input  logic [11:0] last_same,
   input  logic [11:0] last_new,
@@ -62,7 +63,16 @@ module register_file (
   logic write_strobe;
   logic status_read;
 
-  assign access = request_sync && !ack_level && rst_n;
+  // The access waits one cycle after the request is seen, so that the
+  // histogram word is fetched under an enable from the synchronizer.
+  logic request_seen;
+
+  always_ff @(posedge clk) begin
+    request_seen <= request_sync && !ack_level;
+  end
+
+  assign hist_load = request_sync && !ack_level;
+  assign access = request_sync && request_seen && !ack_level && rst_n;
   assign write_strobe = access && req_we;
   assign status_read = access && !req_we && (req_addr == 8'h02);
 
