@@ -10,8 +10,8 @@
 -  /* verilator lint_on UNUSEDSIGNAL */
  
    output logic [4:0]  hist_addr,
-   input  logic [11:0] hist_data,
-@@ -232,7 +229,19 @@
+   output logic        hist_load,
+@@ -256,7 +253,19 @@
    logic [31:0] status;
    logic [31:0] read_value;
  

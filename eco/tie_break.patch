@@ -1,6 +1,6 @@
 --- a/rtl/search_engine.sv
 +++ b/rtl/search_engine.sv
-@@ -391,13 +391,24 @@
+@@ -400,13 +400,24 @@
    logic signed [5:0] center_x;
    logic signed [2:0] center_y;
  
@@ -27,7 +27,7 @@
      end
    end
  
-@@ -506,7 +517,6 @@
+@@ -531,7 +542,6 @@
    );
  
    // SAD columns and argmin
