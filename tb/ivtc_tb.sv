@@ -1287,6 +1287,20 @@ module ivtc_tb;
     send_film(t++, lines, columns);
     wait_done();
 
+    // Core reset between fields, with the DMA streams already waiting at the
+    // next field's tuser beat and the current-field stream still in blanking
+    u_cur.release_tag = sets.size() - 1;
+    send_film(t++, lines, columns);
+    while (!(u_prev.tvalid && u_prev.tuser && u_ref.tvalid && u_ref.tuser)) @(posedge clk);
+    repeat (30) @(posedge clk);
+    if (u_prev.beats_taken == 0 || u_ref.beats_taken == 0) fail("DMA streams idle before the blanking reset");
+    core_reset(8);
+    configure(lines, columns, 256, 4, 2);
+    u_cur.release_tag = 1 << 30;
+    send_film(t++, lines, columns);
+    wait_done();
+    $display("core reset in blanking: streams met on one field set");
+
     // Register resets at every phase of an access, with fields running
     for (int k = 0; k < 3; k++) send_film(t++, lines, columns);
     for (int phase = 0; phase < 24; phase++) begin
