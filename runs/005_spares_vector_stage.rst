@@ -1,7 +1,7 @@
 Spare pitch, vector stage reserve and clean check_setup
 =======================================================
 
-Run 005 is the current placed design. It changes three things against run 004.
+Run 005 changes three things against run 004.
 
 Spare pitch
 -----------
@@ -68,7 +68,7 @@ Before the placement repair the worst path was scan_en into the register bridge 
 one-core-period bound), and after it the worst endpoints are the ingest line counters
 (u_cur_ingest.lines_done, u_prev_ingest.line and beat, +0.06 to +0.07 ns). In the functional view, with
 scan_en and test_mode held at 0, no endpoint fails (make endpoint-summary). Report excerpts are in
-005_place_timing.txt and 005_check_floorplan.txt, and the picture of the placed design in ivtc_placed.png.
+005_place_timing.txt and 005_check_floorplan.txt.
 
 Open points
 -----------

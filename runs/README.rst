@@ -21,8 +21,12 @@ yet.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 005 | e1bdcb5 + | placement | +0.060   | 0         | -0.396    | not routed | not run | 1.097 mm2, 53.1% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 006 | eadfdfb + | placement | +0.151   | 0         | -0.394    | not routed | not run | 1.097 mm2, 53.1% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 007 | 966b06e   | placement | +0.098   | 0         | -0.407    | not routed | not run | 1.098 mm2, 53.1% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
-Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 and 005 the derived
+Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 007 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the RTL also had changes that were not yet
 committed (the window fetch and register file rework).
 
@@ -36,8 +40,9 @@ Records
 * :doc:`003_placed_timing`: the test controls' multicycle in the flow mode and the placement repair.
 * :doc:`004_outline`: the outline derived from the placed cell area.
 * :doc:`005_spares_vector_stage`: spare pitch, vector stage reserve and a clean check_setup.
+* :doc:`007_committed_rtl`: the CI target's duration (run 006) and the committed RTL (run 007).
 
-The picture ivtc_placed.png shows run 005 after detailed placement, with the macros in blue, the search engine
+The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine
 in orange, the residual unit in green, the record store in purple, statistics and cadence in teal, registers
 in brown, the ingests and bands in yellow, spares in red and unnamed logic in grey. It is made by
 make place-image.
