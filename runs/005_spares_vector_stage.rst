@@ -37,6 +37,14 @@ These were the SCD and SCE pins of the 8,472 scan flops, which synthesis leaves 
 hook connected only after ORFS had run check_setup. The connection now runs as a PRE_FLOORPLAN hook
 (flow/scan_pins.tcl), and check_setup is clean.
 
+The log check (scripts/check_flow_logs.sh) was also shown to fail on logs with one fault each: an
+unconstrained endpoint, a port that an SDC command does not find, an open supply pin (FLW-0910 and PSM
+"Unconnected instance"), and a real macro placement run with the keep-out set to 1,000 um and the halo to
+150 um, in which macro_place.tcl reported::
+
+    [WARNING FLW-0904] Illegal macro u_prev_band.g_bank\[2\].u_sram.u_macro: inside the keep-out.
+    FAIL flow logs: constraints that match nothing, untimed paths, illegal macros or open supplies (above)
+
 Results
 -------
 
