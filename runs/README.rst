@@ -41,6 +41,7 @@ Records
 * :doc:`004_outline`: the outline derived from the placed cell area.
 * :doc:`005_spares_vector_stage`: spare pitch, vector stage reserve and a clean check_setup.
 * :doc:`007_committed_rtl`: the CI target's duration (run 006) and the committed RTL (run 007).
+* :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine
 in orange, the residual unit in green, the record store in purple, statistics and cadence in teal, registers
