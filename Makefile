@@ -10,7 +10,7 @@ SIGNOFF_CONFIG = signoff/ivtc.toml
 SIGNOFF_CORES ?= 7
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place global-place timing-place endpoint-summary place-image check-flow check-floorplan \
+.PHONY: synth floorplan place global-place cts global-route route gds timing-place endpoint-summary place-image check-flow check-floorplan \
   check-floorplan-fault signoff-early eco-count ci clean-flow
 
 # Flow stages
@@ -27,6 +27,18 @@ global-place:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+global-route:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
 
 # Placed design
 timing-place:
@@ -47,13 +59,13 @@ check-flow: global-place
 check-floorplan:
 	CHECK_ODB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a database with a macro turned R180 and a current-field pin moved north
+# The check must fail on a database with a macro turned R180, a current-field pin moved north and chain 3 cut
 check-floorplan-fault:
 	CHECK_ODB=$(RESULTS)/3_place.odb FAULTY_ODB=$(WORK_HOME)/faulty_place.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
 	CHECK_ODB=$(WORK_HOME)/faulty_place.odb FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(WORK_HOME)/faulty_check.txt; test $$? -eq 1
-	grep -E '^FAIL (macro_ref2|pins_current_field) ' $(WORK_HOME)/faulty_check.txt
-	test `grep -cE '^FAIL (macro_ref2|pins_current_field) ' $(WORK_HOME)/faulty_check.txt` -eq 2
+	grep -E '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt
+	test `grep -cE '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt` -eq 3
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
@@ -100,9 +112,9 @@ ci:
 	    tail -n 30 build/ci/$$name.log; echo "ci: $$name failed"; failed=$$((failed + 1)); \
 	  fi; \
 	}; \
-	step signoff-bench signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants > build/ci/signoff-mutants.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff-mutants > build/ci/signoff-mutants.log 2>&1 & \
 	mutants=$$!; \
+	step signoff-bench signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench; \
 	step global-place $(MAKE) --no-print-directory global-place; \
 	step flow-logs scripts/check_flow_logs.sh $(LOGS); \
 	step detail-place $(MAKE) --no-print-directory place; \
@@ -110,9 +122,9 @@ ci:
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
 	if wait $$mutants; then \
-	  echo "ci: signoff-mutants passed"; passed=$$((passed + 1)); \
+	  echo "ci: signoff-coverage-mutants passed"; passed=$$((passed + 1)); \
 	else \
-	  tail -n 30 build/ci/signoff-mutants.log; echo "ci: signoff-mutants failed"; failed=$$((failed + 1)); \
+	  tail -n 30 build/ci/signoff-mutants.log; echo "ci: signoff-coverage-mutants failed"; failed=$$((failed + 1)); \
 	fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
