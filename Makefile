@@ -7,7 +7,8 @@ REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/ivtc/base
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/ivtc/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME)
 SIGNOFF_CONFIG = signoff/ivtc.toml
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 3
+MUTANT_CORES ?= 4
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place global-place cts global-route route gds timing-place endpoint-summary place-image check-flow check-floorplan \
@@ -112,7 +113,7 @@ ci:
 	    tail -n 30 build/ci/$$name.log; echo "ci: $$name failed"; failed=$$((failed + 1)); \
 	  fi; \
 	}; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff-mutants > build/ci/signoff-mutants.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_CORES) --only coverage,mutants --out build/signoff-mutants > build/ci/signoff-mutants.log 2>&1 & \
 	mutants=$$!; \
 	step signoff-bench signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench; \
 	step global-place $(MAKE) --no-print-directory global-place; \
