@@ -81,9 +81,14 @@ module block_fetch (
     capture_index[1] <= capture_index[0];
   end
 
+  // Decode the group rather than index the part-select. Yosys writes a
+  // variable part-select as a select of the read data from a negative offset,
+  // which Verilator reads as zero, so the netlist simulation loses the group.
   always_ff @(posedge clk) begin
-    if (capture_valid[1])
-      next_block[capture_index[1]*64 +: 64] <= cur_rd_data;
+    for (int group = 0; group < 8; group++) begin
+      if (capture_valid[1] && capture_index[1] == 3'(group))
+        next_block[group*64 +: 64] <= cur_rd_data;
+    end
   end
 
   // Block in search and hand-off copy

@@ -385,12 +385,17 @@ module window_fetch #(
   // A complete staging line is shifted into place in the cycle after its last
   // group lands, so the line load is a plain copy. Shifting at load time put
   // the fanout trees of the shift selects on the line register path.
+  //
+  // The group is decoded rather than used as a part-select index, as in the
+  // block fetch, so that the netlist from Yosys simulates the write.
   always_ff @(posedge array_clk) begin
-    if (tag_valid[2]) begin
-      if (tag_prefetch[2])
-        prefetch[tag_slot[2]][tag_lane[2]][tag_read[2]*128 +: 128] <= group_pixels;
-      else
-        staging[tag_lane[2]][tag_read[2]*128 +: 128] <= group_pixels;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (tag_valid[2] && tag_read[2] == 2'(group)) begin
+        if (tag_prefetch[2])
+          prefetch[tag_slot[2]][tag_lane[2]][group*128 +: 128] <= group_pixels;
+        else
+          staging[tag_lane[2]][group*128 +: 128] <= group_pixels;
+      end
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
