@@ -64,7 +64,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
@@ -84,7 +84,7 @@ $(IVTC_RESULTS)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
 $(IVTC_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/scan_pins.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/bands.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/config.mk
 $(IVTC_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/bands.tcl
 $(IVTC_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/supply_check.tcl
-$(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/spares.tcl
+$(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_chains.tcl
 $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl

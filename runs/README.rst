@@ -25,10 +25,13 @@ yet.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 007 | 966b06e   | placement | +0.098   | 0         | -0.407    | not routed | not run | 1.098 mm2, 53.1% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 008 | 716bbf3 + | placement | -0.014   | -0.014    | -0.373    | not routed | not run | 1.099 mm2, 53.1% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
-Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 007 the derived
-outline of 2,894.4 x 2,067.66 um. A commit marked + means that the RTL also had changes that were not yet
-committed (the window fetch and register file rework).
+Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 008 the derived
+outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
+committed: the window fetch and register file rework in runs 004 to 006, and the scan stitching in run 008,
+which ran on run 007's RTL.
 
 Records
 -------
@@ -41,6 +44,7 @@ Records
 * :doc:`004_outline`: the outline derived from the placed cell area.
 * :doc:`005_spares_vector_stage`: spare pitch, vector stage reserve and a clean check_setup.
 * :doc:`007_committed_rtl`: the CI target's duration (run 006) and the committed RTL (run 007).
+* :doc:`008_scan_chains`: nine scan chains stitched by location after global placement, and their check.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine

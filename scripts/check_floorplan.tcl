@@ -354,19 +354,160 @@ if {$flops == 0 || $exempt == 0} {
 }
 
 # Scan chains
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { incr stitched }
+# A chain is followed from scan_in[k] through buffers and delay cells to the next scan data pin, and so on
+# until it reaches scan_out[k].
+set cell_kinds {}
+proc cell_kind {master} {
+  if {[dict exists $::cell_kinds [$master getName]]} {
+    return [dict get $::cell_kinds [$master getName]]
   }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  set name [$master getName]
+  if {[string match sg13g2_sdf* $name]} {
+    set kind scan
+  } elseif {$inputs == 1 && $outputs == 1 && ![regexp {df|dl|lgcp} $name]} {
+    set kind [expr {[string match *inv* $name] ? "inverter" : "buffer"}]
+  } else {
+    set kind other
+  }
+  dict set ::cell_kinds $name $kind
+  return $kind
 }
-if {$stitched == 0} {
-  report OPEN scan_chains "not stitched yet: no scan_in port reaches a scan input"
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      switch [cell_kind [$inst getMaster]] {
+        scan {
+          if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found $inst }
+        }
+        buffer - inverter {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set scan_total 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_total }
+}
+set chain_problems {}
+set lengths {}
+set seen {}
+set clock_problems {}
+set clock_nets {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    lappend chain_problems "scan_in\[$chain\] missing"
+    continue
+  }
+  set expected_clock [expr {$chain < 8 ? "clk" : "reg_clk"}]
+  set net [$scan_in getNet]
+  set length 0
+  set last ""
+  set ending ""
+  while {1} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      set ending "chain $chain breaks after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}] with [llength $next] successors"
+      break
+    }
+    set next [lindex $next 0]
+    if {[string match scan_out* $next]} {
+      if {$next ne "scan_out\[$chain\]"} {
+        set ending "chain $chain ends on $next"
+      }
+      break
+    }
+    if {[dict exists $seen $next]} {
+      set ending "chain $chain meets [$next getName] again"
+      break
+    }
+    dict set seen $next $chain
+    incr length
+    set last $next
+    set clock_net [[$next findITerm CLK] getNet]
+    if {![dict exists $clock_nets $clock_net]} {
+      dict set clock_nets $clock_net [clock_port $clock_net]
+    }
+    if {[dict get $clock_nets $clock_net] ne $expected_clock} {
+      lappend clock_problems "[$next getName] in chain $chain on [dict get $clock_nets $clock_net]"
+    }
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set ending "chain $chain breaks at the open output of [$next getName]"
+      break
+    }
+  }
+  if {$ending ne ""} {
+    lappend chain_problems $ending
+    continue
+  }
+  foreach pattern $exempt_patterns {
+    if {$last ne "" && [string match $pattern [$last getName]]} {
+      lappend chain_problems "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+  }
+  dict set lengths $chain $length
+}
+set missing [expr {$scan_total - [dict size $seen]}]
+if {$missing} {
+  lappend chain_problems "$missing of $scan_total scan flops in no chain"
+}
+if {[llength $chain_problems]} {
+  report FAIL scan_chains "[llength $chain_problems] problems: [lrange $chain_problems 0 2]"
 } else {
-  report OPEN scan_chains "$stitched scan inputs on scan_in ports; chain order is checked once stitching lands"
+  report PASS scan_chains "9 chains from scan_in\[k\] to scan_out\[k\] through all $scan_total scan flops, each once"
+}
+report [expr {[llength $clock_problems] ? "FAIL" : "PASS"}] scan_chain_clocks \
+  "[llength $clock_problems] flops off their chain's clock (0 to 7 clk, 8 reg_clk) [lrange $clock_problems 0 2]"
+set core_lengths [lmap chain {0 1 2 3 4 5 6 7} {expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : [continue]}}]
+if {[llength $core_lengths] == 0} {
+  report FAIL scan_chain_lengths "no complete core chain"
+} else {
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+  report [expr {$spread <= 10.0 ? "PASS" : "FAIL"}] scan_chain_lengths [format \
+    "core chains %d to %d flops (spread %.1f%%, 10%% allowed), register chain %s" $shortest $longest $spread \
+    [expr {[dict exists $lengths 8] ? [dict get $lengths 8] : "incomplete"}]]
 }
 
 # Spares

@@ -1,4 +1,4 @@
-# A placed database with two floorplan faults, for the check to catch
+# A placed database with two floorplan faults and a broken scan chain, for the check to catch
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -15,5 +15,27 @@ foreach inst [$block getInsts] {
 # cur_tdata[0] moved to the north edge
 place_pin -pin_name {cur_tdata[0]} -layer Metal2 -location [list 400 [ord::dbu_to_microns [[$block getDieArea] yMax]]] \
   -pin_size {0.2 0.8} -force_to_die_boundary
+
+# Chain 3 cut at its first flop, whose scan data goes back to its own D
+set net [[$block findBTerm {scan_in[3]}] getNet]
+set first NULL
+while {$first eq "NULL"} {
+  set next NULL
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set first [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "A"} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$first eq "NULL" && $next eq "NULL"} {
+    error "scan_in\[3\] reaches no scan flop"
+  }
+  set net $next
+}
+set scan_data [$first findITerm SCD]
+$scan_data disconnect
+$scan_data connect [[$first findITerm D] getNet]
 
 write_db $::env(FAULTY_ODB)
