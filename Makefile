@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 3
 MUTANT_CORES ?= 4
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place global-place cts global-route route gds timing-place endpoint-summary place-image check-flow check-floorplan \
+.PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route endpoint-summary place-image check-flow check-floorplan \
   check-floorplan-fault signoff-early eco-count ci clean-flow
 
 # Flow stages
@@ -44,6 +44,15 @@ gds:
 # Placed design
 timing-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+# Built tree, with placement or global-route parasitics
+timing-cts:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/tree_timing.tcl RUN_LOG_NAME_STEM=4_timing \
+	  TIMING_ODB=4_cts.odb TIMING_SDC=4_cts.sdc TIMING_PARASITICS=placement
+
+timing-route:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/tree_timing.tcl RUN_LOG_NAME_STEM=5_timing \
+	  TIMING_ODB=5_1_grt.odb TIMING_SDC=5_1_grt.sdc TIMING_PARASITICS=global_routing
 
 endpoint-summary:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_summary.tcl RUN_LOG_NAME_STEM=3_endpoints

@@ -2,11 +2,12 @@ Runs
 ====
 
 Every run takes the block through OpenROAD-flow-scripts with flow/config.mk in build/flow, at the slow and fast
-corners with 8 threads. Timing is read on the placed database at the slow corner (1.08 V, 125 C) by
-make timing-place, with scan flops, clock gates, 5% derates, 250 ps of setup uncertainty and ideal clocks. Hold
-is shown before any hold repair. Cell area is the standard-cell area with spares, followed by the utilization
-over the core less the keep-out. No run has reached the clock tree, so there is no routing overflow or DRC count
-yet.
+corners with 8 threads. Timing is read at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5%
+derates and 250 ps of setup uncertainty. On a placed database (make timing-place) the clocks are ideal and hold
+is shown before any hold repair. From the clock tree on (make timing-cts, make timing-route) the clocks are
+propagated, hold has been repaired, and the hold column gives the worse of the two corners. Cell area is the
+standard-cell area with spares, followed by the utilization over the core less the keep-out. No run has been
+routed in detail yet, so there is no DRC count.
 
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | Run | Commit    | Stage     | WNS (ns) | TNS (ns)  | Hold (ns) | Overflow   | DRC     | Cell area        |
@@ -27,11 +28,14 @@ yet.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 008 | 716bbf3 + | placement | -0.014   | -0.014    | -0.373    | not routed | not run | 1.099 mm2, 53.1% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 009 | 716bbf3 + | tree      | +0.066   | 0         | +0.050    | not routed | not run | 1.235 mm2, 55.4% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
-Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 008 the derived
+Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 009 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
 committed: the window fetch and register file rework in runs 004 to 006, and the scan stitching in run 008,
-which ran on run 007's RTL.
+which ran on run 007's RTL. Run 009 continues from run 008's database
+with the tree hooks, before they were committed.
 
 Records
 -------
@@ -45,6 +49,7 @@ Records
 * :doc:`005_spares_vector_stage`: spare pitch, vector stage reserve and a clean check_setup.
 * :doc:`007_committed_rtl`: the CI target's duration (run 006) and the committed RTL (run 007).
 * :doc:`008_scan_chains`: nine scan chains stitched by location after global placement, and their check.
+* :doc:`009_clock_tree`: the clock tree, memory clocks on register leaves, and the repair after it.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine
