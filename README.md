@@ -1,0 +1,74 @@
+# ivtc: motion-compensated inverse telecine analyzer
+
+`ivtc` is the inverse telecine analyzer of a broadcast film-to-file transcoder. It takes the scaler's
+decimated luma (480 x 270 per field) and the two previous fields from the frame store, matches every
+16 x 4 block of field n against field n-2 with a 33-column SAD engine, compares the block with field n-1
+at zero displacement and at half the vector, and decides per field whether the field pairs with the
+previous one, the next one or neither. It reports the 3:2 or 2:2 phase and lock, streams one record per
+block to the deinterlacer and sends one decision word per field. The block is one flat level in IHP SG13G2
+with a 108 MHz core clock, a 50 MHz register clock and twelve kit SRAMs.
+
+![Placed layout, run 007](runs/ivtc_placed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the unit interfaces in [doc/units.rst](doc/units.rst), and the
+review of the plan is [doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+The design is at the trial-netlist stage: synthesized, placed and timed at placement. It is not routed and
+not signed off. Placement figures are from run 007 (commit 966b06e), described in
+[runs/README.rst](runs/README.rst); the later RTL commit 2f60385 changes only how three buffer writes are
+written, not the logic.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Core clock, slow corner at placement | 108 MHz, WNS no worse than -0.46 ns | WNS +0.098 ns, TNS 0 (hold -0.407 ns, not yet repaired) | run 007 |
+| Vector-forming stage reserve | at least 3 ns of setup slack | +5.749 ns | run 007 |
+| Throughput | at most 352 cycles a block | 328 cycles a block | bench `test=workload`, sign-off run on 2f60385 |
+| Size | about 31,000 placed cells (limit 62,000) | 51,388 logic cells after synthesis, 71,808 placed instances | run 007 |
+| SAD columns | legal value nearest 31,000 cells | 33 | [runs/sad_columns.rst](runs/sad_columns.rst) |
+| Utilization | 53%, spares included | 53.1% of the core less the keep-out (52.3% of the whole core) | run 007 |
+| Spares | 2 to 3% of instances, at most 150 um from any logic | 2.33%, 127.2 um | run 007 |
+| Revision B changes | at most 30 gates each | tie-break 38 gates as synthesized (29 mapped by hand), sticky bit 16 | [runs/revision_b_cones.rst](runs/revision_b_cones.rst) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off coverage on 1797c6b |
+| Port budgets, IR drop, DRC, LVS, both modes | as locked | not run (no routed layout) | |
+
+## Test command
+
+    make ci
+
+CI calls it through `.ci/run`, which checks that the tools are installed first. It runs the sign-off
+command on the sources (`lock`, `design`, `bench`, and `coverage` with `mutants` beside the flow), the flow
+through global and detailed placement with a check of its logs (`scripts/check_flow_logs.sh`),
+`signoff run --early` on the placed database, and the floorplan and scan check
+(`scripts/check_floorplan.tcl`) once on the placed database and once on a deliberately damaged copy, where
+it must fail. Its last line is `ci: N passed, M failed`. It takes about 30 minutes on 15 cores.
+
+Other targets: `make synth`, `make place`, `make timing-place`, `make endpoint-summary`,
+`make eco-count` (revision B cone counts), `make place-image`.
+
+## Tools
+
+The project needs the installed `signoff` command, which makes the sign-off checks (only SIGNOFF PASS is
+signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Closed and open
+
+Closed: the specification, interface and review table, the reference model and the self-checking bench
+(ten runs, all passing), the RTL at 33 columns with all twelve macros behind their wrappers, the loop and
+band-collision assertions, constraints by mode, the flow through detailed placement on the derived outline,
+the floorplan and scan check, and the revision B patches with their cone counts.
+
+Open:
+
+- The revision B tie-break synthesizes to 38 gates, over the limit of 30. Mapped by hand onto the spare
+  cell types it is 29 gates, which the metal-only ECO will use.
+- Scan flops are in but the chains are not stitched, so `scan_out` is tied low and `[[inserted]]` lists the
+  scan ports.
+- No clock tree, routing, GDS or full sign-off run yet, so no figure for port budgets, IR drop, DRC or LVS.
+- The design is about twice the planned cell count. The outline was derived from the measured cell area
+  at 53% (core 2,894.4 x 2,067.66 um) and is derived again at RTL freeze.
+- A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
+  streams carry no field number. The specification says so.
