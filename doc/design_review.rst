@@ -57,7 +57,7 @@ test or run that covers the fix. Bench runs are named by their plusargs
      - The SAD band cannot hold the search engine: about 0.27 mm2 of cells before the prefetch buffer in a 220 um band, while the south band sat at 6% density.
      - High
      - Band heights follow each unit's area at about 60% local density. The SAD band is 360 um tall and spreads into the corridors.
-     - Density and congestion at the first placement (run record in ``runs/``)
+     - Placement density and cell area at the first placements (``runs/001_first_synthesis.rst``, ``runs/004_outline.rst``, ``runs/ivtc_placed.png``). Congestion is judged at the first global route, which is not run yet
    * - 9
      - A spare grid of 15-cell groups at 200 um needs about 75 groups, 3.6% of the instances.
      - Medium
@@ -67,7 +67,7 @@ test or run that covers the fix. Bench runs are named by their plusargs
      - Revision B's tie-break needs 31 gates on an 11-bit vector and adds about 2 ns to the loop, using the whole reserve.
      - Medium
      - The best register holds offset indices, so the override forces 9 bits (about 29 gates). The vector stage keeps 3 ns of setup slack.
-     - Revision B cone count in ``runs/`` and the slack of the vector stage at placement
+     - Revision B cone counts (``runs/revision_b_cones.rst``) and the vector stage's slack at placement (``runs/007_committed_rtl.rst``)
    * - 11
      - The outline was sized to a utilization that sign-off does not measure (52% on the whole core), and the keep-out was given in core coordinates.
      - Low
