@@ -400,8 +400,9 @@ With ``S = R0 + R1``, the block is flat when S is below FLAT_LIMIT or S is
 | 3       | flat                  | Flat, or b from 6 to 9 (no preference)     |
 +---------+-----------------------+--------------------------------------------+
 
-The first two fields after a core reset give "no data" because their
-fields n-1 and n-2 may have been sent before the reset.
+The first two field starts after a core reset give "no data", abandoned
+fields included, because their fields n-1 and n-2 may have been sent
+before the reset.
 
 Statistics
 ==========
