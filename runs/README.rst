@@ -41,6 +41,7 @@ Records
 -------
 
 * :doc:`sad_columns`: the SAD column count from trial synthesis.
+* :doc:`mutants_first`: the first mutant runs, a netlist-simulation mismatch and five survivors.
 * :doc:`001_first_synthesis`: the design is twice the planned size.
 * :doc:`001_keepout_grid`: keep-out blockages, row cutting and supply connections.
 * :doc:`002_scan_swap`: scan flops from synthesis, and the crossings named by register.
