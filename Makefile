@@ -12,7 +12,7 @@ MUTANT_CORES ?= 4
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route endpoint-summary place-image check-flow check-floorplan \
-  check-floorplan-fault signoff-early eco-count ci clean-flow
+  check-floorplan-fault signoff-early eco-count xcheck xcheck-fault ci clean-flow
 
 # Flow stages
 # ORFS keeps a database after every step and restarts from the first one whose inputs changed.
@@ -131,6 +131,8 @@ ci:
 	step signoff-early signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early; \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
+	step xcheck $(MAKE) --no-print-directory xcheck; \
+	step xcheck-fault $(MAKE) --no-print-directory xcheck-fault; \
 	if wait $$mutants; then \
 	  echo "ci: signoff-coverage-mutants passed"; passed=$$((passed + 1)); \
 	else \
@@ -138,6 +140,18 @@ ci:
 	fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Four-state check, and the same check on a copy with a flop's reset removed, where it must fail
+xcheck:
+	scripts/xcheck.sh rtl build/xcheck
+
+xcheck-fault:
+	rm -rf build/xcheck-fault
+	mkdir -p build/xcheck-fault/copy
+	cp -r rtl build/xcheck-fault/copy/
+	patch -p1 -d build/xcheck-fault/copy < tests/cases/xcheck_lost_reset.patch
+	! scripts/xcheck.sh build/xcheck-fault/copy/rtl build/xcheck-fault > build/xcheck-fault/check.txt 2>&1
+	grep -q "XCHECK FAIL unknown" build/xcheck-fault/check.txt
 
 clean-flow:
 	rm -rf $(WORK_HOME)
