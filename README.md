@@ -32,6 +32,8 @@ written, not the logic.
 | Spares | 2 to 3% of instances, at most 150 um from any logic | 2.33%, 127.2 um | run 007 |
 | Revision B changes | at most 30 gates each | tie-break 38 gates as synthesized (29 mapped by hand), sticky bit 16 | [runs/revision_b_cones.rst](runs/revision_b_cones.rst) |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off coverage on 1797c6b |
+| Mutants | 26 of 30 overall, 14 of 20 in control | both bars met, 5 survivors listed | [runs/mutants_first.rst](runs/mutants_first.rst) |
+| Four-state reset check | no unknown control output after reset | passes, 4 records and 1 decision known | `make xcheck` |
 | Port budgets, IR drop, DRC, LVS, both modes | as locked | not run (no routed layout) | |
 
 ## Test command
@@ -43,7 +45,9 @@ command on the sources (`lock`, `design`, `bench`, and `coverage` with `mutants`
 through global and detailed placement with a check of its logs (`scripts/check_flow_logs.sh`),
 `signoff run --early` on the placed database, and the floorplan and scan check
 (`scripts/check_floorplan.tcl`) once on the placed database and once on a deliberately damaged copy, where
-it must fail. Its last line is `ci: N passed, M failed`. It takes about 30 minutes on 15 cores.
+it must fail, and the four-state check (`scripts/xcheck.sh`, Icarus) once on the RTL and once on a copy with
+a flop's reset removed, where it must fail. Its last line is `ci: N passed, M failed`. It takes about 30
+minutes on 15 cores.
 
 Other targets: `make synth`, `make place`, `make timing-place`, `make endpoint-summary`,
 `make eco-count` (revision B cone counts), `make place-image`.
