@@ -79,6 +79,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_memories.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
 # Stage restarts on the project's own scripts
 IVTC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(IVTC_RESULTS)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
@@ -89,3 +92,4 @@ $(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spare
 $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
+$(IVTC_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl

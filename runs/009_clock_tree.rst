@@ -31,6 +31,7 @@ Tree
 ----
 
 The tree has 2,385 buffers, all sg13g2_buf_16, and 20 or 21 of them between clk and an ungated register. The
+tree builder also added 877 dummy loads (clkload) to even out its leaves. The
 latencies at the slow corner (rising edge, from scripts/tree_timing.tcl) are:
 
 +------------------------------------+-----------+-----------------+---------+

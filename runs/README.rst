@@ -30,12 +30,15 @@ routed in detail yet, so there is no DRC count.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 009 | 716bbf3 + | tree      | +0.066   | 0         | +0.050    | not routed | not run | 1.235 mm2, 55.4% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 010 | 716bbf3 + | global    | +0.058   | 0         | +0.037    | 0          | not run | 1.240 mm2, 55.5% |
+|     |           | route     |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
-Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 009 the derived
+Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 010 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
 committed: the window fetch and register file rework in runs 004 to 006, and the scan stitching in run 008,
-which ran on run 007's RTL. Run 009 continues from run 008's database
-with the tree hooks, before they were committed.
+which ran on run 007's RTL. Runs 009 and 010 continue from run 008's
+database with the tree and routing hooks, before they were committed.
 
 Records
 -------
@@ -51,6 +54,7 @@ Records
 * :doc:`007_committed_rtl`: the CI target's duration (run 006) and the committed RTL (run 007).
 * :doc:`008_scan_chains`: nine scan chains stitched by location after global placement, and their check.
 * :doc:`009_clock_tree`: the clock tree, memory clocks on register leaves, and the repair after it.
+* :doc:`010_global_route`: layer adjustments for the router, no overflow, and timing at global route.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine

@@ -2,8 +2,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_ODB) $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+
+# Global routes again
+# The database keeps no global routes, and the router estimates no parasitics from a guide file (GRT-0008), so
+# the routes are made again with the flow's own settings.
 if {$::env(TIMING_PARASITICS) eq "global_routing"} {
-  read_guides $::env(RESULTS_DIR)/route.guide
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 estimate_parasitics -$::env(TIMING_PARASITICS)
 
