@@ -140,4 +140,27 @@ package bench_pkg;
     endfunction
   endclass
 
+  // Uncorrelated pixels, so a block matches its own source and nothing else
+  function automatic field_image noise_field(int lines, int width, int seed);
+    field_image image;
+    image = new(lines, width);
+    foreach (image.pixel[k]) image.pixel[k] = mix(seed * 65537 + k) % 256;
+    return image;
+  endfunction
+
+  // Field n with every block copied from field n-2 at its own vector
+  function automatic field_image moved_blocks(field_image source, int vx[], int vy[]);
+    field_image image;
+    int columns;
+    image = new(source.lines, source.width);
+    columns = source.width / 16;
+    for (int y = 0; y < source.lines; y++)
+      for (int x = 0; x < source.width; x++) begin
+        int b;
+        b = (y / 4) * columns + x / 16;
+        image.put(y, x, source.at(y + vy[b], x + vx[b]));
+      end
+    return image;
+  endfunction
+
 endpackage

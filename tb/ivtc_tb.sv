@@ -18,6 +18,8 @@ module ivtc_tb;
     bit started;
     bit decided;
     longint abort_cycle;
+    block_detail_t detail[];
+    bit [31:0] decision;
   endclass
 
   class expected_field;
@@ -183,6 +185,9 @@ module ivtc_tb;
   expected_field last_complete;
   int last_started;
   bit reset_gap;
+  // 3:2 matches and locks by phase, as the model made them
+  bit match32_phase[5] = '{0, 0, 0, 0, 0};
+  bit lock32_phase[5] = '{0, 0, 0, 0, 0};
 
   longint cycle = 0;
   longint reg_cycle = 0;
@@ -297,6 +302,7 @@ module ivtc_tb;
     starts++;
 
     model.start_field(set.cur, set.prev, set.reference);
+    set.detail = model.detail;
     entry = new();
     entry.set = set;
     entry.records = model.records;
@@ -304,7 +310,12 @@ module ivtc_tb;
     entry.columns = model.columns;
     entry.start_cycle = cycle;
     if (set.plan == PLAN_COMPLETE) begin
+      bit locked_before;
+      locked_before = model.locked;
       model.finish_field();
+      if (!locked_before && model.matched32) match32_phase[model.phase32] = 1;
+      if (!locked_before && model.locked && model.cadence == 1) lock32_phase[model.phase] = 1;
+      set.decision = model.decision;
       entry.decision = model.decision;
       for (int k = 0; k < 32; k++) entry.host_words[k] = model.read_register(ADDR_RATIO_HIST + (k / 16) * 16 + k % 16);
       entry.hist_field = model.read_register(ADDR_HIST_FIELD);
@@ -699,6 +710,7 @@ module ivtc_tb;
     bit saw_lock32;
     bit saw_break;
     bit saw_lock22;
+    string sections[5];
     lines = 24;
     columns = 6;
     cycle_limit = 2000000;
@@ -761,6 +773,52 @@ module ivtc_tb;
     if (!saw_lock32 || !saw_break || !saw_lock22)
       fail($sformatf("scenario not reached: 3:2 lock %0d, break %0d, 2:2 lock %0d", saw_lock32, saw_break, saw_lock22));
     $display("cadence: 3:2 lock %0d, break %0d, 2:2 lock %0d", saw_lock32, saw_break, saw_lock22);
+
+    // 3:2 lock at every phase. An abandoned field clears the class history
+    // and each section starts the pattern at another place: LOCK_FIELDS 2
+    // locks at phase 1, LOCK_FIELDS 3 at phases 0, 2, 3 and 4.
+    sections = '{"SNSSNS", "NSNSSN", "SNSSNSN", "NSSNSNS", "SSNSNSS"};
+    foreach (sections[n]) begin
+      int last_tag;
+      configure(lines, columns, 256, 4, (n == 0) ? 2 : 3);
+      send_new(lines, columns, parity, variant++, 0, FAULT_SHORT_LINE, 2 * 4 * columns + 3);
+      parity ^= 1;
+      for (int k = 0; k < sections[n].len(); k++) begin
+        if (sections[n][k] == "S") send_same(lines, columns, parity, variant++);
+        else send_new(lines, columns, parity, variant++);
+        parity ^= 1;
+      end
+      last_tag = sets.size() - 1;
+      // CADENCE_CONFIG and FLAT_LIMIT written while the locking field runs:
+      // it keeps its own values, and the next field is U under the new ones
+      if (n == 1) begin
+        int extra_tag;
+        while (current == null || current.set.tag != last_tag || current.received < 4) @(posedge clk);
+        reg_write(ADDR_CADENCE_CONFIG, (15 << 16) | 4095);
+        reg_write(ADDR_FLAT_LIMIT, 16'hffff);
+        if (current.set.tag != last_tag || current.received == current.records.size())
+          fail("the mid-field configuration writes ended after the field");
+        send_new(lines, columns, parity, variant++);
+        parity ^= 1;
+        extra_tag = sets.size() - 1;
+        wait_done(100);
+        if (sets[last_tag].decision[10:9] == CLASS_U || !sets[last_tag].decision[7])
+          fail($sformatf("model: field set %0d decision %08h, not a classified locking field", last_tag,
+                         sets[last_tag].decision));
+        if (sets[extra_tag].decision[10:9] != CLASS_U || !sets[extra_tag].decision[7])
+          fail($sformatf("model: field set %0d decision %08h, not U under the new limits", extra_tag,
+                         sets[extra_tag].decision));
+      end
+      wait_done(100);
+      $display("3:2 section %s: lock %0d cadence %0d phase %0d", sections[n], model.locked, model.cadence,
+               model.phase);
+      rc_expected = 4'b1001;
+      registers_expect($sformatf("after the 3:2 section %s", sections[n]));
+    end
+    foreach (lock32_phase[q])
+      if (!match32_phase[q] || !lock32_phase[q])
+        fail($sformatf("scenario not reached: 3:2 phase %0d matched %0d, locked %0d", q, match32_phase[q],
+                       lock32_phase[q]));
   endtask
 
   task automatic run_framing();
@@ -846,6 +904,33 @@ module ivtc_tb;
     if (cur_tready || prev_tready || ref_tready) fail("a tready stayed high through a rec_tready stall");
     rec_block = 0;
     wait_done();
+
+    // Long stalls at several points of noise fields, whose best SADs differ
+    // from block to block, so a record must keep its own block's SAD while
+    // the engine hands the next block on
+    begin
+      int first_tag;
+      int differing;
+      int stall_at[4];
+      first_tag = sets.size();
+      stall_at = '{2, 13, 23, 31};
+      for (int k = 0; k < 2; k++)
+        send_set(noise_field(lines, 16 * columns, 800 + 3 * k), noise_field(lines, 16 * columns, 801 + 3 * k),
+                 noise_field(lines, 16 * columns, 802 + 3 * k));
+      for (int k = 0; k < 4; k++) begin
+        while (records_received < (k / 2 + first_tag) * 36 + stall_at[k]) @(posedge clk);
+        repeat (random.below(330)) @(posedge clk);
+        rec_block = 1;
+        repeat (2000 + random.below(1500)) @(posedge clk);
+        rec_block = 0;
+      end
+      wait_done();
+      differing = 0;
+      for (int k = 0; k < 2; k++)
+        for (int b = 1; b < 36; b++)
+          if (sets[first_tag + k].detail[b].sad / 8 != sets[first_tag + k].detail[b - 1].sad / 8) differing++;
+      if (differing < 60) fail($sformatf("scenario not reached: %0d of 70 neighbouring SADs differ", differing));
+    end
 
     // Decisions not taken: one in the link and one field in flight at most
     dec_block = 1;
@@ -1040,6 +1125,98 @@ module ivtc_tb;
     parity ^= 1;
     wait_done();
     registers_expect("after the edge fields");
+
+    run_block_motion();
+    registers_expect("after the per-block motion");
+  endtask
+
+  // Noise fields in which every block has its own vector, so the predictor
+  // meets left, co-located and zero in every order. Each pair of fields also
+  // plants a left vector one or two below a negative co-located one (a
+  // value with bit 1 clear), where the median is the co-located vector and
+  // the block's match lies on the right edge of its window.
+  task automatic run_block_motion();
+    int lines;
+    int columns;
+    int blocks;
+    int fields;
+    int first_tag;
+    // Per pair: row-major block, co-located vector, left vector
+    int plants[3][3][3];
+    int vx[7][18];
+    int vy[7][18];
+    bit order_seen[6];
+    lines = 12;
+    columns = 6;
+    blocks = 18;
+    fields = 7;
+    plants = '{'{'{2, -3, -4}, '{9, -6, -8}, '{16, -2, -4}},
+               '{'{4, -7, -8}, '{8, -11, -12}, '{15, -10, -12}},
+               '{'{3, -14, -16}, '{10, -15, -16}, '{14, -3, -4}}};
+    configure(lines, columns, 256, 4, 2);
+    for (int f = 0; f < fields; f++)
+      for (int b = 0; b < blocks; b++) begin
+        vx[f][b] = random.below(17) - 8;
+        vy[f][b] = random.below(3) - 1;
+      end
+    for (int p = 0; p < 3; p++)
+      for (int k = 0; k < 3; k++) begin
+        int b;
+        b = plants[p][k][0];
+        vx[2 * p][b - 1] = 0;
+        vx[2 * p][b] = plants[p][k][1];
+        vx[2 * p + 1][b - 1] = plants[p][k][2];
+        vx[2 * p + 1][b] = plants[p][k][1] + 16;
+        vy[2 * p][b - 1] = 0;
+        vy[2 * p][b] = 0;
+        vy[2 * p + 1][b - 1] = 0;
+        vy[2 * p + 1][b] = 0;
+      end
+    first_tag = sets.size();
+    for (int f = 0; f < fields; f++) begin
+      field_image reference;
+      int field_vx[];
+      int field_vy[];
+      field_vx = new[blocks];
+      field_vy = new[blocks];
+      foreach (field_vx[b]) begin
+        field_vx[b] = vx[f][b];
+        field_vy[b] = vy[f][b];
+      end
+      reference = noise_field(lines, 16 * columns, 7000 + 3 * f);
+      send_set(moved_blocks(reference, field_vx, field_vy), noise_field(lines, 16 * columns, 7001 + 3 * f),
+               reference);
+    end
+    wait_done();
+
+    // The model must have found the planted vectors
+    for (int p = 0; p < 3; p++)
+      for (int k = 0; k < 3; k++) begin
+        int b;
+        b = plants[p][k][0];
+        if (sets[first_tag + 2 * p].detail[b].vector_x != plants[p][k][1]
+            || sets[first_tag + 2 * p + 1].detail[b - 1].vector_x != plants[p][k][2]
+            || sets[first_tag + 2 * p + 1].detail[b].vector_x != plants[p][k][1] + 16
+            || sets[first_tag + 2 * p + 1].detail[b].center_x != plants[p][k][1])
+          fail($sformatf("scenario not reached: plant at block %0d of field pair %0d", b, p));
+      end
+    // Orders of (left, co-located, zero) in the horizontal median
+    order_seen = '{0, 0, 0, 0, 0, 0};
+    for (int f = 1; f < fields; f++)
+      for (int b = 0; b < blocks; b++) begin
+        int left;
+        int colo;
+        if (b % columns == 0) continue;
+        left = sets[first_tag + f].detail[b - 1].vector_x;
+        colo = sets[first_tag + f - 1].detail[b].vector_x;
+        if (left < colo && colo < 0) order_seen[0] = 1;
+        if (left < 0 && 0 < colo) order_seen[1] = 1;
+        if (colo < left && left < 0) order_seen[2] = 1;
+        if (colo < 0 && 0 < left) order_seen[3] = 1;
+        if (0 < left && left < colo) order_seen[4] = 1;
+        if (0 < colo && colo < left) order_seen[5] = 1;
+      end
+    foreach (order_seen[k]) if (!order_seen[k]) fail($sformatf("scenario not reached: median input order %0d", k));
   endtask
 
   bit seen_vector[4] = '{0, 0, 0, 0};
