@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 3
 MUTANT_CORES ?= 4
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route endpoint-summary place-image check-flow check-floorplan \
+.PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route endpoint-summary place-image route-image check-flow check-floorplan \
   check-floorplan-fault signoff-early eco-count xcheck xcheck-fault ci clean-flow
 
 # Flow stages
@@ -40,6 +40,10 @@ route:
 
 gds:
 	$(ORFS) finish
+
+# The final report's routing picture, scaled down
+route-image:
+	convert $(REPORTS)/final_routing.webp.png -resize 640x -colors 64 runs/ivtc_routed.png
 
 # Placed design
 timing-place:

@@ -82,6 +82,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# Detailed route and fill
+# Fill follows detailed routing, and decap cells dropped in then can break spacing to the wires, so fill takes
+# filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # Stage restarts on the project's own scripts
 IVTC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(IVTC_RESULTS)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl

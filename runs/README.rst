@@ -5,9 +5,9 @@ Every run takes the block through OpenROAD-flow-scripts with flow/config.mk in b
 corners with 8 threads. Timing is read at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5%
 derates and 250 ps of setup uncertainty. On a placed database (make timing-place) the clocks are ideal and hold
 is shown before any hold repair. From the clock tree on (make timing-cts, make timing-route) the clocks are
-propagated, hold has been repaired, and the hold column gives the worse of the two corners. Cell area is the
-standard-cell area with spares, followed by the utilization over the core less the keep-out. No run has been
-routed in detail yet, so there is no DRC count.
+propagated, hold has been repaired, and the hold column gives the worse of the two corners. A routed run is
+timed on extracted parasitics, and its DRC count is the detailed router's. Cell area is the standard-cell area
+with spares, followed by the utilization over the core less the keep-out.
 
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | Run | Commit    | Stage     | WNS (ns) | TNS (ns)  | Hold (ns) | Overflow   | DRC     | Cell area        |
@@ -33,11 +33,14 @@ routed in detail yet, so there is no DRC count.
 | 010 | 716bbf3 + | global    | +0.058   | 0         | +0.037    | 0          | not run | 1.240 mm2, 55.5% |
 |     |           | route     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 011 | 716bbf3 + | detailed  | -1.33    | -1.70     | -0.22     | 0          | 0       | 1.240 mm2, 55.5% |
+|     |           | route     |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
-Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 010 the derived
+Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 011 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
 committed: the window fetch and register file rework in runs 004 to 006, and the scan stitching in run 008,
-which ran on run 007's RTL. Runs 009 and 010 continue from run 008's
+which ran on run 007's RTL. Runs 009 to 011 continue from run 008's
 database with the tree and routing hooks, before they were committed.
 
 Records
@@ -55,9 +58,12 @@ Records
 * :doc:`008_scan_chains`: nine scan chains stitched by location after global placement, and their check.
 * :doc:`009_clock_tree`: the clock tree, memory clocks on register leaves, and the repair after it.
 * :doc:`010_global_route`: layer adjustments for the router, no overflow, and timing at global route.
+* :doc:`011_detailed_route`: a clean detailed route, and extracted timing 1.33 ns short on long nets across a
+  memory row and slow memory write clocks.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine
 in orange, the residual unit in green, the record store in purple, statistics and cadence in teal, registers
 in brown, the ingests and bands in yellow, spares in red and unnamed logic in grey. It is made by
-make place-image.
+make place-image. ivtc_routed.png shows run 011 after detailed routing, as the flow's final report draws it
+(make route-image).
