@@ -66,3 +66,23 @@ Five mutants survived:
 They show gaps in the bench: 3:2 lock at one phase parity only, too few
 orderings of the predictor's inputs, and no register write during a field.
 The tests that answer them are the next work on the bench.
+
+Better tests
+------------
+
+Commit b1b2f18 answers four of the five survivors with bench changes alone:
+the cadence run now locks 3:2 at each of the phases 0 to 4 and writes
+CADENCE_CONFIG and FLAT_LIMIT in the middle of a field (mutants 8 and 94),
+the edges run plants per-block vectors so that the predictor's median sees
+every order of its inputs (mutant 9), and the backpressure run stalls
+``rec_tready`` for 2,000 to 3,500 cycles on noise fields whose consecutive
+blocks have different SADs (mutant 96). The ten runs take 25.3 s of CPU
+together. The third mutant run (481 s) caught 30 of 30 mutants overall and
+19 of 20 in control logic.
+
+Mutant 103 survives and no port-level test can catch it. The record written
+in the abandon cycle lands in the current-field memory of the abandoned
+field, which is never swapped in. The next complete field writes every
+block index that a following field of the same size reads before that
+memory becomes the previous-field memory, and a size change leaves the
+history invalid, so the extra write never reaches a port.

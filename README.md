@@ -32,7 +32,7 @@ written, not the logic.
 | Spares | 2 to 3% of instances, at most 150 um from any logic | 2.33%, 127.2 um | run 007 |
 | Revision B changes | at most 30 gates each | tie-break 38 gates as synthesized (29 mapped by hand), sticky bit 16 | [runs/revision_b_cones.rst](runs/revision_b_cones.rst) |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off coverage on 1797c6b |
-| Mutants | 26 of 30 overall, 14 of 20 in control | both bars met, 5 survivors listed | [runs/mutants_first.rst](runs/mutants_first.rst) |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 (one survivor that no port shows) | [runs/mutants_first.rst](runs/mutants_first.rst), bench at b1b2f18 |
 | Four-state reset check | no unknown control output after reset | passes, 4 records and 1 decision known | `make xcheck` |
 | Port budgets, IR drop, DRC, LVS, both modes | as locked | not run (no routed layout) | |
 
