@@ -34,7 +34,8 @@ written, not the logic.
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off coverage on 1797c6b |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 (one survivor that no port shows) | [runs/mutants_first.rst](runs/mutants_first.rst), bench at b1b2f18 |
 | Four-state reset check | no unknown control output after reset | passes, 4 records and 1 decision known | `make xcheck` |
-| Port budgets, IR drop, DRC, LVS, both modes | as locked | not run (no routed layout) | |
+| Routed timing, slow corner | 108 MHz | WNS -1.33 ns extracted (trial) | run 011 |
+| Port budgets, IR drop, DRC, LVS, both modes | as locked | not run | |
 
 ## Test command
 
@@ -61,18 +62,21 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Closed and open
 
 Closed: the specification, interface and review table, the reference model and the self-checking bench
-(ten runs, all passing), the RTL at 33 columns with all twelve macros behind their wrappers, the loop and
-band-collision assertions, constraints by mode, the flow through detailed placement on the derived outline,
-the floorplan and scan check, and the revision B patches with their cone counts.
+(ten runs, all passing, with coverage and mutants in CI), the RTL at 33 columns with all twelve macros behind
+their wrappers, the loop and band-collision assertions, constraints by mode, the flow through detailed
+placement on the derived outline with the scan chains stitched, the floorplan and scan check, the four-state
+check, and the revision B patches with their cone counts.
 
 Open:
 
 - The revision B tie-break synthesizes to 38 gates, over the limit of 30. Mapped by hand onto the spare
   cell types it is 29 gates, which the metal-only ECO will use.
-- Scan flops are in but the chains are not stitched, so `scan_out` is tied low and `[[inserted]]` lists the
-  scan ports.
-- No clock tree, routing, GDS or full sign-off run yet, so no figure for port budgets, IR drop, DRC or LVS.
+- The layout beyond placement is a trial. Runs 008 to 011 stitch the nine scan chains (8,814 scan flops,
+  core chains of 1,093 to 1,094 flops), build the clock tree, route with no overflow, no routing violation
+  and no antenna violation, and write a GDS, but the extracted slow-corner WNS is -1.33 ns (run 011), so
+  timing is not closed there. No full sign-off run, IR drop, DRC or LVS has been made yet.
 - The design is about twice the planned cell count. The outline was derived from the measured cell area
   at 53% (core 2,894.4 x 2,067.66 um) and is derived again at RTL freeze.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
+- The RTL is not frozen yet.
