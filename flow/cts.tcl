@@ -63,6 +63,10 @@ set ::clock_tree_built 1
 read_sdc $::env(IVTC_SDC)
 estimate_parasitics -placement
 
+# Slew and capacitance
+# The write clock gates moved to their memories before the tree, which stretched their enable nets.
+repair_design_helper
+
 # Setup repair with the vector stage reserve
 # As in the placement repair, the vector registers' clock pins carry 3.1 ns more setup uncertainty for this
 # repair only, so that revision B's tie-break keeps its 3 ns.

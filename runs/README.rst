@@ -36,11 +36,13 @@ with spares, followed by the utilization over the core less the keep-out.
 | 011 | 716bbf3 + | detailed  | -1.33    | -1.70     | -0.22     | 0          | 0       | 1.240 mm2, 55.5% |
 |     |           | route     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 012 | dac5f54 + | tree      | +0.041   | 0         | +0.050    | not routed | not run | not measured     |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
-Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 011 the derived
+Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
 committed: the window fetch and register file rework in runs 004 to 006, and the scan stitching in run 008,
-which ran on run 007's RTL. Runs 009 to 011 continue from run 008's
+which ran on run 007's RTL. Runs 009 to 012 continue from run 008's
 database with the tree and routing hooks, before they were committed.
 
 Records
@@ -60,6 +62,7 @@ Records
 * :doc:`010_global_route`: layer adjustments for the router, no overflow, and timing at global route.
 * :doc:`011_detailed_route`: a clean detailed route, and extracted timing 1.33 ns short on long nets across a
   memory row and slow memory write clocks.
+* :doc:`012_write_clock_gates`: write clock gates moved beside their memories before the tree.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine

@@ -69,6 +69,9 @@ set vector_pins [get_pins {u_search_engine.vector_x*/D u_search_engine.vector_y*
 set vector_path [find_timing_paths -path_delay max -corner slow -to $vector_pins]
 puts [format "vector stage: setup slack %.3f ns at the slow corner" [get_property $vector_path slack]]
 
+# Slew, capacitance and fanout
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # Worst endpoints
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
