@@ -49,5 +49,17 @@ on 10 nets and resized 7 cells.
 In run 012c every memory clock pin, read and write, lies between 3.60 and 3.86 ns, inside the registers'
 range. The tree is 0.15 ns longer than in run 009, because the gates now sit at the memories, away from the
 rest of the tree. Five memory address pins remain over 0.6 ns (u_ref_band.g_bank[3] A_ADDR[5] to [8] at up to
-0.78 ns, and u_prev_band.g_bank[2] B_ADDR[7]). They were not compared with run 009, and run 012c has not been
-routed, so its effect on the extracted timing of run 011 is not known yet.
+0.78 ns, and u_prev_band.g_bank[2] B_ADDR[7]). They were not compared with run 009.
+
+Run 012c was also routed globally (make global-route, 9.6 minutes). It left no overflow (20.3% usage,
+5.56 m), and the flow's report counts no slew violation, against 8 in run 010, all of them write clocks
+there::
+
+    max slew violation count 0
+    max fanout violation count 11
+    worst slack max -0.03
+    clk period_min = 9.29 fmax = 107.63
+
+The repair ended at +0.050 ns for setup and hold, and the antenna jumpers inserted after it (135 on 108 nets)
+moved setup to -0.03 ns. The 11 fanout violations (5 in run 010) were not looked into. Run 012c has not been
+routed in detail, so its effect on run 011's extracted timing is not known yet.

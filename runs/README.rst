@@ -36,7 +36,8 @@ with spares, followed by the utilization over the core less the keep-out.
 | 011 | 716bbf3 + | detailed  | -1.33    | -1.70     | -0.22     | 0          | 0       | 1.240 mm2, 55.5% |
 |     |           | route     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
-| 012 | dac5f54 + | tree      | +0.041   | 0         | +0.050    | not routed | not run | not measured     |
+| 012 | dac5f54 + | global    | -0.03    | -0.03     | +0.050    | 0          | not run | not measured     |
+|     |           | route     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
