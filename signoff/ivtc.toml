@@ -107,4 +107,4 @@ reason = "test_mode holds every reset synchronizer output released in shift"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops before the power grid and the chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "synthesis maps flops to scan flops and flow/scan_chains.tcl stitches nine chains after global placement; the RTL ties scan_out low, and the stitch drives each scan_out from its chain's last flop through a port buffer"

@@ -71,10 +71,11 @@ Open:
 
 - The revision B tie-break synthesizes to 38 gates, over the limit of 30. Mapped by hand onto the spare
   cell types it is 29 gates, which the metal-only ECO will use.
-- The layout beyond placement is a trial. Runs 008 to 011 stitch the nine scan chains (8,814 scan flops,
-  core chains of 1,093 to 1,094 flops), build the clock tree, route with no overflow, no routing violation
-  and no antenna violation, and write a GDS, but the extracted slow-corner WNS is -1.33 ns (run 011), so
-  timing is not closed there. No full sign-off run, IR drop, DRC or LVS has been made yet.
+- The layout beyond placement is a trial. The nine scan chains are stitched in the placement stage (8,814
+  scan flops, core chains of 1,093 to 1,094 flops, run 008), but no shift simulation has run through them.
+  Runs 009 to 012 build the clock tree, route with no overflow, no routing violation and no antenna
+  violation, and write a GDS, but the extracted slow-corner WNS is -1.33 ns (run 011), so timing is not
+  closed there. No full sign-off run, IR drop, DRC or LVS has been made yet.
 - The design is about twice the planned cell count. The outline was derived from the measured cell area
   at 53% (core 2,894.4 x 2,067.66 um) and is derived again at RTL freeze.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
