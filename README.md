@@ -16,8 +16,8 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is at the trial-netlist stage: synthesized, placed and timed at placement. It is not routed and
-not signed off. Placement figures are from run 007 (commit 966b06e), described in
+The design is at the trial-netlist stage: synthesized, placed with its scan chains and timed at placement.
+A first clock tree and routing exist as trials (runs 009 to 012), and nothing is signed off. Placement figures are from run 007 (commit 966b06e), described in
 [runs/README.rst](runs/README.rst); the later RTL commit 2f60385 changes only how three buffer writes are
 written, not the logic.
 
