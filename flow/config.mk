@@ -40,13 +40,14 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
 # Utilization counts the standard cells (spares included) and the macros over the core less the keep-out's part
-# of it, so the core area is (cells + macros) / 0.53 + keep-out. The placed, repaired design holds 1.093 mm2 of
-# cells (1.081 mm2 measured with 124 spare groups, plus 49 groups of 238 um2 to reach a 2.5% spare share) and
-# 2.034 mm2 of macros. The keep-out takes 289.92 x 288.66 um of the core, 0.084 mm2. That gives 5.984 mm2, and at
-# 1.4:1 a core of 2894.40 x 2067.66 um, which is 6030 sites by 547 rows. The placed design then read 53.1% with
-# 1.097 mm2 of cells. It stays within a point of 53% while the cell area stays within about 5% of that.
-export DIE_AREA = 0 0 2914.56 2090.34
-export CORE_AREA = 10.08 11.34 2904.48 2079.00
+# of it, so the core area is (cells + macros) / 0.53 + keep-out. The outline is derived from the routed cell area
+# of run 011 (detailed route on the previous outline of 2894.40 x 2067.66 um): 1.240 mm2 of standard cells
+# (spares, clock tree, hold buffers and antenna diodes included; fill excluded) and 2.034 mm2 of macros. The
+# keep-out takes 289.92 x 288.66 um of the core, 0.084 mm2. That gives 6.262 mm2, and at 1.4:1 a core of
+# 2960.64 x 2113.02 um, which is 6168 sites by 559 rows (53.05% with run 011's cells). The die adds 10.08 um
+# east and west and 11.34 um north and south: 2980.80 x 2135.70 um, 6,366,094.56 um2.
+export DIE_AREA = 0 0 2980.80 2135.70
+export CORE_AREA = 10.08 11.34 2970.72 2124.36
 export KEEPOUT_SIZE = 300
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

@@ -139,7 +139,8 @@ proc make_group {name masters x y} {
       $tie setLocation [expr {$x - $step}] [expr {$y + ($first / 8) * $step}]
       $tie setPlacementStatus PLACED
       lappend fixed $tie
-      set net [odb::dbNet_create $block $tie_name]
+      # The net takes a name of its own: a net named like its cell breaks netlist readers and the SPEF
+      set net [odb::dbNet_create $block ${tie_name}_net]
       [$tie findITerm $port] connect $net
       foreach iterm [lrange $pins $first [expr {$first + 7}]] {
         $iterm connect $net

@@ -2,10 +2,14 @@ include = "signoff/ivtc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's results folder; -D results=... judges a trial run's database in another work folder
+[vars]
+results = "build/flow/results/ihp-sg13g2/ivtc/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ivtc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ivtc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ivtc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
