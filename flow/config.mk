@@ -88,6 +88,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # filler cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Timing ECO on extracted parasitics, ahead of fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+
 # Stage restarts on the project's own scripts
 IVTC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(IVTC_RESULTS)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
@@ -99,3 +102,4 @@ $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
 $(IVTC_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl
+$(IVTC_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route_eco.tcl
