@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 3
 MUTANT_CORES ?= 4
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route endpoint-summary place-image route-image check-flow check-floorplan \
+.PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route endpoint-summary place-image route-image check-flow check-floorplan check-floorplan-final scan-shift scan-shift-fault clock-skew clock-skew-fault power-sources signoff \
   check-floorplan-fault signoff-early eco-count xcheck xcheck-fault ci clean-flow
 
 # Flow stages
@@ -73,6 +73,9 @@ check-flow: global-place
 check-floorplan:
 	CHECK_ODB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
 
+check-floorplan-final:
+	CHECK_ODB=$(RESULTS)/6_final.odb FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
+
 # The check must fail on a database with a macro turned R180, a current-field pin moved north and chain 3 cut
 check-floorplan-fault:
 	CHECK_ODB=$(RESULTS)/3_place.odb FAULTY_ODB=$(WORK_HOME)/faulty_place.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
@@ -80,6 +83,31 @@ check-floorplan-fault:
 	  > $(WORK_HOME)/faulty_check.txt; test $$? -eq 1
 	grep -E '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt
 	test `grep -cE '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt` -eq 3
+
+# Scan shift through every chain of the final netlist, and the same check on copies with a chain cut and a
+# flop's reset held, where it must fail
+scan-shift:
+	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan-shift $(LOGS)/3_3_place_gp.log
+
+scan-shift-fault:
+	tests/cases/scan_shift_break.sh $(RESULTS)/6_final.v build/scan-shift-fault $(LOGS)/3_3_place_gp.log
+
+# Clock tree figures at each corner on the final database
+clock-skew:
+	for corner in slow fast; do \
+	  SKEW_ODB=$(RESULTS)/6_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+	    SKEW_REPORT=$(REPORTS)/clock_skew_$$corner.txt $(OPENROAD) scripts/clock_skew.tcl > $(LOGS)/clock_skew_$$corner.log || exit 1; \
+	  grep -q '^PASS  clock_skew ' $(REPORTS)/clock_skew_$$corner.txt || exit 1; \
+	done
+	grep -hE '_(insertion|skew) |memory_balance_worst|clock_fanout|clock_skew ' $(REPORTS)/clock_skew_slow.txt $(REPORTS)/clock_skew_fast.txt
+
+# The check must fail on a copy whose ref0 read clock comes straight from the clock port
+clock-skew-fault:
+	CHECK_ODB=$(RESULTS)/6_final.odb FAULTY_ODB=$(WORK_HOME)/faulty_final.odb $(OPENROAD) tests/cases/clock_skew_fault.tcl
+	SKEW_ODB=$(WORK_HOME)/faulty_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef SKEW_CORNER=slow \
+	  SKEW_REPORT=$(WORK_HOME)/faulty_skew.txt $(OPENROAD) scripts/clock_skew.tcl > $(WORK_HOME)/faulty_skew.log 2>&1 || true
+	grep -F 'FAIL  memory_balance           u_ref_band.g_bank\[0\].u_sram.u_macro/B_CLK' $(WORK_HOME)/faulty_skew.txt
+	grep -q '^FAIL  clock_skew ' $(WORK_HOME)/faulty_skew.txt
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
@@ -156,6 +184,42 @@ xcheck-fault:
 	patch -p1 -d build/xcheck-fault/copy < tests/cases/xcheck_lost_reset.patch
 	! scripts/xcheck.sh build/xcheck-fault/copy/rtl build/xcheck-fault > build/xcheck-fault/check.txt 2>&1
 	grep -q "XCHECK FAIL unknown" build/xcheck-fault/check.txt
+
+# Supply feed points from the routed database
+power-sources:
+	SOURCES_ODB=$(RESULTS)/6_final.odb SOURCES_OUT=signoff/ivtc.sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+# Sign-off from a clean checkout
+# Every step runs even after a failure and writes one verdict line to build/signoff-verdicts.txt. The flow
+# runs to GDS with the routed-database ECO, the feed points must match the committed ones, then the command
+# runs in full and the project's own scripts follow.
+VERDICTS = build/signoff-verdicts.txt
+SIGNOFF_FULL_CORES ?= 8
+signoff:
+	@mkdir -p build/signoff-logs; \
+	start=$$(date +%s); \
+	echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(VERDICTS); \
+	failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  step_start=$$(date +%s); \
+	  if "$$@" > build/signoff-logs/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s %-22s %5d s  build/signoff-logs/%s.log\n' $$verdict $$name $$(( $$(date +%s) - step_start )) $$name | tee -a $(VERDICTS); \
+	}; \
+	step flow-to-gds $(MAKE) --no-print-directory gds; \
+	step power-sources sh -c '$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/ivtc.sources.toml'; \
+	step signoff sh -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) | tee build/signoff-logs/signoff-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-run.txt'; \
+	step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	step scan-shift-fault $(MAKE) --no-print-directory scan-shift-fault; \
+	step xcheck $(MAKE) --no-print-directory xcheck; \
+	step xcheck-fault $(MAKE) --no-print-directory xcheck-fault; \
+	step floorplan-final $(MAKE) --no-print-directory check-floorplan-final; \
+	step floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
+	step clock-skew $(MAKE) --no-print-directory clock-skew; \
+	step clock-skew-fault $(MAKE) --no-print-directory clock-skew-fault; \
+	grep -E '^SIGNOFF ' build/signoff-logs/signoff-run.txt | tail -n 1 | tee -a $(VERDICTS); \
+	echo "$$failed steps failed, $$(( ($$(date +%s) - start) / 60 )) minutes in all" | tee -a $(VERDICTS); \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(WORK_HOME)

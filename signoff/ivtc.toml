@@ -1,4 +1,4 @@
-include = "signoff/ivtc.limits.toml"
+include = ["signoff/ivtc.limits.toml", "signoff/ivtc.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -10,6 +10,10 @@ results = "build/flow/results/ihp-sg13g2/ivtc/base"
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# The kit's extra DRC rules take over an hour on this die, and a release of over 10,000 cells leaves them out
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
