@@ -604,10 +604,20 @@ macros over the core area less the keep-out, and the outline is sized for
 not the block's area. Sign-off's own figure divides by the whole core and
 reads about one point lower. The check script reports both.
 
-With about 0.6 mm2 of cells and 2.03 mm2 of macros this gives a core of
-about 2,640 x 1,890 um at an aspect of 1.4:1, long east-west. The macros
-stay in R0 or MX with their pins (on the bottom edge) facing the logic
-that they serve.
+The first outline was sized from the planned 0.6 mm2 of cells and 2.03
+mm2 of macros, about 2,640 x 1,890 um at an aspect of 1.4:1, long
+east-west. At RTL freeze the outline is derived again from the routed cell
+area of run 011 (detailed routing on the previous outline): 1.240 mm2 of
+standard cells, with spares, clock tree, hold buffers and antenna diodes
+but no fill, and 2.034 mm2 of macros. At 53% that is 6.178 mm2, and the
+keep-out's part of the core adds 0.084 mm2. At 1.4:1 the core is 2,960.64
+x 2,113.02 um (6,168 sites by 559 rows), and the die, with 10.08 um east
+and west and 11.34 um north and south for the rails, is 2,980.80 x
+2,135.70 um, 6,366,095 um2. The band table below keeps the first outline's
+coordinates. The floorplan scripts scale every band and corridor with the
+outline, so the macro places move with it and the macros keep their size.
+The macros stay in R0 or MX with their pins (on the bottom edge) facing
+the logic that they serve.
 
 +---------------+-----------------+----------------------+------------------+-------------------------+
 | Band          | Rows (y, um)    | Column A             | Column B         | Column C                |

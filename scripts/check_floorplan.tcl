@@ -150,10 +150,10 @@ report [expr {abs($planned - 53.0) <= 1.0 ? "PASS" : "FAIL"}] utilization [forma
 # Macros
 # Plan places: column and row in core coordinates, and the orientation that turns the pins to the logic
 set plan {
-  ref0  {0      1844.64 R0}  ref1  {899.52 1844.64 R0}  rec0  {2109.60 1727.46 R0}
-  ref2  {0      1202.04 MX}  ref3  {899.52 1202.04 MX}  rec1  {2109.60 1236.06 MX}
-  cur0  {0       903.42 R0}  cur1  {899.52  903.42 R0}  prev3 {2109.60  903.42 R0}
-  prev0 {0       423.36 MX}  prev1 {899.52  423.36 MX}  prev2 {2109.60  423.36 MX}
+  ref0  {0      1890.00 R0}  ref1  {918.72 1890.00 R0}  rec0  {2175.84 1772.82 R0}
+  ref2  {0      1232.28 MX}  ref3  {918.72 1232.28 MX}  rec1  {2175.84 1273.86 MX}
+  cur0  {0       929.88 R0}  cur1  {918.72  929.88 R0}  prev3 {2175.84  929.88 R0}
+  prev0 {0       438.48 MX}  prev1 {918.72  438.48 MX}  prev2 {2175.84  438.48 MX}
 }
 set site_width [ord::microns_to_dbu 0.48]
 set row_height [ord::microns_to_dbu 3.78]
