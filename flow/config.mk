@@ -84,9 +84,16 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route and fill
-# Fill follows detailed routing, and decap cells dropped in then can break spacing to the wires, so fill takes
-# filler cells alone.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap and filler cells fill the rows before detailed routing (route_fill.tcl), widest first, since decap cells
+# dropped in after routing can break Metal1 spacing to the wires. The fill stage after the ECO finds the gaps
+# that the ECO left.
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
+
+# Metal fill on Metal1 to TopMetal1 for the kit's density rules. TopMetal2 belongs to the chip, so flow/fill.json
+# is the platform's fill rule set without it.
+export USE_FILL = 1
+export FILL_CONFIG = $(FLOW_DIR)/fill.json
 
 # Timing ECO on extracted parasitics, ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
@@ -102,4 +109,6 @@ $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
 $(IVTC_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl
+$(IVTC_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route_fill.tcl
+$(IVTC_RESULTS)/6_1_fill.odb: $(FLOW_DIR)/fill.json
 $(IVTC_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route_eco.tcl

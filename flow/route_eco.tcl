@@ -48,6 +48,8 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # Cells before the repair
+# The fillers come out so that new and resized cells find room, and go back once these are legal.
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -84,6 +86,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
