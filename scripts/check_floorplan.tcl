@@ -143,9 +143,22 @@ set core_area [expr {double([$core xMax] - [$core xMin]) * ([$core yMax] - [$cor
 set planned [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_in_core)}]
 set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
-report [expr {abs($planned - 53.0) <= 1.0 ? "PASS" : "FAIL"}] utilization [format \
-  "%.1f%% of the core less the keep-out (target 53%% within a point), %.1f%% of the whole core as sign-off counts; cells %.0f um2, macros %.0f um2" \
-  $planned $whole [expr {$cell_area / $dbu2}] [expr {$macro_area / $dbu2}]]
+# The outline holds 53% with the routed cell area. The tree, hold buffers and antenna diodes add about 13% to
+# the placed cells (runs 008 to 011), so a placed database reads up to five points lower.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  set low 52.0
+  set stage "routed"
+} else {
+  set low 48.0
+  set stage "placed"
+}
+report [expr {$planned >= $low && $planned <= 54.0 ? "PASS" : "FAIL"}] utilization [format \
+  "%.1f%% of the core less the keep-out (%s, %.0f%% to 54%%), %.1f%% of the whole core as sign-off counts; cells %.0f um2, macros %.0f um2" \
+  $planned $stage $low $whole [expr {$cell_area / $dbu2}] [expr {$macro_area / $dbu2}]]
 
 # Macros
 # Plan places: column and row in core coordinates, and the orientation that turns the pins to the logic
