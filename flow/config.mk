@@ -84,11 +84,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route and fill
-# Decap and filler cells fill the rows before detailed routing (route_fill.tcl), widest first, since decap cells
-# dropped in after routing can break Metal1 spacing to the wires. The fill stage after the ECO finds the gaps
-# that the ECO left.
+# The ECO before fill (route_eco.tcl) fills the rows with decap and filler cells, widest first, ahead of its own
+# detailed route, since decap cells dropped in after routing can break Metal1 spacing to the wires.
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
 
 # Metal fill on Metal1 to TopMetal1 for the kit's density rules. TopMetal2 belongs to the chip, so flow/fill.json
 # is the platform's fill rule set without it.
@@ -109,6 +107,5 @@ $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
 $(IVTC_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl
-$(IVTC_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route_fill.tcl
 $(IVTC_RESULTS)/6_1_fill.odb: $(FLOW_DIR)/fill.json
 $(IVTC_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route_eco.tcl

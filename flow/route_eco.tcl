@@ -48,8 +48,6 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # Cells before the repair
-# The fillers come out so that new and resized cells find room, and go back once these are legal.
-remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -86,6 +84,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# Decap and filler cells
+# Every gap in the rows is filled before the router runs again, because decap cells dropped into a routed
+# layout can break Metal1 spacing to the wires. Decap cells go first, because the kit's Activ and Metal1
+# density minimums (35%) are out of reach with the narrow filler cells alone.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -116,8 +118,13 @@ if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+# Diodes need room in the rows, so the fillers come out for each round and go back before the router runs
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  remove_fillers
   repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
   detailed_route {*}$route_args
 }
 if {[check_antennas]} {
