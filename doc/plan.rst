@@ -15,8 +15,14 @@ The block is one flat level. The search loop crosses every unit, and a
 metal-only ECO is far simpler on one database than across abstracts, so
 the level's timing is the flat timing and no partition budgets exist.
 
-Ports and registers are specified in :doc:`interface`. The review of this
-plan is kept in :doc:`design_review`.
+The RTL is frozen at its state of commit 2f60385, the last change to
+``rtl/``. From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and the revision B changes stay patches in
+``eco/`` on the frozen RTL.
+
+Ports and registers are specified in :doc:`interface`, and the notes for
+chip integration are in :doc:`integration`. The review of this plan is
+kept in :doc:`design_review`.
 
 Data flow
 =========
