@@ -94,12 +94,15 @@ scan-shift-fault:
 
 # Clock tree figures at each corner on the final database
 clock-skew:
+	@failed=0; \
 	for corner in slow fast; do \
+	  rm -f $(REPORTS)/clock_skew_$$corner.txt; \
 	  SKEW_ODB=$(RESULTS)/6_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef SKEW_CORNER=$$corner \
-	    SKEW_REPORT=$(REPORTS)/clock_skew_$$corner.txt $(OPENROAD) scripts/clock_skew.tcl > $(LOGS)/clock_skew_$$corner.log || exit 1; \
-	  grep -q '^PASS  clock_skew ' $(REPORTS)/clock_skew_$$corner.txt || exit 1; \
-	done
-	grep -hE '_(insertion|skew) |memory_balance_worst|clock_fanout|clock_skew ' $(REPORTS)/clock_skew_slow.txt $(REPORTS)/clock_skew_fast.txt
+	    SKEW_REPORT=$(REPORTS)/clock_skew_$$corner.txt $(OPENROAD) scripts/clock_skew.tcl > $(LOGS)/clock_skew_$$corner.log; \
+	  grep -hE '_(insertion|skew) |FAIL|memory_balance_worst|clock_fanout' $(REPORTS)/clock_skew_$$corner.txt; \
+	  grep -q '^PASS  clock_skew ' $(REPORTS)/clock_skew_$$corner.txt || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # The check must fail on a copy whose ref0 read clock comes straight from the clock port
 clock-skew-fault:

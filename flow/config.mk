@@ -92,6 +92,7 @@ export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 # is the platform's fill rule set without it.
 export USE_FILL = 1
 export FILL_CONFIG = $(FLOW_DIR)/fill.json
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_keepout.tcl
 
 # Timing ECO on extracted parasitics, ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
@@ -107,5 +108,5 @@ $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
 $(IVTC_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl
-$(IVTC_RESULTS)/6_1_fill.odb: $(FLOW_DIR)/fill.json
+$(IVTC_RESULTS)/6_1_fill.odb: $(FLOW_DIR)/fill.json $(FLOW_DIR)/fill_keepout.tcl
 $(IVTC_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route_eco.tcl

@@ -120,8 +120,7 @@ foreach net [$block getNets] {
   }
 }
 foreach fill [$block getFills] {
-  set box [odb::Rect]
-  $fill getRect $box
+  set box [$fill getRect]
   if {[$box xMin] < [lindex $keepout_box 2] && [$box xMax] > $keepout_x && [$box yMin] < $keepout_y} { incr fill_shapes }
 }
 report [expr {$supply_shapes ? "FAIL" : "PASS"}] keepout_grid "$supply_shapes supply shapes in the keep-out"
@@ -384,7 +383,7 @@ proc cell_kind {master} {
   set name [$master getName]
   if {[string match sg13g2_sdf* $name]} {
     set kind scan
-  } elseif {$inputs == 1 && $outputs == 1 && ![regexp {df|dl|lgcp} $name]} {
+  } elseif {$inputs == 1 && $outputs == 1 && ![regexp {df|^sg13g2_dl[lh]|lgcp} $name]} {
     set kind [expr {[string match *inv* $name] ? "inverter" : "buffer"}]
   } else {
     set kind other
@@ -531,9 +530,10 @@ set gates_free {}
 set flops_held {}
 set logic {}
 set instances 0
+# Decap, filler and antenna cells are physical only, so they count neither as instances nor as logic
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [regexp {fill|decap|antenna} [$master getName]]} continue
   incr instances
   set name [$inst getName]
   set box [$inst getBBox]
