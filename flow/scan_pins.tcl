@@ -11,3 +11,6 @@ foreach inst [$block getInsts] {
   incr connected
 }
 utl::info FLW 900 "Scan flops: $connected connected to scan_en, scan data on D until stitching."
+# The netlist as the layout takes it, scan pins connected: sign-off's gate simulation and equivalence read it
+# in place of 1_2_yosys.v, whose open scan pins simulate as unknown.
+write_verilog $::env(RESULTS_DIR)/1_3_scan_pins.v

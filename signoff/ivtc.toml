@@ -7,7 +7,8 @@ patience = 3
 results = "build/flow/results/ihp-sg13g2/ivtc/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+# synthesis with the scan pins connected (flow/scan_pins.tcl)
+synth = "$results/1_3_scan_pins.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -96,7 +97,7 @@ reason = "four-phase request and acknowledge levels and the core-in-reset flag, 
 # Data held stable while the handshake crosses
 [[crossing]]
 scheme = "qualified"
-from = ["rdata", "req_we", "req_addr", "req_wdata"]
+from = ["rdata", "req_we", "req_addr", "req_wdata", "u_register_bridge.req_addr"]
 reason = "the core's read data and the bridge's request fields stay stable until the level that enables their capture has crossed"
 
 [[crossing]]
@@ -116,3 +117,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis maps flops to scan flops and flow/scan_chains.tcl stitches nine chains after global placement; the RTL ties scan_out low, and the stitch drives each scan_out from its chain's last flop through a port buffer"
+
+[[allow]]
+what = "constant_output"
+names = ["dec_data[12]", "dec_data[13]", "dec_data[14]", "dec_data[15]"]
+reason = "decision word bits 15:12 are specified as 0 (doc/interface.rst, Decision word)"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register has bits 31, 29 or 28 set: the widest field ends at bit 27 (VERDICT_COUNT) and the ID word 0x49565443 has only bit 30 set among them (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 20 (FIELD_SIZE COLUMNS, bits 20:16), so write data bits 31:21 are ignored (doc/interface.rst, Registers)"

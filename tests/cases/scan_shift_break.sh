@@ -61,6 +61,7 @@ first_net, second_net = connection(first, "SCD"), connection(second, "SCD")
 replace(first, "SCD", second_net)
 replace(second, "SCD", first_net)
 open(f"{work}/cut_chain.v", "w").write("\n".join(lines))
+open(f"{work}/cut_chain.expected", "w").write(f"{len(flops) - 500}\n")
 print(f"cut_chain.v: SCD of {flops[100]} and {flops[600]} swapped, chain {cut_chain} keeps "
       f"{len(flops) - 500} of {len(flops)} flops")
 replace(first, "SCD", first_net)
@@ -76,13 +77,14 @@ open(f"{work}/held_reset.v", "w").write("\n".join(lines))
 print(f"held_reset.v: RESET_B of {flop} on {tie}")
 EOF
 
-# The check must reject both
+# The check must reject both, the cut chain with the count of flops that it keeps
 failures=0
+kept=$(cat "$work/cut_chain.expected")
 scripts/scan_shift.sh "$work/cut_chain.v" "$work/cut_chain" "$flow_log" > "$work/cut_chain.txt" 2>&1
 status=$?
 grep -E "^(problem|SCAN)" "$work/cut_chain.txt"
 if [ $status -ne 0 ] && grep -q "^SCAN CHAINS FAIL" "$work/cut_chain.txt" \
-    && grep -q "^problem: chain $cut_chain: netlist has 593 flops" "$work/cut_chain.txt" \
+    && grep -q "^problem: chain $cut_chain: netlist has $kept flops from " "$work/cut_chain.txt" \
     && grep -q "^problem: core chains differ by 501 flops" "$work/cut_chain.txt"; then
   echo "fault case cut_chain: rejected as expected"
 else
