@@ -39,12 +39,29 @@ with spares, followed by the utilization over the core less the keep-out.
 | 012 | dac5f54 + | global    | -0.03    | -0.03     | +0.050    | 0          | not run | not measured     |
 |     |           | route     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 013 | debd9e0 + | routed,   | -1.19    | -18.89    | +0.053    | 0          | 0       | 1.244 mm2, 53.1% |
+|     |           | ECO       |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 014 | c1021d2   | detailed  | stopped  |           |           | 0          | not run | not measured     |
+|     |           | route     |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 015 | debd9e0 + | fill      | as 013   | as 013    | as 013    | 0          | 0       | 1.244 mm2, 53.1% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 016 | 46011f7   | sign-off  | -1.768   | -29.47    | +0.048    | 0          | 0       | 1.244 mm2, 53.1% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
 committed: the window fetch and register file rework in runs 004 to 006, and the scan stitching in run 008,
 which ran on run 007's RTL. Runs 009 to 012 continue from run 008's
-database with the tree and routing hooks, before they were committed.
+database with the tree and routing hooks, before they were committed. Run 013 is the first run on the
+outline derived at RTL freeze (core 2,960.64 x 2,113.02 um), through the routed-database ECO to GDS, with
+the ECO and fill changes that commits fcc5bdb to 964e0dc then committed; its
+figures are the flow's final report, on nominal extraction. Its build folder is gone, and run 016 rebuilt
+it with equal figures. Run 015 took run 013's routed database through fill again with flow/fill_keepout.tcl
+before it was committed. Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
+(slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
+kit's deck finds 15 density violations (016_make_signoff.rst).
 
 Records
 -------
@@ -64,10 +81,16 @@ Records
 * :doc:`011_detailed_route`: a clean detailed route, and extracted timing 1.33 ns short on long nets across a
   memory row and slow memory write clocks.
 * :doc:`012_write_clock_gates`: write clock gates moved beside their memories before the tree.
+* :doc:`013_first_signoff_trial`: the first sign-off trial on run 011, the routed-database ECO, and the
+  outline derived again.
+* :doc:`014_decap_before_route`: decap cells before detailed routing left no room for antenna diodes.
+* :doc:`015_fill_keepout`: metal fill taken out of the keep-out.
+* :doc:`016_make_signoff`: make signoff from a clean checkout, 156 minutes, the sign-off command's eight
+  failures and what each needs.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine
 in orange, the residual unit in green, the record store in purple, statistics and cadence in teal, registers
 in brown, the ingests and bands in yellow, spares in red and unnamed logic in grey. It is made by
-make place-image. ivtc_routed.png shows run 011 after detailed routing, as the flow's final report draws it
+make place-image. ivtc_routed.png shows run 016 after fill, as the flow's final report draws it
 (make route-image).
