@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 352
+
+# Outline fixed at RTL freeze: 53% utilization over the core less the keep-out gives a die of
+# 2,980.80 x 2,135.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 6366100
