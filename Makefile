@@ -11,7 +11,10 @@ SIGNOFF_CORES ?= 3
 MUTANT_CORES ?= 4
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route endpoint-summary place-image route-image check-flow check-floorplan check-floorplan-final scan-shift scan-shift-fault clock-skew clock-skew-fault power-sources signoff \
+# Revision B, fill and hand-off stages
+include $(wildcard mk/*.mk)
+
+.PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route stage-timing endpoint-summary place-image route-image check-flow check-floorplan check-floorplan-final scan-shift scan-shift-fault clock-skew clock-skew-fault power-sources signoff \
   check-floorplan-fault signoff-early eco-count xcheck xcheck-fault ci clean-flow
 
 # Flow stages
@@ -57,6 +60,28 @@ timing-cts:
 timing-route:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/tree_timing.tcl RUN_LOG_NAME_STEM=5_timing \
 	  TIMING_ODB=5_1_grt.odb TIMING_SDC=5_1_grt.sdc TIMING_PARASITICS=global_routing
+
+# Worst path of each class at one stage, on the parasitics that the stage has: make stage-timing STAGE=grt
+STAGE ?= grt
+STAGE_ODB_place = 3_place.odb
+STAGE_ODB_cts = 4_cts.odb
+STAGE_ODB_grt = 5_1_grt.odb
+STAGE_ODB_route = 5_2_route.odb
+STAGE_ODB_final = 6_final.odb
+STAGE_SDC_place = 3_place.sdc
+STAGE_SDC_cts = 4_cts.sdc
+STAGE_SDC_grt = 5_1_grt.sdc
+STAGE_SDC_route = 5_1_grt.sdc
+STAGE_SDC_final = 6_final.sdc
+STAGE_PARASITICS_place = placement
+STAGE_PARASITICS_cts = placement
+STAGE_PARASITICS_grt = global_routing
+STAGE_PARASITICS_route = extracted
+STAGE_PARASITICS_final = extracted
+stage-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_timing.tcl RUN_LOG_NAME_STEM=stage_timing_$(STAGE) \
+	  TIMING_STAGE=$(STAGE) TIMING_ODB=$(STAGE_ODB_$(STAGE)) TIMING_SDC=$(STAGE_SDC_$(STAGE)) \
+	  TIMING_PARASITICS=$(STAGE_PARASITICS_$(STAGE)) TIMING_REPORT=$(REPORTS)/stage_timing_$(STAGE).txt
 
 endpoint-summary:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_summary.tcl RUN_LOG_NAME_STEM=3_endpoints

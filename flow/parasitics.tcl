@@ -1,0 +1,32 @@
+# Wire and via parasitics for every stage's estimates, by corner
+# The layer values are the platform's, fitted to the kit's extraction rules. Sign-off extracts with those rules
+# and then scales wire capacitance by 1.12 at the slow corner and 0.88 at the fast one, so the estimates carry
+# the same spread. Sign-off also gives every cut the technology LEF's 20 ohms, where the platform's estimates
+# use 2, and a long net through the corridors has dozens of cuts.
+set layer_values {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set wire_values {
+  signal 2.07259E-03 1.73072E-04
+  clock 2.48603E-03 1.44812E-04
+}
+
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} $layer_values {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  foreach {kind resistance capacitance} $wire_values {
+    set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+}
+
+# Cuts, in kilohms
+foreach via {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $via -resistance 2.0E-2
+}
+set_layer_rc -via TopVia1 -resistance 0.4E-3
+set_layer_rc -via TopVia2 -resistance 0.22E-3
