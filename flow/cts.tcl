@@ -63,6 +63,88 @@ set ::clock_tree_built 1
 read_sdc $::env(IVTC_SDC)
 estimate_parasitics -placement
 
+# Memory clock balance
+# A memory's clock must arrive within 0.25 ns of the registers within 150 um of its pin. A write port's clock
+# comes through its clock gate, which adds about 0.3 ns to the leaf that feeds it, and a read port's pin can
+# hang at the end of a long leaf wire. Where a pin (or its gate) arrives more than 0.1 ns late, it moves to the
+# net that drives its leaf buffer, one buffer earlier, as long as that net stays within the fanout limit of 8.
+proc clock_arrival {pin_name} {
+  set latest ""
+  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set value [[$paths next] arrival]
+    if {$latest eq "" || $value > $latest} { set latest $value }
+  }
+  $paths finish
+  return [expr {$latest eq "" ? "" : $latest * 1e9}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+set register_clocks {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} continue
+  lassign [[$inst findITerm CLK] getAvgXY] ok x y
+  lappend register_clocks [list "[$inst getName]/CLK" $x $y]
+}
+
+# Arrivals are read only once the timer is up to date
+sta::worst_slack -max
+set radius [ord::microns_to_dbu 150]
+set register_arrivals [dict create]
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  foreach mterm {A_CLK B_CLK} {
+    set pin [$memory findITerm $mterm]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set pin_name "[$memory getName]/$mterm"
+    lassign [$pin getAvgXY] ok x y
+    set near {}
+    foreach register $register_clocks {
+      lassign $register name rx ry
+      if {hypot($rx - $x, $ry - $y) > $radius} continue
+      if {![dict exists $register_arrivals $name]} {
+        dict set register_arrivals $name [clock_arrival $name]
+      }
+      set value [dict get $register_arrivals $name]
+      if {$value ne ""} {
+        lappend near $value
+      }
+    }
+    if {![llength $near]} continue
+    set target [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+
+    # The pin itself, or the gate in front of it
+    set mover $pin
+    set driver [net_driver [$pin getNet]]
+    if {$driver ne "NULL" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+      set mover [[$driver getInst] findITerm CLK]
+    }
+    for {set level 0} {$level < 3} {incr level} {
+      set offset [expr {[clock_arrival $pin_name] - $target}]
+      if {$offset <= 0.1} break
+      set leaf [net_driver [$mover getNet]]
+      if {$leaf eq "NULL" || ![string match sg13g2_buf* [[[$leaf getInst] getMaster] getName]]} break
+      set parent [[[$leaf getInst] findITerm A] getNet]
+      if {$parent eq "NULL" || [load_count $parent] >= 8} break
+      $mover disconnect
+      $mover connect $parent
+      estimate_parasitics -placement
+      sta::worst_slack -max
+    }
+    utl::info FLW 944 [format "%s at %+.3f ns from the mean of %d registers nearby." $pin_name \
+      [expr {[clock_arrival $pin_name] - $target}] [llength $near]]
+  }
+}
+
 # Slew and capacitance
 # The write clock gates moved to their memories before the tree, which stretched their enable nets.
 repair_design_helper
