@@ -8,30 +8,24 @@ set_propagated_clock [all_clocks]
 
 # Extraction
 # Extraction rewrites the routed wires in a form that the detailed router then rejects (DRT-1010), so it runs
-# on the saved database in a session of its own. The kit's extraction rules are nominal. Sign-off times the
-# slow corner with 12% more wire capacitance and the fast corner with 12% less, so the repair reads the same
-# spread.
-proc scale_spef {source target factor} {
-  exec awk -v factor=$factor {
-    /^\*D_NET/ { $3 = sprintf("%.6g", $3 * factor); print; next }
-    /^\*CAP/ { capacitance = 1; print; next }
-    /^\*(RES|END|CONN)/ { capacitance = 0 }
-    capacitance && NF >= 3 { $NF = sprintf("%.6g", $NF * factor) }
-    { print }
-  } $source > $target
-}
+# on the saved database in a session of its own. It follows sign-off's: the kit's rules with the technology
+# LEF's cut resistances (20 ohms on Via1 to Via4), and wire capacitance scaled by 1.12 at the slow corner and
+# 0.88 at the fast one.
 set spef [file join $::env(OBJECTS_DIR) route_eco.spef]
 set script [open $spef.tcl w]
 puts $script "read_db [file join $::env(RESULTS_DIR) 5_2_route.odb]"
+puts $script {foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}}
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
 puts $script "write_spef $spef"
 close $script
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $spef.tcl > $spef.log 2>@1
-scale_spef $spef $spef.slow 1.12
-scale_spef $spef $spef.fast 0.88
-read_spef -corner slow $spef.slow
-read_spef -corner fast $spef.fast
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
+  read_spef -corner $corner $spef.$corner
+}
 file delete $spef $spef.slow $spef.fast
 
 proc routed_figures {label} {
@@ -56,7 +50,7 @@ foreach inst [$block getInsts] {
 # Repair
 # Slew, capacitance and fanout first, then setup with the vector stage reserve and hold at both corners. The
 # slack margins are the flow's own (0.05 ns). Slew and capacitance keep 20% in hand, because the antenna
-# diodes that the router adds after this repair load some of the long nets again.
+# diodes added below load some of the long nets again.
 source [file join $::env(FLOW_DIR) global_route.tcl]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -84,14 +78,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-# Decap and filler cells
-# Every gap in the rows is filled before the router runs again, because decap cells dropped into a routed
-# layout can break Metal1 spacing to the wires. Decap cells go first, because the kit's Activ and Metal1
-# density minimums (35%) are out of reach with the narrow filler cells alone.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
 # Nets to route again
 # Every net on a new, resized or moved cell loses its wires, so the detailed router takes it from new guides.
 set touched [dict create]
@@ -112,14 +98,30 @@ foreach net [dict values $touched] {
 utl::info FLW 951 "[llength $changed] new or resized cells, [dict size $touched] nets routed again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed route and antennas
+# Antennas on the new global routes
+# The diodes go in before the one detailed route, because each later round of antenna repair costs another
+# pass of the router over the whole block.
+repair_antennas -ratio_margin 10
+check_placement
+
+# Decap and filler cells
+# Every gap in the rows is filled before the router runs again, because decap cells dropped into a routed
+# layout can break Metal1 spacing to the wires. Decap cells go first, because the kit's Activ and Metal1
+# density minimums (35%) are out of reach with the narrow filler cells alone.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
-# Diodes need room in the rows, so the fillers come out for each round and go back before the router runs
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+
+# A last round for what the detailed routes still break
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  utl::info FLW 953 "Antenna round [expr {$round + 1}] after detailed routing."
   remove_fillers
   repair_antennas
   filler_placement $::env(FILL_CELLS)
