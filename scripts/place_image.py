@@ -1,4 +1,4 @@
-"""Picture of the placed block from the flow's DEF: macros, cells coloured by unit, spares and the keep-out."""
+"""Picture of the placed block from the flow's DEF: macros, cells coloured by unit, spares, pins by interface and the keep-out."""
 
 import os
 import re
@@ -49,10 +49,54 @@ units = [
     ("u_ref_", 0xc8b820),
     ("", 0xb8b8b8),
 ]
+
+
+def unit_colour(name):
+    return next(colour for prefix, colour in units if name.startswith(prefix))
+
+
+# Unnamed gates take the unit of the named cells on their nets, over a few rounds
+names = {name: name.replace("\\", "") for name, *_ in placed}
+neighbours = {}
+nets = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S)
+for net in (nets.group(1).split(";") if nets else []):
+    members = [name for name in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", net) if name != "PIN"]
+    if len(members) > 40:
+        continue
+    for member in members:
+        neighbours.setdefault(member, []).extend(other for other in members if other != member)
+colours = {name: unit_colour(clean) for name, clean in names.items()}
+grey = units[-1][1]
+for _ in range(4):
+    for name in names:
+        if colours[name] != grey:
+            continue
+        votes = [colours[other] for other in neighbours.get(name, []) if colours.get(other, grey) != grey]
+        if votes:
+            colours[name] = max(set(votes), key=votes.count)
+
+# Pins by interface
+interfaces = [
+    ("cur_", 0x2060ff),
+    ("prev_", 0x00b000),
+    ("ref_", 0x00b000),
+    ("rec_", 0xb000b0),
+    ("dec_", 0xb000b0),
+    ("reg_", 0x804000),
+    ("", 0x000000),
+]
+pins = re.search(r"\nPINS \d+ ;(.*?)END PINS", text, re.S)
+pin_places = []
+for pin in (pins.group(1).split(";") if pins else []):
+    found = re.search(r"-\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pin, re.S)
+    if found:
+        pin_places.append((found.group(1), int(found.group(2)) / units_per_micron, int(found.group(3)) / units_per_micron))
+
 picture = db.Layout()
 picture.dbu = 0.01
 canvas = picture.create_cell("ivtc")
 layers = {colour: picture.layer(index, 0) for index, (_, colour) in enumerate(units)}
+pin_layers = {colour: picture.layer(200 + index, 0) for index, (_, colour) in enumerate(interfaces)}
 macro_layer = picture.layer(100, 0)
 keepout_layer = picture.layer(101, 0)
 die_layer = picture.layer(102, 0)
@@ -69,9 +113,12 @@ for name, master, x, y, orientation in placed:
     if master.startswith("RM_IHPSG13"):
         canvas.shapes(macro_layer).insert(box)
         continue
-    name = name.replace("\\", "")
-    colour = next(colour for prefix, colour in units if name.startswith(prefix))
-    canvas.shapes(layers[colour]).insert(box)
+    canvas.shapes(layers[colours[name]]).insert(box)
+
+# Pins as 24 um squares, so that the sides show at this scale
+for name, x, y in pin_places:
+    colour = next(colour for prefix, colour in interfaces if name.startswith(prefix))
+    canvas.shapes(pin_layers[colour]).insert(db.DBox(x - 12, y - 12, x + 12, y + 12))
 
 canvas.shapes(keepout_layer).insert(db.DBox(die[2] - keepout, die[1], die[2], die[1] + keepout))
 canvas.shapes(die_layer).insert(db.DBox(*die))
@@ -95,6 +142,8 @@ def show(layer, colour, dither, frame=None):
 show(keepout_layer, 0xc02020, 5)
 show(macro_layer, 0x3050a0, 0, 0x203070)
 for colour, layer in layers.items():
+    show(layer, colour, 0)
+for colour, layer in pin_layers.items():
     show(layer, colour, 0)
 show(die_layer, 0x000000, 1)
 view.max_hier()

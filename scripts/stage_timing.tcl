@@ -48,7 +48,7 @@ switch $parasitics {
 
 # Path classes
 # Memory read data, memory inputs, core register paths, the register clock's paths, inputs and outputs
-set memories [get_cells -filter "is_macro == 1" *]
+set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
 set memory_outputs [get_pins -of_objects $memories -filter "direction == output"]
 set memory_inputs [get_pins -of_objects $memories -filter "direction == input"]
 set classes [list \
