@@ -10,6 +10,9 @@ export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export NUM_CORES = 8
 export OR_SEED = 7
 
+# Corner parasitics of every stage's estimates
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # The source list is the one in design.json, so the flow and sign-off read the same files
 DESIGN_JSON = $(PROJECT_DIR)/design.json
 export VERILOG_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join("$(PROJECT_DIR)/" + f for f in json.load(open("$(DESIGN_JSON)"))["files"]))'),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -65,17 +68,26 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/search_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
+# Sign-off found memory inputs over their slew limit where the flow's estimate had them just under it
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+# CTS_ARGS replaces the flow's own arguments, so the two above are repeated. A 200 um segment of clock wire adds
+# about 20 ps at the slow corner to a buffer's 90 ps, so the trunk takes half the buffers that 100 um gave. Buffers
+# stay off the macros, and gated branches keep the levels of the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 50 -obstruction_aware -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_memories.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
@@ -100,10 +112,10 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 # Stage restarts on the project's own scripts
 IVTC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(IVTC_RESULTS)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
-$(IVTC_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/scan_pins.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/bands.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/config.mk
+$(IVTC_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/scan_pins.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/bands.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/config.mk
 $(IVTC_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/bands.tcl
 $(IVTC_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/supply_check.tcl
-$(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_chains.tcl
+$(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/search_region.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_chains.tcl
 $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
 $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
