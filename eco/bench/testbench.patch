@@ -1,0 +1,422 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -20,8 +20,13 @@
+ Runs
+ ====
+ 
+-Each run is selected with ``+test=NAME`` and takes ``+seed=N`` (default 1)
+-and ``+period_ns``. The register clock runs at 20 ns within 0.4%, with a
++Each run is selected with ``+test=NAME`` and takes ``+seed=N`` (default 1),
++``+revision=A`` or ``+revision=B`` (default A) and ``+period_ns``. The
++revision sets the model: revision A keeps the first minimum in scan order
++and reads STATUS bit 15 as 0, and revision B takes the center candidate on
++a tie and keeps the sticky cadence break in STATUS bit 15. Revision B runs
++on the patched copy that ``make revb`` builds, with every run at
++``+revision=B``. The register clock runs at 20 ns within 0.4%, with a
+ phase offset that follows the seed. Every run prints its simulated cycles,
+ ends with ``BENCH PASS`` or ``BENCH FAIL``, and fails on a watchdog.
+ 
+@@ -86,6 +91,19 @@
+ |              | A missing ``tuser`` is sent only after a complete field, because |
+ |              | a stream that is still discarding cannot detect it.              |
+ +--------------+------------------------------------------------------------------+
++| ties         | Two 16 x 8 noise fields with blocks whose center candidate ties  |
++|              | with another candidate 16 pixels to the side, in every search    |
++|              | row, once at a SAD of 24, once after the center and otherwise    |
++|              | before it. The first field searches around (0, 0) and the second |
++|              | around (6, 1). The run fails if the model does not see each tie. |
+++--------------+------------------------------------------------------------------+
++| sticky       | STATUS bit 15 on 8 x 2 fields with LOCK_FIELDS 1. A lock drop    |
++|              | sets it, a read clears it and a write does not, two drops show   |
++|              | once, a field abandoned while locked sets it and a core reset    |
++|              | clears it. Then lock drops race back-to-back STATUS reads until  |
++|              | two drops have met a read in their own cycle, and each drop must |
++|              | be reported by exactly one read. In revision A the bit stays 0.  |
+++--------------+------------------------------------------------------------------+
+ 
+ Building by hand
+ ================
+--- a/tb/ivtc_tb.sv
++++ b/tb/ivtc_tb.sv
+@@ -198,6 +198,9 @@
+   int records_received = 0;
+   int decisions_received = 0;
+   int rc_expected = 0;
++  // STATUS bit 15 goes unchecked at the next read at rest, after a read that
++  // met a field in flight or a register reset while the model's bit was set
++  bit break_unknown = 0;
+ 
+   int rec_percent;
+   int dec_percent;
+@@ -542,10 +545,11 @@
+     u_host.read(address, data);
+   endtask
+ 
+-  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, string what = "");
++  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, string what = "", bit [31:0] ignored = 0);
+     bit [31:0] data;
+     u_host.read(address, data);
+-    if (data !== expected) fail($sformatf("register 0x%02h %s: read %08h, expected %08h", address, what, data, expected));
++    if ((data & ~ignored) !== (expected & ~ignored))
++      fail($sformatf("register 0x%02h %s: read %08h, expected %08h", address, what, data, expected));
+   endtask
+ 
+   // STATUS when idle: the model's cadence bits and parity, the RC bits the bench caused
+@@ -553,10 +557,27 @@
+     bit [31:0] expected;
+     expected = model.read_register(ADDR_STATUS);
+     expected[11:8] = rc_expected[3:0];
+-    reg_expect(ADDR_STATUS, expected, what);
++    reg_expect(ADDR_STATUS, expected, what, break_unknown ? 32'h0000_8000 : 32'h0);
+     rc_expected = 0;
+   endtask
+ 
++  function bit field_in_flight();
++    return !(sources_empty() && all_decided() && expected_decisions.size() == 0);
++  endfunction
++
++  // Every STATUS read clears the sticky cadence break. The model runs ahead
++  // of the core by up to a field, so it follows only reads made at rest.
++  always @(posedge reg_clk) begin
++    if (reg_req && !reg_we && reg_addr == ADDR_STATUS) begin
++      if (reg_ack && !field_in_flight()) begin
++        model.clear_status();
++        break_unknown = 0;
++      end else if ((reg_ack || !reg_rst_n) && model.revision_b && model.status_break) begin
++        break_unknown = 1;
++      end
++    end
++  end
++
+   task automatic registers_expect(string what);
+     status_expect(what);
+     reg_expect(ADDR_FIELD_COUNT, model.read_register(ADDR_FIELD_COUNT), what);
+@@ -595,6 +616,7 @@
+     expected_decisions.delete();
+     current = null;
+     reset_gap = 1;
++    break_unknown = 0;
+     // The field in progress is lost with its decision
+     foreach (sets[t]) if (sets[t].started) sets[t].decided = 1;
+   endfunction
+@@ -1601,11 +1623,292 @@
+     registers_expect("after the reset sequence");
+   endtask
+ 
++  // Ties with the center candidate. A plant copies the reference pixels under
++  // the center candidate to another candidate 16 pixels to the side, where
++  // they overlap nothing that the block reads at the center, so both give
++  // exactly the same SAD. Every other block moves by (6, 1) in noise, so the
++  // second field searches around a center of (6, 1) at its plants.
++  typedef struct {
++    int block;
++    int offset_x;
++    int offset_y;
++  } plant_t;
++
++  function automatic field_image tie_reference(int lines, int columns, int seed, plant_t plants[], int center_x,
++                                               int center_y);
++    field_image image;
++    image = noise_field(lines, 16 * columns, seed);
++    foreach (plants[p]) begin
++      int x0;
++      int y0;
++      x0 = 16 * (plants[p].block % columns) + center_x;
++      y0 = 4 * (plants[p].block / columns) + center_y;
++      for (int j = 0; j < 4; j++)
++        for (int i = 0; i < 16; i++)
++          image.put(y0 + j + plants[p].offset_y, x0 + i + plants[p].offset_x, image.at(y0 + j, x0 + i));
++    end
++    return image;
++  endfunction
++
++  task automatic run_ties();
++    int lines;
++    int columns;
++    int blocks;
++    int first_tag;
++    int rows[5];
++    plant_t plants[2][];
++    int centers[2][2];
++    int differing;
++    cycle_limit = 2000000;
++    lines = 16;
++    columns = 8;
++    blocks = 32;
++    rows = '{-2, 2, -1, 1, 0};
++    // No two plants overlap and none reaches past the field. The second
++    // field's plants have no plant on their left or in the first field, so
++    // both revisions search them around the same center. Block 5 ties with a
++    // later candidate, where both revisions keep the center.
++    plants[0] = '{'{9, -16, -2}, '{2, 16, 2}, '{17, -16, -1}, '{21, 16, 1}, '{14, -16, 0}, '{28, -16, -2},
++                  '{5, 16, 0}};
++    plants[1] = '{'{11, -16, -2}, '{18, 16, 1}, '{4, -16, 0}, '{22, -16, 2}, '{13, 16, -1}};
++    centers = '{'{0, 0}, '{6, 1}};
++    configure(lines, columns, 256, 4, 2);
++    first_tag = sets.size();
++    for (int f = 0; f < 2; f++) begin
++      field_image reference;
++      field_image image;
++      int vx[];
++      int vy[];
++      vx = new[blocks];
++      vy = new[blocks];
++      foreach (vx[b]) begin
++        vx[b] = 6;
++        vy[b] = 1;
++      end
++      foreach (plants[f][p]) begin
++        vx[plants[f][p].block] = centers[f][0];
++        vy[plants[f][p].block] = centers[f][1];
++      end
++      reference = tie_reference(lines, columns, 9100 + 3 * f, plants[f], centers[f][0], centers[f][1]);
++      image = moved_blocks(reference, vx, vy);
++      // Block 28 ties at a SAD of 24 instead of 0
++      if (f == 0)
++        for (int k = 0; k < 24; k++) image.pixel[(12 + k / 16) * image.width + 64 + k % 16] ^= 8'h01;
++      send_set(image, noise_field(lines, 16 * columns, 9101 + 3 * f), reference);
++    end
++    wait_done();
++
++    // The model must see each planted tie, and the first minimum where it was planted
++    differing = 0;
++    for (int f = 0; f < 2; f++)
++      foreach (plants[f][p]) begin
++        block_detail_t d;
++        int column;
++        int row;
++        d = sets[first_tag + f].detail[plants[f][p].block];
++        column = plants[f][p].offset_x + 16;
++        foreach (rows[k]) if (rows[k] == plants[f][p].offset_y) row = k;
++        if (row == 4 && column > 16) begin
++          column = 16;
++          row = 4;
++        end
++        if (d.center_x != centers[f][0] || d.center_y != centers[f][1] || d.center_sad != d.sad
++            || d.first_column != column || d.first_row != row)
++          fail($sformatf("scenario not reached: field %0d block %0d center %0d,%0d SAD %0d of %0d, first at %0d,%0d",
++                         f, plants[f][p].block, d.center_x, d.center_y, d.center_sad, d.sad, d.first_column,
++                         d.first_row));
++        if (d.first_column != 16 || d.first_row != 4) differing++;
++      end
++    if (sets[first_tag].detail[28].sad != 24)
++      fail($sformatf("scenario not reached: block 28 ties at SAD %0d", sets[first_tag].detail[28].sad));
++    if (model.revision_b)
++      $display("ties: %0d blocks tie the center with an earlier candidate, revision B takes the center", differing);
++    else
++      $display("ties: %0d blocks tie the center with an earlier candidate, revision A keeps the first", differing);
++    registers_expect("after the tie fields");
++  endtask
++
++  // STATUS bit 15 through lock drops. Revision B sets it when the lock
++  // drops and a STATUS read clears it; revision A reads 0 there throughout.
++  int sticky_parity;
++  int sticky_variant;
++
++  // Fields that reach the scene's flat patch would come out U, so their
++  // variants are passed over
++  function bit flat_variant(int variant);
++    for (int x = 40 * variant - 8; x < 40 * variant + 48; x += 4)
++      for (int y = 16 * variant - 8; y < 16 * variant + 32; y += 2)
++        if (((x >>> 6) & 7) == 3 && ((y >>> 6) & 3) == 1) return 1;
++    return 0;
++  endfunction
++
++  function void send_class(int class_code, int fault_stream = -1, fault_t fault = FAULT_NONE, int fault_beat = 0);
++    while (flat_variant(sticky_variant)) sticky_variant++;
++    if (class_code == CLASS_S) send_same(8, 2, sticky_parity, sticky_variant++);
++    else send_new(8, 2, sticky_parity, sticky_variant++, fault_stream, fault, fault_beat);
++    sticky_parity ^= 1;
++  endfunction
++
++  // The class that the locked pattern does not expect next
++  function void send_break();
++    int expected;
++    if (model.cadence == 1) expected = model.pattern32((model.phase + 1) % 5);
++    else expected = model.pattern22((model.phase + 1) % 2);
++    send_class((expected == CLASS_S) ? CLASS_N : CLASS_S);
++  endfunction
++
++  // N, N, then N, S, N, S locks with LOCK_FIELDS 1. After a core reset the
++  // first two carry no data and are U, and the lock is 3:2.
++  task automatic sticky_lock(string what);
++    configure(8, 2, 256, 2, 1);
++    repeat (2) send_class(CLASS_N);
++    for (int k = 0; k < 4; k++) send_class((k % 2 == 0) ? CLASS_N : CLASS_S);
++    wait_done();
++    if (!model.locked) fail($sformatf("scenario not reached: no lock %s", what));
++  endtask
++
++  task automatic sticky_break(string what);
++    send_break();
++    wait_done();
++    if (model.locked || !model.cadence_break) fail($sformatf("scenario not reached: the lock did not break %s", what));
++  endtask
++
++  task automatic break_expect(bit expected, string what);
++    bit [31:0] value;
++    value = model.read_register(ADDR_STATUS);
++    if (value[15] != (expected && model.revision_b))
++      fail($sformatf("model: STATUS bit 15 is %0d %s", value[15], what));
++    status_expect(what);
++  endtask
++
++  task automatic run_sticky();
++    cycle_limit = 3000000;
++    sticky_parity = 0;
++    sticky_variant = 0;
++    break_expect(0, "after power-up");
++
++    sticky_lock("before the first break");
++    break_expect(0, "while locked");
++    sticky_break("the first time");
++    break_expect(1, "after the lock dropped");
++    break_expect(0, "on the second read");
++
++    // A STATUS write does not clear it
++    send_class(CLASS_S);
++    wait_done();
++    sticky_break("before the STATUS write");
++    u_host.write(ADDR_STATUS, 32'hffff_ffff);
++    break_expect(1, "after a STATUS write");
++    break_expect(0, "after the read that followed the write");
++
++    // Two drops before a read show as one
++    send_class(CLASS_S);
++    wait_done();
++    sticky_break("the first of two times");
++    send_class(CLASS_S);
++    wait_done();
++    sticky_break("the second of two times");
++    break_expect(1, "after two lock drops");
++    break_expect(0, "on the second read after two drops");
++
++    // A field abandoned while locked drops the lock at once
++    send_class(CLASS_S);
++    wait_done();
++    if (!model.locked) fail("scenario not reached: no lock before the abandoned field");
++    send_class(CLASS_N, 0, FAULT_SHORT_LINE, 8 * 2 + 3);
++    wait_done(100);
++    rc_expected = 4'b1001;
++    break_expect(1, "after a field abandoned while locked");
++    break_expect(0, "on the second read after the abandoned field");
++
++    // A core reset clears it
++    sticky_lock("before the core reset");
++    sticky_break("before the core reset");
++    core_reset(8);
++    break_expect(0, "after a core reset");
++
++    run_break_race();
++  endtask
++
++  // Lock drops against back-to-back STATUS reads. The lock bit falls in the
++  // same cycle that the break is raised, so a read that sees the lock gone
++  // without bit 15 met the drop in its own cycle, and the next read must
++  // report it. Revision B goes on until two drops have met a read.
++  bit race_locked;
++  bit race_owed;
++  int race_seen;
++  int race_reported;
++  int race_met;
++
++  function void race_read(bit [31:0] data);
++    bit dropped;
++    dropped = race_locked && !data[5];
++    race_locked = data[5];
++    if (dropped) race_seen++;
++    if (!model.revision_b) begin
++      if (data[15]) fail("STATUS bit 15 set in revision A");
++    end else if (data[15]) begin
++      if (!race_owed && !dropped) fail("STATUS bit 15 set with no lock drop since it was last reported");
++      if (race_owed && dropped) fail("STATUS bit 15 reported one of two lock drops");
++      race_owed = 0;
++      race_reported++;
++    end else if (race_owed) begin
++      fail("a lock drop that met a STATUS read was never reported");
++      race_owed = 0;
++    end else if (dropped) begin
++      race_met++;
++      race_owed = 1;
++    end
++  endfunction
++
++  task automatic run_break_race();
++    bit [31:0] data;
++    int drops;
++    int reads;
++    int first_tag;
++    int batch;
++    sticky_lock("before the race");
++    first_tag = sets.size();
++    race_locked = 1;
++    race_owed = 0;
++    race_seen = 0;
++    race_reported = 0;
++    race_met = 0;
++    reads = 0;
++    batch = 0;
++    while (batch < (model.revision_b ? 25 : 2) && race_met < 2) begin
++      for (int k = 0; k < 16; k++) send_class((k % 2 == 0) ? CLASS_N : CLASS_S);
++      while (field_in_flight()) begin
++        u_host.read(ADDR_STATUS, data);
++        race_read(data);
++        reads++;
++      end
++      batch++;
++    end
++    wait_done();
++    u_host.read(ADDR_STATUS, data);
++    race_read(data);
++    if (race_owed) fail("the last lock drop was never reported");
++    drops = 0;
++    for (int t = first_tag; t < sets.size(); t++) if (sets[t].decision[11]) drops++;
++    $display("break race: %0d lock drops, %0d seen, %0d reported, %0d met a STATUS read in its cycle, %0d reads", drops,
++             race_seen, race_reported, race_met, reads);
++    if (race_seen != drops) fail($sformatf("the lock bit fell %0d times for %0d lock drops", race_seen, drops));
++    if (model.revision_b && race_reported != drops)
++      fail($sformatf("%0d of %0d lock drops reported", race_reported, drops));
++    if (model.revision_b && race_met == 0) fail("scenario not reached: no lock drop met a STATUS read");
++    status_expect("after the race");
++    status_expect("on the second read after the race");
++  endtask
++
+   // Main
+ 
+   initial begin
+     int spread;
++    string revision;
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
++    revision = "A";
++    void'($value$plusargs("revision=%s", revision));
+     seed = 1;
+     void'($value$plusargs("seed=%d", seed));
+     // Clocks and stalls differ between runs even at one seed
+@@ -1621,14 +1924,15 @@
+     u_cur.seed(seed * 3 + 1);
+     u_prev.seed(seed * 3 + 2);
+     u_ref.seed(seed * 3 + 3);
+-    model = new();
++    model = new(revision == "B");
+     texture = new(seed);
+     last_started = -1;
+     cycle_limit = 1000000;
+     rec_percent = 100;
+     dec_percent = 100;
+-    $display("test %s seed %0d clk %0.3f ns reg_clk %0.3f ns phase %0.2f ns", test_name, seed, clk_period, reg_period,
+-             reg_phase);
++    $display("test %s seed %0d revision %s clk %0.3f ns reg_clk %0.3f ns phase %0.2f ns", test_name, seed, revision,
++             clk_period, reg_period, reg_phase);
++    if (revision != "A" && revision != "B") fail($sformatf("unknown revision %s", revision));
+ 
+     power_up();
+     case (test_name)
+@@ -1642,6 +1946,8 @@
+       "parity": run_parity();
+       "histogram": run_histogram();
+       "stress": run_stress();
++      "ties": run_ties();
++      "sticky": run_sticky();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_bench();
