@@ -127,6 +127,11 @@ Record
 Verdicts are 0 no data, 1 same frame as field n-1, 2 new instant and
 3 flat.
 
+The vector is that of the best candidate of the search. Revision A takes
+the first minimum in scan order. Revision B takes the center candidate
+(offset 0 in the center row) whenever its SAD equals the minimum, and
+otherwise the first minimum.
+
 Decision word
 -------------
 
@@ -239,13 +244,17 @@ STATUS
 +--------+--------+---------------------------------------------------------+
 | 14:12  | R      | 0                                                       |
 +--------+--------+---------------------------------------------------------+
-| 15     | R      | Reserved, 0 (revision B: sticky cadence break, RC)      |
+| 15     | RC     | Revision B: the lock dropped (sticky cadence break).    |
+|        |        | Revision A: reserved, 0                                 |
 +--------+--------+---------------------------------------------------------+
 | 31:16  | R      | 0                                                       |
 +--------+--------+---------------------------------------------------------+
 
 RC bits are set by the hardware and cleared by a read of STATUS. The read
-returns the bits as they were before the clear.
+returns the bits as they were before the clear. In revision B, bit 15 is
+set in the cycle after the lock drops, whether a field breaks the locked
+pattern or a field is abandoned while locked. Two drops before a read show
+as one.
 
 Requests that meet
 ==================
@@ -255,6 +264,9 @@ Requests that meet
 +========================================+=================================================+
 | STATUS read in the cycle an RC bit is  | The read returns the old value and the bit is   |
 | set                                    | set after the read (the set wins)               |
++----------------------------------------+-------------------------------------------------+
+| STATUS read in the cycle the lock      | The read returns lock 0 with bit 15 as it was,  |
+| drops (revision B)                     | and bit 15 is set after the read                |
 +----------------------------------------+-------------------------------------------------+
 | CONTROL written in the cycle of a      | The field starts with the old START_PARITY, and |
 | field start                            | the written value is loaded at the next start   |
