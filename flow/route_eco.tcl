@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # Repair
 # Slew, capacitance and fanout first, then setup with the vector stage reserve and hold at both corners. The
 # slack margins are the flow's own (0.05 ns). Slew and capacitance keep 20% in hand, because the antenna
-# diodes added below load some of the long nets again.
+# diodes that the router adds after this repair load some of the long nets again.
 source [file join $::env(FLOW_DIR) global_route.tcl]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -98,12 +98,6 @@ foreach net [dict values $touched] {
 utl::info FLW 951 "[llength $changed] new or resized cells, [dict size $touched] nets routed again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Antennas on the new global routes
-# The diodes go in before the one detailed route, because each later round of antenna repair costs another
-# pass of the router over the whole block.
-repair_antennas -ratio_margin 10
-check_placement
-
 # Decap and filler cells
 # Every gap in the rows is filled before the router runs again, because decap cells dropped into a routed
 # layout can break Metal1 spacing to the wires. Decap cells go first, because the kit's Activ and Metal1
@@ -119,8 +113,10 @@ if {[info exists ::env(OR_SEED)]} {
 }
 detailed_route {*}$route_args
 
-# A last round for what the detailed routes still break
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# Antennas
+# Diodes placed on the new global routes ahead of this route left two untouched scan pins without an access
+# point (DRT-1231, run 017), so they come after it, with the fillers out for each round.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   utl::info FLW 953 "Antenna round [expr {$round + 1}] after detailed routing."
   remove_fillers
   repair_antennas

@@ -72,12 +72,18 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -min]]
 }
 foreach {name selection} $classes {
+  # One path comes back for each path group, so the worst of them is taken
   set paths [find_timing_paths -path_delay max -corner slow {*}$selection -group_path_count 1]
   if {![llength $paths]} {
     line [format "class %-15s no path" $name]
     continue
   }
   set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
+  }
   line [format "class %-15s slack %7.3f ns  %s -> %s" $name [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
