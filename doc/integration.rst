@@ -2,13 +2,97 @@
 IVTC analyzer: integration
 ==============================
 
-``ivtc`` is hardened as one block in IHP SG13G2. Its signals route on
-Metal1 to Metal5, its supply pins are TopMetal1 straps, and TopMetal2 over
-it belongs to the chip. The ports, registers and their timing are in
-:doc:`interface`, and the floorplan and clocking in :doc:`plan`.
+``ivtc`` is hardened as one flat block in IHP SG13G2 and placed once on
+the chip. It holds about 76,000 placed cells and twelve SRAM macros, runs
+its core on ``clk`` (108 MHz) and its register port on ``reg_clk``
+(50 MHz), and routes its signals on Metal1 to Metal5. Its supply pins are
+TopMetal1 straps, and TopMetal2 over it belongs to the chip. The ports,
+registers and their behaviour are given in :doc:`interface`, and the
+floorplan and clocking in :doc:`plan`. The block is not signed off yet,
+and the open items are listed in the README.
 
-Outline
-=======
+Two revisions are handed off. Revision A is the block as built from the
+frozen RTL. Revision B is a metal-only ECO on revision A's routed
+database, with the two changes of :doc:`plan` (Revision B). Both have the
+same outline, pins and obstructions.
+
+Views
+=====
+
+``make handoff`` writes the views of both revisions to
+``build/handoff/revision_a`` and ``build/handoff/revision_b`` and then
+checks them. Revision A is read from the flow's results folder and
+revision B from the results folder of its ECO stage. Either folder can be
+set on the command line (``HANDOFF_A_RESULTS``, ``HANDOFF_B_RESULTS``),
+and so can a GDS that is filled after the flow (``HANDOFF_GDS``).
+
++-----------------------------+---------------------------------------------------------+
+| File                        | Contents                                                |
++=============================+=========================================================+
+| ``ivtc.gds``                | Layout, with the kit's SRAM cells and metal fill        |
++-----------------------------+---------------------------------------------------------+
+| ``ivtc.lef``                | Abstract: pins, obstructions and supply straps          |
++-----------------------------+---------------------------------------------------------+
+| ``ivtc_slow.lib``,          | Timing models at the slow, typical and fast corners,    |
+| ``ivtc_typ.lib``,           | functional mode                                         |
+| ``ivtc_fast.lib``           |                                                         |
++-----------------------------+---------------------------------------------------------+
+| ``ivtc.v``                  | Netlist without supply pins, and without fill, decap    |
+|                             | and antenna cells, for timing and simulation            |
++-----------------------------+---------------------------------------------------------+
+| ``ivtc_pg.v``               | Netlist with supply pins and every cell, for LVS        |
++-----------------------------+---------------------------------------------------------+
+| ``ivtc_slow.spef``,         | Extracted parasitics at each corner                     |
+| ``ivtc_typ.spef``,          |                                                         |
+| ``ivtc_fast.spef``          |                                                         |
++-----------------------------+---------------------------------------------------------+
+| ``ivtc_func.sdc``,          | Constraints of each mode as one file, with every port   |
+| ``ivtc_shift.sdc``          | budget resolved                                         |
++-----------------------------+---------------------------------------------------------+
+| ``revb_eco.tcl``            | Revision B only: the ECO script that made it            |
++-----------------------------+---------------------------------------------------------+
+
+The corners are those of sign-off.
+
++---------+---------------------------+---------------------------+-------------------+
+| Corner  | Standard cells            | SRAMs                     | Wire capacitance  |
++=========+===========================+===========================+===================+
+| slow    | 1.08 V, 125 C             | 1.08 V, 125 C             | nominal x 1.12    |
++---------+---------------------------+---------------------------+-------------------+
+| typical | 1.20 V, 25 C              | 1.20 V, 25 C              | nominal           |
++---------+---------------------------+---------------------------+-------------------+
+| fast    | 1.32 V, -40 C             | 1.32 V, -55 C             | nominal x 0.88    |
++---------+---------------------------+---------------------------+-------------------+
+
+The parasitics come from one extraction with the kit's nominal rules and
+the technology LEF's cut resistances, which is how sign-off and the
+routed-database ECO extract. The slow and fast files scale every wire
+capacitance of it by 1.12 and 0.88, and leave the resistances alone.
+
+Each timing model is written in an OpenROAD session of its own, with only
+its corner loaded. With several corners in one session the fast model
+gets the slow corner's clock-to-output, which would hide hold misses at
+the chip. The models are written from the functional constraints without
+their ``set_driving_cell`` lines, because ``write_timing_model`` adds the
+driving cell's delay to every arc. They contain the clock tree's
+insertion as the clock pins' clock-tree path and no source latency. Note
+that ``scan_en`` and ``test_mode`` are held at 0 in the functional mode,
+so the models have no arcs from those two ports, and the scan data ports
+are timed at the functional clock rates. Shift mode, with both clocks at
+25 MHz, is timed from ``ivtc_shift.sdc`` with the netlist and
+parasitics.
+
+The check (``scripts/check_handoff.py``) fails the target when a view is
+missing or empty, when any pin or obstruction of the abstract reaches
+into the keep-out, when a pin is off its planned edge, when OpenSTA can't
+read a Liberty file or finds a port that the abstract does not have, when
+the clock-to-output does not rise from the fast to the slow model, and
+when the parasitics are not scaled as above. ``make handoff-fault`` runs
+it on a copy of revision A's views with one pin moved into the keep-out
+and the typical model removed, and passes only if the check names both.
+
+Outline and keep-out
+====================
 
 +--------------------------+--------------------------------------------------+
 | Item                     | Value                                            |
@@ -19,21 +103,116 @@ Outline
 |                          | in y (6,168 sites by 559 rows)                   |
 +--------------------------+--------------------------------------------------+
 | Keep-out (fuse bank)     | 300 x 300 um at the south-east die corner, from  |
-|                          | x 2,680.80 um and up to y 300 um. The block puts |
-|                          | no cell, wire, supply shape or fill there.       |
+|                          | x 2,680.80 um and up to y 300 um                 |
 +--------------------------+--------------------------------------------------+
 | Signal layers            | Metal1 to Metal5                                 |
 +--------------------------+--------------------------------------------------+
 | Supply pins              | TopMetal1 straps, VDD and VSS                    |
 +--------------------------+--------------------------------------------------+
+| Obstructions             | Metal1 to Metal5 over the die less the keep-out, |
+|                          | TopMetal1 between the straps                     |
++--------------------------+--------------------------------------------------+
 
-The pins sit on the sides that the plan gives: DMA streams at the north
-ends of the corridors, records and decisions on the east edge, the current
-field on the west edge, and the register port, clocks, resets and test
-pins on the south edge west of the keep-out.
+The keep-out is left to the chip's fuse bank, which sits there beside its
+programming pad. The block places no cell, wire, supply shape or metal
+fill in it, and its abstract has no pin and no obstruction there on any
+layer, so the chip may use every layer of the keep-out. The obstructions
+run up to the keep-out's edge, so the fuse bank's shapes keep the kit's
+spacing from that edge. The block's TopMetal1 carries metal fill between
+the straps, which is why TopMetal1 is obstructed there too.
 
-Supply
-======
+Pins
+====
+
+Every signal pin is 0.2 um wide and sits on the die edge, on Metal3 on
+the east and west edges and on Metal2 on the north and south edges.
+Positions are pin centers along the edge, as placed in run 017.
+
+The port budgets are those of the constraints. They count from the mean
+clock arrival at the block's registers, not from the clock port. An input
+budget is the latest time after that clock edge at which the signal may
+arrive at the pin, and the block's own path from the pin fits in the rest
+of the period. An output budget is the time that the chip's path from the
+pin to its capturing register may take. Every minimum is 0 ns. An input
+may change at the clock edge itself, and an output changes no earlier
+than that edge, so any hold time that the chip's capturing register
+needs must come from the chip's own path. Drive and load are what the
+block was closed against.
+
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| Side  | Ports                          | Position (um)          | Clock   | Budget, in  | Drive, load    |
+|       |                                |                        |         | and out (ns)|                |
++=======+================================+========================+=========+=============+================+
+| West  | ``cur_*`` (36)                 | y 680.8 to 933.2       | clk     | 3.7, 3.7    | buf_2, 10 fF   |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| North | ``ref_*`` (36)                 | x 704.6 to 919.7       | clk     | 4.6, 4.6    | buf_4, 20 fF   |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| North | ``prev_*`` (36)                | x 1,634.9 to 2,165.8   | clk     | 4.6, 4.6    | buf_4, 20 fF   |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| East  | ``dec_*`` (34)                 | y 1,626.7 to 1,703.5   | clk     | 3.7, 3.7    | buf_2, 10 fF   |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| East  | ``rec_*`` (36)                 | y 1,707.7 to 1,785.0   | clk     | 3.7, 3.7    | buf_2, 10 fF   |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| South | ``reg_*`` (75)                 | x 29.3 to 676.3        | reg_clk | 9.0, 9.0    | buf_2, 10 fF   |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| South | ``scan_en``, ``scan_in[8:0]``, | x 707.0 to 917.3       | clk,    | 4.0, 4.0    | buf_2, 10 fF   |
+|       | ``scan_out[8:0]``,             |                        | reg_clk | (scan data) |                |
+|       | ``test_mode``                  |                        |         |             |                |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+| South | ``clk``, ``reg_clk``,          | x 1,866.7, 1,889.3,    |         | see below   | buf_4 (clocks),|
+|       | ``reg_rst_n``, ``rst_n``       | 1,911.4, 1,933.9       |         |             | buf_2          |
++-------+--------------------------------+------------------------+---------+-------------+----------------+
+
+The east pins lie north of the keep-out and the south pins west of it.
+The DMA pins sit at the north ends of the block's two corridors, and the
+clock pins at the foot of the main corridor, so the chip should bring
+each bus to that stretch of the edge. Chain 8 of the scan data
+(``scan_in[8]``, ``scan_out[8]``) is on ``reg_clk`` and the others on
+``clk``.
+
+Clocks and resets
+=================
+
+``clk`` and ``reg_clk`` each drive their own tree inside the block. The
+port budgets count from the mean arrival at the registers, so the chip's
+tree must deliver the clock to the block's pin earlier than to its own
+registers by the block's insertion delay. The timing models give that
+insertion as the clock pins' clock-tree path, so a chip tree that reads
+them balances the block with the chip's own registers.
+
++---------+------------------------------+-----------------------+---------------------------+
+| Corner  | ``clk`` insertion (ns),      | ``reg_clk`` insertion | Source                    |
+|         | registers min, mean, max     | (ns)                  |                           |
++=========+==============================+=======================+===========================+
+| slow    | 3.061, 3.378, 3.684          | 0.748, 0.757, 0.785   | run 016, make clock-skew  |
++---------+------------------------------+-----------------------+---------------------------+
+| fast    | 1.474, 1.590, 1.770          | 0.342, 0.347, 0.362   | run 016, make clock-skew  |
++---------+------------------------------+-----------------------+---------------------------+
+| slow    | 2.752, 3.051, 3.358          | 0.558, 0.569, 0.601   | run 017, before the ECO   |
++---------+------------------------------+-----------------------+---------------------------+
+| typical | 1.812, 1.983, 2.197          | 0.366, 0.374, 0.396   | run 017, before the ECO   |
++---------+------------------------------+-----------------------+---------------------------+
+| fast    | 1.280, 1.399, 1.568          | 0.262, 0.269, 0.285   | run 017, before the ECO   |
++---------+------------------------------+-----------------------+---------------------------+
+
+``make clock-skew`` measures the slow and fast corners only, and has no
+report for run 017 yet. The run 017 figures are printed by the session
+that writes each timing model (``timing_CORNER.log`` in the hand-off's
+work folder), from the same parasitics that the model reads, on run 017's
+routed database before the routed-database ECO. Like the models, they
+leave out the driving cell of the clock port, which ``make clock-skew``
+counts. At the slow corner the driving cell adds 0.200 ns to the mean
+(3.251 against 3.051 ns, run 017). The two clocks are asynchronous to
+each other, and every crossing between them is inside the block.
+
+Both resets are asynchronous at their pins and are asserted and released
+inside the block through its own two-flop synchronizers. Their paths to
+the synchronizers are bounded at 9.0 ns (one core period), and no hold
+check applies, so the chip can drive them from any source that is free of
+glitches.
+
+Supply and IR drop
+==================
 
 The block's grid is Metal1 rails, Metal5 stripes over the memories and
 TopMetal1 straps, which are the block's supply pins.
@@ -48,31 +227,80 @@ TopMetal1 straps, which are the block's supply pins.
 
 Straps over the keep-out start at y 301.64 um instead.
 
-The chip's TopMetal2 straps are assumed to run east-west across the block,
-10 um wide, with one VDD and one VSS strap every 150 um. In block
-coordinates the VDD straps are centered at y = 75 + 150 k um and the VSS
-straps at y = 150 + 150 k um, and a TopVia2 array joins each crossing of
-two straps of the same net. The static IR-drop analysis feeds each rail at
-exactly these crossings (538 VDD and 540 VSS points), which
-``make power-sources`` writes to ``signoff/ivtc.sources.toml`` from the
-routed database. A chip grid with a wider pitch or narrower straps than
-these must be analyzed again with its own crossings. The limit is a 3%
-static drop on each rail.
+The chip feeds the block from its TopMetal2 straps, which must run
+east-west across the block, 10 um wide, with one VDD and one VSS strap
+every 150 um. In block coordinates the VDD straps are centered at
+y = 75 + 150 k um and the VSS straps at y = 150 + 150 k um, and a TopVia2
+array joins each crossing of two straps of the same net. The static
+IR-drop analysis feeds each rail at exactly these crossings (538 VDD and
+540 VSS points), which ``make power-sources`` writes to
+``signoff/ivtc.sources.toml`` from the routed database. A chip grid with
+a wider pitch or narrower straps than these must be analyzed again with
+its own crossings.
 
-Clocks and resets
-=================
-
-``clk`` (108 MHz) and ``reg_clk`` (50 MHz) each enter at the south edge
-and drive their own tree inside the block. The port budgets count from the
-mean clock arrival at the registers, so the chip's tree must balance to the
-block's insertion delay, which ``make clock-skew`` reports per clock and
-corner from the routed database. Both resets are asynchronous at the pins
-and are released inside the block through its own synchronizers.
+The drops of the two levels add, so the limit of 3% a rail is shared
+between the chip and the block. The block's own static drop from the
+TopMetal2 crossings to its cells is 0.16% (1.94 mV) in run 016, with the
+workload's power of 105.4 mW (run 016). That takes 5.3% of the 3%
+budget and leaves 2.84% to the chip, from its supply pads to the
+TopMetal2 straps over the block.
 
 Test
 ====
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is
 open and every reset synchronizer output is held released. Both clocks
-then run at 25 MHz. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
-``reg_clk``, each from ``scan_in[i]`` to ``scan_out[i]``.
+then run at 25 MHz. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]``, and ``scan_out`` is driven from the chain's last flop
+through a port buffer.
+
++-------+---------+------------------------+------------------------+
+| Chain | Clock   | Flops, run 016         | Flops, run 017         |
++=======+=========+========================+========================+
+| 0 to 7| clk     | 1,091 to 1,092 each    | 1,091 to 1,092 each    |
++-------+---------+------------------------+------------------------+
+| 8     | reg_clk | 67                     | 67                     |
++-------+---------+------------------------+------------------------+
+| All   |         | 8,798                  | 8,798                  |
++-------+---------+------------------------+------------------------+
+
+The run 016 lengths are from ``make scan-shift`` and the floorplan check,
+and the run 017 lengths from the floorplan check on the routed database.
+The chain order is fixed by placement and changes with every run, so the
+pattern generator must read it from the final netlist.
+
+Revisions
+=========
+
+The two revisions differ only in metal and vias. Revision B's ECO
+rewires spare cells that revision A already contains, moves no cell and
+leaves the pins alone, so its abstract is the same as revision A's and
+the chip is floorplanned and routed once for both.
+
++-------------------+-----------------------------------------------------------+
+| View              | Revision B against revision A                             |
++===================+===========================================================+
+| GDS               | Changed on the metal and via layers only                  |
++-------------------+-----------------------------------------------------------+
+| Abstract          | The same                                                  |
++-------------------+-----------------------------------------------------------+
+| Netlists          | The tie-break and sticky-bit spares connected, the        |
+|                   | replaced connections gone                                 |
++-------------------+-----------------------------------------------------------+
+| Timing models     | Any arc can move a little, because the ECO routes nets    |
+|                   | again and makes the metal fill anew                       |
++-------------------+-----------------------------------------------------------+
+| Parasitics        | New values on the nets that the ECO routed again and      |
+|                   | beside the new fill                                       |
++-------------------+-----------------------------------------------------------+
+| Behaviour         | Best offset forced to the center on a tie, and STATUS     |
+|                   | bit 15 a sticky cadence break (read-clear)                |
++-------------------+-----------------------------------------------------------+
+
+Revision B is the one to tape out once the broadcaster approves the
+tie-break and revision B passes its own sign-off. Host software that
+reads STATUS bit 15 needs revision B, because that bit reads 0 in
+revision A. Until then revision A stands, and both sets of views are kept
+so that the choice can be made late: only the GDS, the netlists, the
+timing models and the parasitics change between them. The chip must be
+timed with the views of the revision that it tapes out.

@@ -703,27 +703,95 @@ The changes are kept as RTL patches in ``eco/``.
 Size
 ====
 
-+-----------------------------------------------+----------------------+
-| Unit                                          | Cells (estimate,     |
-|                                               | 33 columns)          |
-+===============================================+======================+
-| Search engine (array, tree, window, prefetch, | 14,500               |
-| predictor)                                    |                      |
-+-----------------------------------------------+----------------------+
-| Residual unit                                 | 2,500                |
-+-----------------------------------------------+----------------------+
-| Statistics and cadence                        | 3,000                |
-+-----------------------------------------------+----------------------+
-| Ingest, record store, decision link           | 2,500                |
-+-----------------------------------------------+----------------------+
-| Registers and bridge                          | 2,000                |
-+-----------------------------------------------+----------------------+
-| Spares                                        | 700                  |
-+-----------------------------------------------+----------------------+
-| Buffers, clock tree, ties after repair        | 6,000                |
-+-----------------------------------------------+----------------------+
-| Total                                         | about 31,000         |
-+-----------------------------------------------+----------------------+
+The estimate below was made for 33 columns before the RTL was written.
+Beside it stand the cells of each unit as synthesized from the frozen RTL
+with the module hierarchy kept (``make unit-cells``, run 017), counted
+without buffers and ties. The flow's own flat synthesis maps the same RTL
+to 51,155 logic cells (run 017, buffers and ties aside), 24% more than the
+hierarchical run, with its own ABC script and settings. Only the flat
+netlist is placed, and it keeps no unit names except on its registers, so
+the split by unit is the hierarchical run's.
 
-Trial synthesis counts the cells, and SAD_COLUMNS is set to the legal
-value nearest 31,000 placed cells.
++-----------------------------------------------+--------------+------------------+-----------+
+| Unit                                          | Estimate     | Synthesized,     | Of which  |
+|                                               |              | run 017          | flops     |
++===============================================+==============+==================+===========+
+| Search engine (array, tree, window, prefetch, | 14,500       | 30,365           | 5,548     |
+| predictor)                                    |              |                  |           |
++-----------------------------------------------+--------------+------------------+-----------+
+| Residual unit                                 | 2,500        | 4,616            | 965       |
++-----------------------------------------------+--------------+------------------+-----------+
+| Statistics and cadence                        | 3,000        | 3,306            | 918       |
++-----------------------------------------------+--------------+------------------+-----------+
+| Ingest, record store, decision link           | 2,500        | 1,732            | 550       |
++-----------------------------------------------+--------------+------------------+-----------+
+| Registers and bridge                          | 2,000        | 766              | 241       |
++-----------------------------------------------+--------------+------------------+-----------+
+| Line bands (capture registers, clock gates)   |              | 361              | 320       |
++-----------------------------------------------+--------------+------------------+-----------+
+| Top level and reset synchronizers             |              | 28               | 11        |
++-----------------------------------------------+--------------+------------------+-----------+
+| Logic                                         | 24,500       | 41,174           | 8,553     |
++-----------------------------------------------+--------------+------------------+-----------+
+
+The search engine is twice its estimate because of the fetch side. The
+window fetch alone takes 15,778 cells, more than the engine's estimate,
+since its prefetch buffer, staging buffers and the shifters that align
+each line to the window start are wide multiplexers over 8-bit pixels.
+The block fetch adds 3,595 cells for its three 512-bit block buffers.
+The residual unit is nearly twice its estimate because its rotating
+512-bit block register and its 128-bit line register hold two thirds of
+its 965 flops. The registers and bridge come in at well under half,
+because the histograms and counts are kept in the statistics unit and the
+register file only selects them for reading. The ingests, record store and
+decision link are a third under, since the records themselves sit in the
+record memories.
+
+The placed cells are counted by kind by ``scripts/cell_kinds.tcl``
+(``make cell-kinds`` reads the final database), which sorts them by the
+names that each step of the flow gives its cells.
+
++-----------------------------------------------+--------------+------------------+
+| Kind                                          | Estimate     | Placed, run 017  |
++===============================================+==============+==================+
+| Logic from synthesis                          | 24,500       | 51,152           |
++-----------------------------------------------+--------------+------------------+
+| Tie cells                                     |              | 9,593            |
++-----------------------------------------------+--------------+------------------+
+| Spares, with the ties of their inputs         | 700          | 2,223            |
++-----------------------------------------------+--------------+------------------+
+| Clock tree                                    |              | 3,273            |
++-----------------------------------------------+--------------+------------------+
+| Hold buffers                                  |              | 985              |
++-----------------------------------------------+--------------+------------------+
+| Repair buffers (placement, ports, ECO)        |              | 8,661            |
++-----------------------------------------------+--------------+------------------+
+| Antenna diodes                                |              | 183              |
++-----------------------------------------------+--------------+------------------+
+| Taps                                          |              | 0                |
++-----------------------------------------------+--------------+------------------+
+| Buffers, clock tree, ties and diodes          | 6,000        | 22,695           |
++-----------------------------------------------+--------------+------------------+
+| Total                                         | about 31,000 | 76,070           |
++-----------------------------------------------+--------------+------------------+
+| Fill and decap cells                          |              | none before ECO  |
++-----------------------------------------------+--------------+------------------+
+
+The placed cells are from run 017's routed database before the
+routed-database ECO, since that ECO stopped on a pin without access
+(DRT-1231) in run 017 and no final database was written. In run 016 the
+ECO added 271 new or resized cells, 183 of them hold buffers, and then
+filled the rows with decap and filler cells, which the total leaves out.
+
+The total of 76,070 cells is about two and a half times the estimate. The
+logic from synthesis accounts for more than half of the gap, for the
+reasons given with the units above. The flow adds 22,695 cells where
+6,000 were planned, for two reasons. Every flop has a reset pin, so each
+flop without a reset gets a tie cell of its own, and so does every tied
+memory pin (6,738 flop resets and 2,848 memory pins, run 017). The repair
+during placement buffers the long nets that cross the macro rows, with
+8,165 of the 8,661 repair buffers (run 017).
+
+The column count was set by trial synthesis of the legal values before
+these counts existed. Of the two that meet the throughput, 33 columns lie
+nearest to 31,000 placed cells, and the block stays at 33.
