@@ -109,13 +109,14 @@ check-floorplan-fault:
 	grep -E '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt
 	test `grep -cE '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt` -eq 3
 
-# Scan shift through every chain of the final netlist, and the same check on copies with a chain cut and a
-# flop's reset held, where it must fail
+# Scan shift through every chain of the final netlist, each flop against the order stitched in 3_3_place_gp.odb, and
+# the same check on copies with a chain cut, a flop's reset held, two flops swapped and a flop on the other clock,
+# where it must fail
 scan-shift:
-	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan-shift $(LOGS)/3_3_place_gp.log
+	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan-shift $(LOGS)/3_3_place_gp.log $(RESULTS)/3_3_place_gp.odb
 
 scan-shift-fault:
-	tests/cases/scan_shift_break.sh $(RESULTS)/6_final.v build/scan-shift-fault $(LOGS)/3_3_place_gp.log
+	tests/cases/scan_shift_break.sh $(RESULTS)/6_final.v build/scan-shift-fault $(LOGS)/3_3_place_gp.log $(RESULTS)/3_3_place_gp.odb
 
 # Clock tree figures at each corner on the final database
 clock-skew:

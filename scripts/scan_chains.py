@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Find the scan chains of a structural netlist and check that each one is whole."""
+"""Find the scan chains of a structural netlist and check that each one is whole and in stitched order."""
 
 import argparse
 import json
@@ -344,6 +344,7 @@ def describe_driver(netlist, net):
 
 def find_chains(netlist):
     problems = []
+    findings = []
     scan_flops = [cell for cell, kind in netlist.cells.items()
                   if kind != "assign" and "SCD" in netlist.models[kind]["pins"]]
     chain_of = {}
@@ -414,7 +415,7 @@ def find_chains(netlist):
             if root != expected:
                 wrong.append(f"{shown(flop)} on {root}")
         if wrong:
-            problems.append(f"chain {chain['chain']}: {len(wrong)} flops off {expected}, first {wrong[0]}")
+            findings.append(f"chain {chain['chain']}: {len(wrong)} flops off {expected}, first {wrong[0]}")
 
     # Scan enables
     off_enable = [flop for flop in scan_flops if describe_driver(netlist, netlist.pins[flop].get("SCE")) != "port scan_en"]
@@ -426,7 +427,7 @@ def find_chains(netlist):
     other_flops = sorted(cell for cell, kind in netlist.cells.items()
                          if kind != "assign" and netlist.models[kind]["flop"] and cell not in chain_of
                          and "SCD" not in netlist.models[kind]["pins"])
-    return chains, scan_flops, other_flops, problems
+    return chains, scan_flops, other_flops, problems, findings
 
 
 # Flow log cross-check
@@ -444,17 +445,77 @@ def flow_lengths(path):
     return found
 
 
-def simulation_copy(netlist, path):
-    """A copy of the netlist in which no instance shares its name with a net, as Icarus requires."""
-    clashes = netlist.declared & set(netlist.cells)
-    declaration = re.compile(r"^(\s*[A-Za-z_][\w$]*\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()")
+# Stitched order
+def read_stitched(path):
+    """Chain order as the stitching left it in its database: chain, position, clock port and flop a line."""
+    found = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise NetlistError(f"{path}:{number}: unreadable line '{line.strip()}'")
+            chain, position = int(fields[0]), int(fields[1])
+            flops = found.setdefault(chain, [])
+            if position != len(flops):
+                raise NetlistError(f"{path}:{number}: chain {chain} position {position} out of order")
+            flops.append((fields[3].replace("\\", ""), fields[2]))
+    if sorted(found) != list(range(CHAINS)):
+        raise NetlistError(f"{path}: chains {sorted(found)}, 0 to {CHAINS - 1} expected")
+    return [found[chain] for chain in range(CHAINS)]
+
+
+def check_stitched(stitched, logged, flow_log, problems):
+    for chain, flops in enumerate(stitched):
+        if not flops:
+            problems.append(f"stitched chain {chain} is empty")
+            continue
+        expected = "reg_clk" if chain == REGISTER_CHAIN else "clk"
+        off = [f"{name} on {clock}" for name, clock in flops if clock != expected]
+        if off:
+            problems.append(f"stitched chain {chain}: {len(off)} flops off {expected}, first {off[0]}")
+        if logged is not None and chain in logged:
+            ours = (len(flops), flops[0][0], flops[-1][0])
+            if ours != logged[chain]:
+                problems.append(f"stitched chain {chain}: {ours[0]} flops from {ours[1]} to {ours[2]} in the database, "
+                                f"{logged[chain][0]} from {logged[chain][1]} to {logged[chain][2]} in {flow_log}")
+
+
+def compare_order(chains, stitched, problems, findings):
+    for chain, reference in zip(chains, stitched):
+        if not chain["whole"]:
+            continue
+        index = chain["chain"]
+        ours = [shown(flop) for flop in chain["flops"]]
+        theirs = [name for name, _ in reference]
+        netlist_names, stitched_names = set(ours), set(theirs)
+        if netlist_names != stitched_names:
+            foreign = [name for name in ours if name not in stitched_names]
+            lost = [name for name in theirs if name not in netlist_names]
+            first = (foreign + lost)[0]
+            problems.append(f"chain {index}: {len(foreign)} flops not stitched into it, {len(lost)} stitched "
+                            f"flops missing, first {first}")
+            continue
+        moved = [position for position, (mine, stitched_name) in enumerate(zip(ours, theirs)) if mine != stitched_name]
+        if moved:
+            findings.append(f"chain {index}: order differs from the stitching at {len(moved)} positions, first at "
+                            f"{moved[0]} with {ours[moved[0]]} where {theirs[moved[0]]} was stitched")
+
+
+# Simulation copy and bench header
+def clashing_names(netlist):
+    """New names for the instances that share their name with a net, as Icarus requires."""
     taken = netlist.declared | set(netlist.cells)
     renamed = {}
-    for name in clashes:
+    for name in netlist.declared & set(netlist.cells):
         new_name = name + "_cell"
         while identifier(new_name) in taken:
             new_name += "_"
         renamed[name] = new_name
+    return renamed
+
+
+def simulation_copy(netlist, renamed, path):
+    declaration = re.compile(r"^(\s*[A-Za-z_][\w$]*\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()")
     count = 0
     with open(netlist.path) as source, open(path, "w") as target:
         for line in source:
@@ -468,14 +529,46 @@ def simulation_copy(netlist, path):
     return count
 
 
-def bench_header(chains, path):
-    lengths = ", ".join(f"32'd{len(chain['flops'])}" for chain in reversed(chains))
-    register = "".join("1" if chain["clock"] == "reg_clk" else "0" for chain in reversed(chains))
+def instance_path(cell, renamed):
+    name = renamed.get(cell, cell)
+    return f"dut.{name} " if name.startswith("\\") else f"dut.{name}"
+
+
+def bench_header(netlist, stitched, renamed, path):
+    cell_of = {shown(cell): cell for cell in netlist.cells}
+    lengths = ", ".join(f"32'd{len(flops)}" for flops in reversed(stitched))
+    register = "".join("1" if flops[0][1] == "reg_clk" else "0" for flops in reversed(stitched))
+    longest = max(len(flops) for flops in stitched)
+    lines = [f"localparam integer CHAINS = {len(stitched)};",
+             f"localparam integer LONGEST = {longest};",
+             f"localparam [32*{len(stitched)}-1:0] LENGTHS = {{{lengths}}};",
+             f"localparam [{len(stitched) - 1}:0] ON_REGISTER_CLOCK = {len(stitched)}'b{register};",
+             "",
+             "// Flop outputs in stitched order, position 0 next to scan_in",
+             "task automatic capture(input integer chain, output reg [LONGEST-1:0] state);",
+             "  begin",
+             "    state = {LONGEST{1'b0}};",
+             "    case (chain)"]
+    for chain, flops in enumerate(stitched):
+        lines.append(f"      {chain}: begin")
+        for position, (name, _) in enumerate(flops):
+            lines.append(f"        state[{position}] = {instance_path(cell_of[name], renamed)}.Q;")
+        lines.append("      end")
+    lines += ["    endcase", "  end", "endtask", "",
+              "function automatic string flop_name(input integer chain, input integer position);",
+              "  begin",
+              "    flop_name = \"none\";",
+              "    case (chain)"]
+    for chain, flops in enumerate(stitched):
+        lines.append(f"      {chain}:")
+        lines.append("        case (position)")
+        for position, (name, _) in enumerate(flops):
+            lines.append(f"          {position}: flop_name = \"{name}\";")
+        lines.append("        endcase")
+    lines += ["    endcase", "  end", "endfunction", ""]
     with open(path, "w") as handle:
-        handle.write(f"localparam integer CHAINS = {len(chains)};\n")
-        handle.write(f"localparam integer LONGEST = {max(len(chain['flops']) for chain in chains)};\n")
-        handle.write(f"localparam [32*{len(chains)}-1:0] LENGTHS = {{{lengths}}};\n")
-        handle.write(f"localparam [{len(chains) - 1}:0] ON_REGISTER_CLOCK = {len(chains)}'b{register};\n")
+        handle.write("// Written by scripts/scan_chains.py from the stitched chain order\n")
+        handle.write("\n".join(lines))
 
 
 def main():
@@ -483,6 +576,7 @@ def main():
     parser.add_argument("--netlist", default=f"{RESULTS}/6_final.v")
     parser.add_argument("--models", nargs="+", default=CELL_MODELS, help="Verilog models giving the pin directions")
     parser.add_argument("--flow-log", help="placement log whose FLW-0931 lines must agree with the netlist")
+    parser.add_argument("--stitched", help="chain order read from the stitched database; needed for the bench header")
     parser.add_argument("--out", default="build/scan-shift", help="folder for chains.json and scan_chains.vh")
     parser.add_argument("--simulation-copy", help="write here a copy of the netlist that Icarus accepts")
     args = parser.parse_args()
@@ -492,8 +586,9 @@ def main():
         if not os.path.isfile(args.netlist):
             raise NetlistError(f"netlist {args.netlist} not found")
         netlist = Netlist(args.netlist, models)
-        chains, scan_flops, other_flops, problems = find_chains(netlist)
+        chains, scan_flops, other_flops, problems, findings = find_chains(netlist)
         logged = flow_lengths(args.flow_log) if args.flow_log else None
+        stitched = read_stitched(args.stitched) if args.stitched else None
     except (NetlistError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"SCAN CHAINS FAIL {error}")
         return 1
@@ -526,31 +621,51 @@ def main():
         if len(problems) == disagreements:
             print(f"lengths and end flops agree with {args.flow_log}")
 
+    if stitched is not None:
+        disagreements = len(problems) + len(findings)
+        check_stitched(stitched, logged, args.flow_log, problems)
+        compare_order(chains, stitched, problems, findings)
+        if len(problems) + len(findings) == disagreements:
+            print(f"stitched order {args.stitched}: {sum(len(flops) for flops in stitched)} flops, agrees with "
+                  "the flow log, and the netlist follows it")
+
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "chains.json"), "w") as handle:
         json.dump({"netlist": args.netlist,
                    "chains": [{"chain": chain["chain"], "clock": chain["clock"], "length": len(chain["flops"]),
                                "whole": chain["whole"], "flops": [shown(flop) for flop in chain["flops"]]}
                               for chain in chains],
-                   "problems": problems}, handle, indent=1)
+                   "problems": problems + findings}, handle, indent=1)
     header = os.path.join(args.out, "scan_chains.vh")
     if os.path.exists(header):
         os.remove(header)
 
-    for problem in problems:
+    for problem in problems + findings:
         print(f"problem: {problem}")
     if problems:
-        print(f"SCAN CHAINS FAIL {len(problems)} problems")
+        print(f"SCAN CHAINS FAIL {len(problems) + len(findings)} problems")
         return 1
-    bench_header(chains, header)
-    if args.simulation_copy:
-        try:
-            count = simulation_copy(netlist, args.simulation_copy)
-        except (NetlistError, OSError) as error:
-            print(f"SCAN CHAINS FAIL {error}")
-            return 1
-        print(f"simulation copy {args.simulation_copy}: {count} instances renamed apart from their nets")
-    print(f"SCAN CHAINS PASS {len(chains)} chains through all {len(scan_flops)} scan flops, each once")
+
+    # Order and clock problems still leave a bench that can run, and the simulation has to see them too.
+    if stitched is not None:
+        renamed = clashing_names(netlist)
+        bench_header(netlist, stitched, renamed, header)
+        if args.simulation_copy:
+            try:
+                count = simulation_copy(netlist, renamed, args.simulation_copy)
+            except (NetlistError, OSError) as error:
+                print(f"SCAN CHAINS FAIL {error}")
+                return 1
+            print(f"simulation copy {args.simulation_copy}: {count} instances renamed apart from their nets")
+        print(f"bench header {header}: {sum(len(flops) for flops in stitched)} flops in stitched order")
+    elif args.simulation_copy:
+        print("SCAN CHAINS FAIL a simulation copy needs the stitched order (--stitched)")
+        return 1
+    if findings:
+        print(f"SCAN CHAINS FAIL {len(findings)} problems in order or clocks, the bench is written")
+        return 2
+    compared = "in stitched order" if stitched is not None else "order not compared"
+    print(f"SCAN CHAINS PASS {len(chains)} chains through all {len(scan_flops)} scan flops, each once, {compared}")
     return 0
 
 

@@ -5,9 +5,13 @@ module scan_shift_tb;
 `include "scan_chains.vh"
 
   localparam real PERIOD = 40.0;
-  localparam integer MARGIN = 200;
-  localparam integer PLATEAU = 64;
+  localparam real REGISTER_CLOCK_DELAY = 20.0;
+  localparam real DRIVE = 5.0;
+  localparam real STROBE = 35.0;
   localparam integer RESET_CYCLES = 4;
+  localparam integer MARGIN = 64;
+  localparam integer CYCLES = 2 * LONGEST + MARGIN;
+  localparam integer REPORTED = 3;
 
   reg clk = 1'b0;
   reg reg_clk = 1'b0;
@@ -30,21 +34,19 @@ module scan_shift_tb;
   );
 
   // Clocks and resets
-  // The register chains shift first with clk held low, then the core chains with reg_clk held
-  // low, so that a chain on the wrong clock stands still and fails.
-  reg core_clock_on = 1'b0;
-  reg register_clock_on = 1'b1;
+  // Both domains shift together, reg_clk half a period after clk. Each chain drives scan_in 5 ns after
+  // its own edge and strobes 5 ns before the next, so a flop clocked from the other domain takes its
+  // bit one stage early and fails, wherever it sits in the chain.
+  always #(PERIOD / 2) clk = ~clk;
+  always @(clk) reg_clk <= #(REGISTER_CLOCK_DELAY) clk;
+
   integer core_cycles = 0;
   integer register_cycles = 0;
-
-  always #(PERIOD / 2) clk = core_clock_on & ~clk;
-  always #(PERIOD / 2) reg_clk = register_clock_on & ~reg_clk;
-
   always @(posedge clk) core_cycles = core_cycles + 1;
   always @(posedge reg_clk) register_cycles = register_cycles + 1;
 
   initial begin
-    #(RESET_CYCLES * PERIOD);
+    #(RESET_CYCLES * PERIOD + 10.0);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
   end
@@ -57,25 +59,32 @@ module scan_shift_tb;
   generate
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin : lane
       localparam integer LENGTH = LENGTHS[32*chain +: 32];
-      localparam integer RANDOM_END = LENGTH + MARGIN;
-      localparam integer ONES_END = RANDOM_END + LENGTH + PLATEAU;
-      localparam integer ZEROS_END = ONES_END + LENGTH + PLATEAU;
       localparam integer SLIPS = 9;
+      localparam [LONGEST-1:0] IN_CHAIN = {LONGEST{1'b1}} >> (LONGEST - LENGTH);
 
       wire shift_clock = ON_REGISTER_CLOCK[chain] ? reg_clk : clk;
       reg [31:0] lfsr = 32'h1234_5678 ^ (32'h9e37_79b9 * (chain + 1));
       reg [LONGEST+SLIPS:0] sent = 0;
+      reg [LONGEST-1:0] filled = 0;
+      reg [LONGEST-1:0] state;
+      reg [LONGEST-1:0] wrong;
+      reg [LONGEST-1:0] ever_wrong = 0;
+      reg level = 1'b0;
+      integer run_left = 0;
       reg next_bit;
       reg observed;
-      reg expected;
       reg done = 1'b0;
       reg failed = 1'b0;
       integer cycle = 0;
+      integer position;
+      integer flop_checks = 0;
+      integer flop_errors = 0;
+      integer positions_wrong = 0;
+      integer lowest = -1;
+      integer highest = -1;
       integer compared = 0;
       integer mismatches = 0;
       integer unknown = 0;
-      integer ones_seen = 0;
-      integer zeros_seen = 0;
       integer slip;
       integer agree [0:SLIPS-1];
 
@@ -83,56 +92,86 @@ module scan_shift_tb;
         for (slip = 0; slip < SLIPS; slip = slip + 1)
           agree[slip] = 0;
 
-      // Drive on the falling edge, and check what the last rising edge shifted out.
-      always @(negedge shift_clock) begin
+      // Pattern in
+      // The pattern is made of runs of 1 to 8 equal bits, their lengths taken from the LFSR. A new random
+      // bit every cycle would toggle twice as many flops, and the netlist simulation slows with every
+      // toggle. sent[0] is the bit just driven, so after the next edge flop p holds sent[p + 1].
+      always @(posedge shift_clock)
         if (started && !done) begin
-          observed = scan_out[chain];
-          expected = sent[LENGTH-1];
-          if (cycle >= LENGTH) begin
+          cycle = cycle + 1;
+          #(DRIVE);
+          if (run_left == 0) begin
+            level = ~level;
+            run_left = lfsr[2:0] + 1;
+          end
+          run_left = run_left - 1;
+          next_bit = level;
+          lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+          scan_in[chain] = next_bit;
+          sent = {sent[LONGEST+SLIPS-1:0], next_bit};
+
+          #(STROBE - DRIVE);
+          if (cycle > 1)
+            filled = {filled[LONGEST-2:0], 1'b1};
+
+          // Every flop against its stitched position
+          capture(chain, state);
+          wrong = (state ^ sent[LONGEST:1]) & filled & IN_CHAIN;
+          flop_checks = flop_checks + (cycle - 1 < LENGTH ? cycle - 1 : LENGTH);
+          if (wrong !== {LONGEST{1'b0}})
+            for (position = 0; position < LENGTH; position = position + 1)
+              if (wrong[position] !== 1'b0) begin
+                flop_errors = flop_errors + 1;
+                ever_wrong[position] = 1'b1;
+                if (flop_errors <= REPORTED)
+                  $display("chain %0d: cycle %0d position %0d (%0s) holds %b, its stitched position expects %b",
+                           chain, cycle, position, flop_name(chain, position), state[position], sent[position + 1]);
+              end
+
+          // Pattern out
+          if (cycle > LENGTH) begin
+            observed = scan_out[chain];
             compared = compared + 1;
             if (observed !== 1'b0 && observed !== 1'b1) begin
               unknown = unknown + 1;
-              if (unknown <= 3)
+              if (unknown <= REPORTED)
                 $display("chain %0d: cycle %0d scan_out is %b", chain, cycle, observed);
-            end else if (observed !== expected) begin
+            end else if (observed !== sent[LENGTH]) begin
               mismatches = mismatches + 1;
-              if (mismatches <= 3)
-                $display("chain %0d: cycle %0d scan_out %b, sent %0d cycles before %b", chain, cycle, observed, LENGTH, expected);
+              if (mismatches <= REPORTED)
+                $display("chain %0d: cycle %0d scan_out %b, sent %0d cycles before %b", chain, cycle, observed,
+                         LENGTH, sent[LENGTH]);
             end
             for (slip = 0; slip < SLIPS; slip = slip + 1)
-              if (LENGTH - SLIPS / 2 + slip >= 1 && observed === sent[LENGTH - SLIPS / 2 + slip - 1])
+              if (observed === sent[LENGTH - SLIPS / 2 + slip])
                 agree[slip] = agree[slip] + 1;
-            if (cycle >= RANDOM_END + LENGTH && cycle < ONES_END + LENGTH && observed === 1'b1)
-              ones_seen = ones_seen + 1;
-            if (cycle >= ONES_END + LENGTH && observed === 1'b0)
-              zeros_seen = zeros_seen + 1;
           end
-
-          if (cycle < RANDOM_END) begin
-            next_bit = lfsr[31];
-            lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-          end else
-            next_bit = cycle < ONES_END;
-          scan_in[chain] <= next_bit;
-          sent = {sent[LONGEST+SLIPS-1:0], next_bit};
-          cycle = cycle + 1;
-          done = cycle > ZEROS_END;
+          done = cycle >= CYCLES;
         end
-      end
 
       assign finished[chain] = done;
 
       task report;
         begin
-          failed = mismatches != 0 || unknown != 0 || compared != ZEROS_END + 1 - LENGTH
-                   || ones_seen != LENGTH + PLATEAU || zeros_seen != PLATEAU + 1;
+          for (position = 0; position < LENGTH; position = position + 1)
+            if (ever_wrong[position]) begin
+              positions_wrong = positions_wrong + 1;
+              if (lowest < 0)
+                lowest = position;
+              highest = position;
+            end
+          failed = positions_wrong != 0 || mismatches != 0 || unknown != 0 || compared != CYCLES - LENGTH;
           if (ON_REGISTER_CLOCK[chain])
             $write("chain %0d: %0d flops on reg_clk", chain, LENGTH);
           else
             $write("chain %0d: %0d flops on clk", chain, LENGTH);
-          $display(", %0d bits compared (%0d random), %0d mismatches, %0d unknown, ones %0d/%0d, zeros %0d/%0d: %0s",
-                   compared, RANDOM_END, mismatches, unknown, ones_seen, LENGTH + PLATEAU, zeros_seen, PLATEAU + 1,
-                   failed ? "FAIL" : "pass");
+          $write(", %0d flop values checked, %0d positions wrong", flop_checks, positions_wrong);
+          if (positions_wrong != 0)
+            $write(" (%0d to %0d)", lowest, highest);
+          $display(", %0d bits compared at scan_out, %0d mismatches, %0d unknown: %0s",
+                   compared, mismatches, unknown, failed ? "FAIL" : "pass");
+          if (positions_wrong != 0)
+            $display("chain %0d: lowest wrong position %0d is %0s", chain, lowest, flop_name(chain, lowest));
           if (failed)
             for (slip = 0; slip < SLIPS; slip = slip + 1)
               if (slip != SLIPS / 2 && agree[slip] == compared && compared > 0)
@@ -147,14 +186,9 @@ module scan_shift_tb;
   real watchdog_ns;
   integer failures;
   initial begin
-    watchdog_ns = PERIOD * (2 * (3 * LONGEST + MARGIN + 2 * PLATEAU) + 100);
+    watchdog_ns = PERIOD * (CYCLES + RESET_CYCLES + 100);
     fork
-      begin
-        wait (&(finished | ~ON_REGISTER_CLOCK));
-        register_clock_on = 1'b0;
-        core_clock_on = 1'b1;
-        wait (&finished);
-      end
+      wait (&finished);
       begin
         #(watchdog_ns);
         $display("SCAN SHIFT FAIL watchdog after %0.0f ns, chains finished %b", watchdog_ns, finished);
@@ -177,7 +211,8 @@ module scan_shift_tb;
     else if (failures != 0)
       $display("SCAN SHIFT FAIL %0d of %0d chains", failures, CHAINS);
     else
-      $display("SCAN SHIFT PASS %0d chains, %0d cycles on reg_clk, then %0d on clk", CHAINS, register_cycles, core_cycles);
+      $display("SCAN SHIFT PASS %0d chains shifted together, %0d cycles on clk and %0d on reg_clk, reg_clk %0.0f ns after clk",
+               CHAINS, core_cycles, register_cycles, REGISTER_CLOCK_DELAY);
     $finish;
   end
 
