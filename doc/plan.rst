@@ -663,6 +663,24 @@ the residual band. The register, clock, reset and test pins are on the
 south edge west of the keep-out, the clock ports at the foot of the main
 corridor.
 
+The search engine came out at about 0.74 mm2 of placed cells, twice the
+0.37 mm2 planned for it: the window fetch takes 0.36 mm2, the block fetch
+0.16, the SAD columns 0.15 and the argmin 0.05 (run 017, at placement). The
+window fetch fills the SAD band and spreads into both corridors and the back
+band. The argmin reduces the 33 pass results through four compare levels in
+one cycle, so the columns and the tree have to sit together. Left to itself,
+the placer spread the columns over about 1,300 x 650 um of the main
+corridor, the back band and the ref2 and ref3 row, and the tree's nets had
+to go around the macros on Metal5 (run 016 missed setup by 1.77 ns on them).
+The columns, the argmin and the vector stage are therefore held during
+global placement in a region over the main corridor, from the top of the cur
+row up to the north macro row (572 x 743 um at this outline), where every
+routing layer is free. ``flow/search_region.tcl`` finds its members by
+query: the registers of the columns, the argmin and the vector stage, and
+their fan-in cones back to the previous registers (12,573 cells, 44% of the
+region's area). The region is released before detailed placement, so only
+global placement is bound by it.
+
 The keep-out is 300 x 300 um at the south-east die corner in die
 coordinates, blocked for cells, routing, grid and fill. Signals use
 Metal1 to Metal5. The macros block Metal1 to Metal4, so Metal5 is the
@@ -670,6 +688,35 @@ only signal layer over them. The grid has Metal1 rails, Metal5 stripes
 that also cross each macro's Metal4 supply pins, and TopMetal1 straps,
 which are the block's supply pins. The chip feeds them from its TopMetal2
 straps.
+
+Clock tree
+----------
+
+The core clock enters at the foot of the main corridor, and its sinks lie
+in four places: the SAD band with the search region beside it (about 5,500
+registers, most behind the array and line clock gates), the bands beside
+the macros, where each memory's capture registers sit within 100 um of its
+pins, the residual band, and the south band. The tree builder makes an
+H-tree over the core from sg13g2_buf_16 buffers. Buffers stand every 200
+um, since a 200 um segment of clock wire adds about 20 ps at the slow corner
+to a buffer's 90 ps, and the spacing of 100 um used before gave 20 buffers
+on the shortest path for 14 now. Leaf clusters hold at most eight sinks
+within 50 um, because the kit's fanout limit of 8 binds clock nets too.
+Buffers are kept off the macros, and the branches behind the clock gates
+are balanced in levels with the free ones.
+
+Each memory's read clock pin hangs on the nearest register leaf with room
+once the tree is built. A write port's clock comes through its band's clock
+gate, which adds about 0.3 ns, so after the tree ``flow/cts.tcl`` moves any
+memory pin, or the gate in front of it, that arrives more than 0.1 ns after
+the registers within 150 um of the pin onto the net that drives its leaf
+buffer, one buffer earlier, while that net stays within the fanout limit.
+
+The targets, at the slow corner on extracted parasitics, are a mean
+insertion delay of at most 3.5 ns, a spread of at most 0.5 ns between the
+functional registers, and every memory clock pin within 0.25 ns of the mean
+of the registers within 150 um of it, at both corners. ``make clock-skew``
+reports all three.
 
 Spare cells
 -----------
