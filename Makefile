@@ -220,8 +220,8 @@ power-sources:
 
 # Sign-off from a clean checkout
 # Every step runs even after a failure and writes one verdict line to build/signoff-verdicts.txt. The flow
-# runs to GDS with the routed-database ECO, the feed points must match the committed ones, then the command
-# runs in full and the project's own scripts follow.
+# runs to GDS with the routed-database ECO, the fill stage adds base-layer and metal fill to the GDS, the feed
+# points must match the committed ones, then the command runs in full and the project's own scripts follow.
 VERDICTS = build/signoff-verdicts.txt
 SIGNOFF_FULL_CORES ?= 8
 signoff:
@@ -236,6 +236,7 @@ signoff:
 	  printf '%-4s %-22s %5d s  build/signoff-logs/%s.log\n' $$verdict $$name $$(( $$(date +%s) - step_start )) $$name | tee -a $(VERDICTS); \
 	}; \
 	step flow-to-gds $(MAKE) --no-print-directory gds; \
+	step fill $(MAKE) --no-print-directory fill; \
 	step power-sources sh -c '$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/ivtc.sources.toml'; \
 	step signoff sh -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) | tee build/signoff-logs/signoff-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-run.txt'; \
 	step scan-shift $(MAKE) --no-print-directory scan-shift; \

@@ -14,12 +14,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set pin_centres {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-    lappend centres [list $x $y]
+    lappend pin_centres [list $x $y]
   }
 }
 
@@ -55,6 +56,72 @@ dict for {key members} $cells {
   lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
 }
 foreach centre $centres {
+  lassign $centre x y
+  if {![covered $x $y $groups $reach]} {
+    lappend groups $centre
+  }
+}
+
+# Port wires
+# Repair strings buffers along a long wire between a pin and its logic: the register port's read data ran 1,300 um
+# along the south edge, through a band that holds no logic, and its buffers stood 188 um from any group. Points
+# every 100 um along each such wire, along the pin's edge first and then across, are covered like logic cells
+# wherever no macro, halo or keep-out lies.
+set step_along [ord::microns_to_dbu 100]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}]]
+  }
+}
+set die [$block getDieArea]
+lappend blocked [list [expr {[$die xMax] - [ord::microns_to_dbu $::env(KEEPOUT_SIZE)]}] [$die yMin] [$die xMax] \
+  [expr {[$die yMin] + [ord::microns_to_dbu $::env(KEEPOUT_SIZE)]}]]
+proc free_point {x y blocked} {
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+set wire_points {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 4} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set along_x [expr {[$box yMin] <= [$core yMin] || [$box yMax] >= [$core yMax]}]
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] cx cy
+      if {$along_x} {
+        set corner [list $cx $py]
+      } else {
+        set corner [list $px $cy]
+      }
+      foreach {from to} [list [list $px $py] $corner $corner [list $cx $cy]] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        for {set distance $step_along} {$distance < $length} {incr distance $step_along} {
+          set fraction [expr {double($distance) / $length}]
+          set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+          set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+          if {[free_point $x $y $blocked]} {
+            lappend wire_points [list $x $y]
+          }
+        }
+      }
+    }
+  }
+}
+foreach centre [concat $pin_centres $wire_points] {
   lassign $centre x y
   if {![covered $x $y $groups $reach]} {
     lappend groups $centre

@@ -10,7 +10,8 @@ results = "build/flow/results/ihp-sg13g2/ivtc/base"
 # synthesis with the scan pins connected (flow/scan_pins.tcl)
 synth = "$results/1_3_scan_pins.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+# with the base-layer and metal fill of make fill (mk/fill.mk)
+gds = "$results/6_filled.gds"
 
 # The kit's extra DRC rules take over an hour on this die, and a release of over 10,000 cells leaves them out
 [decks]

@@ -15,7 +15,7 @@ results = "build/flow/results/ihp-sg13g2/ivtc/revb"
 [files]
 synth = "$results/6_final.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+gds = "$results/6_filled.gds"
 
 # Metal-only ECO on revision A's final database. base_layers holds every cell and fill shape below Metal1
 # in place, and drc first holds the GDS to the database, so the two stand for the XOR below Metal1.
