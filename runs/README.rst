@@ -49,6 +49,12 @@ with spares, followed by the utilization over the core less the keep-out.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 016 | 46011f7   | sign-off  | -1.768   | -29.47    | +0.048    | 0          | 0       | 1.244 mm2, 53.1% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 017 | aba250c   | ECO,      | -1.863   | -42.05    | -0.078    | 0          | stopped | as 016           |
+|     |           | stopped   |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 018 | 610d011 + | global    | -0.088   | -0.21     | +0.015    | 0          | not run | not measured     |
+|     |           | route     |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -87,10 +93,15 @@ Records
 * :doc:`015_fill_keepout`: metal fill taken out of the keep-out.
 * :doc:`016_make_signoff`: make signoff from a clean checkout, 156 minutes, the sign-off command's eight
   failures and what each needs.
+* :doc:`017_rebuild_eco`: run 016's layout rebuilt, its timing by stage, and the ECO stage stopped by diodes
+  placed ahead of its route (DRT-1231).
+* :doc:`017_density`: where the density windows lie, and the fill stage.
+* :doc:`018_search_region`: corner parasitics, the search region and the clock tree, judged at global route.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
-The picture ivtc_placed.png shows run 007 after detailed placement, with the macros in blue, the search engine
+The picture ivtc_placed.png shows run 019 after detailed placement, with the macros in blue, the search engine
 in orange, the residual unit in green, the record store in purple, statistics and cadence in teal, registers
-in brown, the ingests and bands in yellow, spares in red and unnamed logic in grey. It is made by
-make place-image. ivtc_routed.png shows run 016 after fill, as the flow's final report draws it
-(make route-image).
+in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
+records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates
+take the colour of the named cells on their nets. It is made by make place-image. ivtc_routed.png shows run
+016 after fill, as the flow's final report draws it (make route-image).
