@@ -55,6 +55,8 @@ with spares, followed by the utilization over the core less the keep-out.
 | 018 | 610d011 + | global    | -0.088   | -0.21     | +0.015    | 0          | not run | not measured     |
 |     |           | route     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 019 | 7cdc04d + | GDS       | -0.17    | -0.17     | not yet   | 0          | 0       | 1.255 mm2, 53.3% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -65,7 +67,10 @@ outline derived at RTL freeze (core 2,960.64 x 2,113.02 um), through the routed-
 the ECO and fill changes that commits fcc5bdb to 964e0dc then committed; its
 figures are the flow's final report, on nominal extraction. Its build folder is gone, and run 016 rebuilt
 it with equal figures. Run 015 took run 013's routed database through fill again with flow/fill_keepout.tcl
-before it was committed. Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
+before it was committed. Run 017 rebuilt run 016's layout and stopped in its ECO stage. Run 018 is two trials to global route on
+run 017's synthesis (610d011 with the settings of 7cdc04d; its row is trial B, timed again by make stage-timing).
+Run 019 is make signoff on a clean clone of 7cdc04d, brought to 6fe1017 before its ECO; its WNS and TNS are
+the flow's final report on nominal extraction until its sign-off figures are in. Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
 
@@ -97,6 +102,7 @@ Records
   placed ahead of its route (DRT-1231).
 * :doc:`017_density`: where the density windows lie, and the fill stage.
 * :doc:`018_search_region`: corner parasitics, the search region and the clock tree, judged at global route.
+* :doc:`019_make_signoff`: make signoff with the closure flow, to GDS.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 019 after detailed placement, with the macros in blue, the search engine

@@ -8,42 +8,41 @@ previous one, the next one or neither. It reports the 3:2 or 2:2 phase and lock,
 block to the deinterlacer and sends one decision word per field. The block is one flat level in IHP SG13G2
 with a 108 MHz core clock, a 50 MHz register clock and twelve kit SRAMs.
 
-![Routed layout, run 016](runs/ivtc_routed.png)
+![Floorplan of run 019 after placement: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the unit interfaces in [doc/units.rst](doc/units.rst), and the
-review of the plan is [doc/design_review.rst](doc/design_review.rst).
+The picture shows run 019 after detailed placement (`make place-image`); the routed layout of run 016 is
+[runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
+and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
+[doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
+the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The block is routed to GDS and has had its first full sign-off run in both modes (`func` and `shift`), at
-the slow, typical and fast corners; it is **not signed off**. The RTL is frozen at commit 2f60385
-([doc/plan.rst](doc/plan.rst)). Layout figures are from run 016, `make signoff` on a clean checkout of
-commit 46011f7 ([runs/016_make_signoff.rst](runs/016_make_signoff.rst)); the sign-off command's figures
-there are from the full run below, on the same database, after commit 071a54a mended the four failures
-of the run inside `make signoff` that lay in the configuration.
+Revision A is routed to GDS and **not signed off**; revision B is written as scripts and patches and has not
+been built on a final database yet. The RTL is frozen at commit 2f60385. The last full sign-off is run 016
+(`make signoff` on commit 46011f7, SIGNOFF OPEN). Run 019 is `make signoff` on a clean clone of commit
+7cdc04d, the closure flow (corner parasitics at every stage, the search region, the new clock tree and memory
+clock balance); its clone was brought to commit 6fe1017 before its routed-database ECO started, for the ECO
+fix of that commit ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). At the commit that this README describes, run 019 has reached GDS and its sign-off command was still running, so its column holds the flow's own figures; the sign-off figures of the table are run 016's.
 
-| Target | Specification | Result | Source |
+| Target | Specification | Run 016 (sign-off) | Run 019 |
 |---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns, 39 of 18,123 endpoints, TNS -29.47 ns (sign-off); -1.19 ns, fmax 95.7 MHz on nominal extraction | run 016 |
-| Hold, all corners and modes | no violation | worst +0.048 ns (fast corner) | run 016, sign-off |
-| Shift mode | both clocks at 25 MHz | setup +2.619 ns, hold +0.048 ns | run 016, sign-off |
-| Throughput | at most 352 cycles a block | 328 cycles a block | run 016, sign-off bench |
-| Size | about 31,000 placed cells (limit 62,000) | 51,152 logic cells after synthesis, 76,374 placed cells | run 016, sign-off |
-| Die | 1.4:1, 53% utilization | core 2,960.64 x 2,113.02 um, die 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | [doc/plan.rst](doc/plan.rst), run 016 |
-| Utilization | 53%, spares included | 53.1% of the core less the keep-out, 52.4% of the whole core (sign-off's figure) | run 016, `make check-floorplan-final` |
-| Spares | 2 to 3% of instances, at most 150 um from any logic | 2.09% (1,590 cells in 157 groups), 141.2 um | run 016 |
-| Clock tree | fanout at most 8, memory clocks balanced to the registers around them (0.25 ns) | fanout passes on 2,435 nets; slow corner fails, ref_band bank 1 A_CLK +0.332 ns; fast corner passes | run 016, `make clock-skew` |
-| Static IR drop | at most 3% a rail | 0.16% (1.94 mV) with the sources of [doc/integration.rst](doc/integration.rst) | run 016, sign-off |
-| Power | from the workload's activity | 105.4 mW | run 016, sign-off |
-| Routing, antennas, LVS | clean | 0 router violations, antennas pass, LVS passes | run 016, sign-off |
-| DRC | the kit's rules, density included | 15 violations, all density: Metal2 28.64%, Metal3 31.63%, Metal4 34.49% against 35%, and 12 windows of 800 um | run 016, sign-off |
-| Slew and capacitance | Liberty limits | 13 slew pins over at slow (worst 0.924 ns against 0.595 ns, memory inputs), 4 capacitance pins (315.7 fF against 300 fF) | run 016, sign-off |
-| Scan | 9 chains, shift through every chain | 8,798 flops, core chains 1,091 to 1,092, register chain 67; shift simulation passes | run 016, `make scan-shift` |
-| Four-state reset check | no unknown control output after reset | passes | `make xcheck` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | run 016, sign-off |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 100%, 95% in control | run 016, sign-off |
-| Revision B changes | at most 30 gates each | tie-break 38 gates as synthesized (29 mapped by hand), sticky bit 16 | [runs/revision_b_cones.rst](runs/revision_b_cones.rst) |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints, TNS -29.47 ns | -0.17 ns, TNS -0.17 ns, fmax 106.1 MHz (final report, nominal extraction); the ECO read -0.752 ns on sign-off's extraction before its repair |
+| Hold, all corners and modes | no violation | worst +0.048 ns | repaired at both corners in the flow; sign-off not in yet |
+| Shift mode | both clocks at 25 MHz | setup +2.619 ns | sign-off not in yet |
+| Throughput | at most 352 cycles a block | 328 cycles a block | 328 (bench on RTL, CI) |
+| Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 77,168 placed instances |
+| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
+| Utilization | 53%, spares included | 53.1% (52.4% of the whole core) | 53.3% (52.6% of the whole core), `make check-floorplan-final` |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.16%, but 10 cells 188.5 um from a group (fails); commit ce7e51e adds groups along long port wires (CI passes) |
+| Clock tree | fanout at most 8; memory clocks within 0.25 ns of the registers around them | slow corner fails, +0.332 ns | every memory pin within 0.152 ns at the tree stage (estimated parasitics); `make clock-skew` not in yet |
+| Static IR drop | at most 3% a rail | 0.16% | sign-off not in yet |
+| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | ECO repaired 43 slew, 67 capacitance and 33 fanout misses on sign-off's extraction with 20% margin; sign-off not in yet |
+| DRC | the kit's rules, density included | 15 density violations | the fill stage of mk/fill.mk came after this run's commit; density is expected to fail as in run 016 |
+| Routing, antennas, LVS | clean | clean | 0 router violations, no antenna violation after one round |
+| Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,814 flops (core chains 1,093 to 1,094, register chain 67), floorplan check |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.6%, 98.7%; 100%, 95% | CI on this commit |
+| Revision B changes | at most 30 gates each, metal only | tie-break 38 as synthesized | tie-break 44 and sticky bit 9 as mapped by `make revb-eco` on run 017's routed database |
 
 ## Test command
 
@@ -52,43 +51,59 @@ of the run inside `make signoff` that lay in the configuration.
 CI calls it through `.ci/run`, which checks that the tools are installed first. It runs the sign-off
 command on the sources (`lock`, `design`, `bench`, and `coverage` with `mutants` beside the flow), the flow
 through global and detailed placement with a check of its logs (`scripts/check_flow_logs.sh`),
-`signoff run --early` on the placed database, and the floorplan and scan check
-(`scripts/check_floorplan.tcl`) once on the placed database and once on a deliberately damaged copy, where
-it must fail, and the four-state check (`scripts/xcheck.sh`, Icarus) once on the RTL and once on a copy with
-a flop's reset removed, where it must fail. Its last line is `ci: N passed, M failed`. It takes about 30
-minutes on 15 cores.
+`signoff run --early` on the placed database, the floorplan and scan check (`scripts/check_floorplan.tcl`)
+on the placed database and on a deliberately damaged copy, where it must fail, and the four-state check
+(`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
+last line is `ci: N passed, M failed`. It took 40 minutes on a clean clone of commit ce7e51e beside a flow run (10 passed, 0 failed).
 
 ## Sign-off
 
     make signoff
 
-rebuilds the block from the checkout to GDS (`make gds`), checks that the supply feed points
-(`make power-sources`) equal the committed `signoff/ivtc.sources.toml`, runs `signoff run signoff/ivtc.toml`
-in full (a step passes only on SIGNOFF PASS), and then the project's own checks on the final database and
-netlist, each beside its fault case: the scan shift simulation through every chain (`make scan-shift`,
-`make scan-shift-fault`), the four-state reset check (`make xcheck`, `make xcheck-fault`), utilization,
-spares, pin sides, keep-out and macro orientation (`make check-floorplan-final`,
-`make check-floorplan-fault`), and clock skew and insertion delay at each corner (`make clock-skew`,
-`make clock-skew-fault`). It writes one verdict line a step to `build/signoff-verdicts.txt`. On run 016
-(commit 46011f7) it took 156 minutes: 111 to GDS, 38 for the sign-off command and 8 for the scripts, and
-three steps failed: the sign-off command, the clock skew and the scan shift fault case
-([runs/016_make_signoff_verdicts.txt](runs/016_make_signoff_verdicts.txt)). The fault case failed on its
-own fixed expectation, and commit 071a54a mends it.
+rebuilds the block from the checkout to GDS (`make gds`), adds the base-layer and metal fill of the kit's
+generators to the GDS (`make fill`, mk/fill.mk), checks that the supply feed points (`make power-sources`)
+equal the committed `signoff/ivtc.sources.toml`, runs `signoff run signoff/ivtc.toml` in full (a step passes
+only on SIGNOFF PASS), and then the project's own checks, each beside its fault case: the scan shift
+simulation (`make scan-shift`, `make scan-shift-fault`), the four-state reset check (`make xcheck`,
+`make xcheck-fault`), utilization, spares, pin sides, keep-out and macro orientation
+(`make check-floorplan-final`, `make check-floorplan-fault`), and clock skew and insertion delay at each
+corner (`make clock-skew`, `make clock-skew-fault`). It writes one verdict line a step to
+`build/signoff-verdicts.txt`. Revision B's steps are not in it yet.
 
-What still fails stands in `signoff/pending`, one row each with its figure: setup at the slow corner,
-slew and capacitance, the kit's Metal2 to Metal4 density rules, and, as the project's own row, the
-slow-corner memory clock balance. No row is a fault of the sign-off command.
+The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
+checks every flop against the position in its chain that the stitching wrote into 3_3_place_gp.odb, and the
+pattern again at `scan_out`. Its fault cases are a cut chain, a held reset, a swapped pair of flops and a flop
+on the other clock.
 
-The full run that stands with this pending list ran on run 016's database after commit 071a54a, with
-`--record` (the only way to write `runs/signoff.csv`), and ended **SIGNOFF OPEN**: 26 checks passed, and
-drc, slack and electrical failed only on pending items
-([runs/016_signoff_full.txt](runs/016_signoff_full.txt)). Its synthesis netlist, 1_3_scan_pins.v, was
-written by flow/scan_pins.tcl from run 016's synthesis database, since run 016's flow predates that file;
-gate simulation passed all 20 runs on it and on the final netlist, and equivalence, structure and crossings
-passed. A clean `make signoff` at or after 071a54a has not been run yet.
+`make stage-timing STAGE=place|cts|grt|route|final` gives the worst path of each class at a stage, on the
+parasitics that the stage has (global routes made again, or sign-off's extraction). Every stage estimates
+with flow/parasitics.tcl, which scales wire capacitance by corner as sign-off does.
 
-Other targets: `make synth`, `make place`, `make timing-place`, `make timing-cts`, `make timing-route`,
-`make endpoint-summary`, `make eco-count` (revision B cone counts), `make place-image`, `make route-image`.
+What still fails stands in `signoff/pending`, one row each with its figure and cause. No row is a fault of
+the sign-off command. `runs/signoff.csv` is run 016's.
+
+## Revision B
+
+Revision B is built from the same checkout. `make revb` copies `rtl/`, `model/` and `tb/` to `build/revb` and
+applies the RTL changes in `eco/` and the model and bench changes in `eco/bench/`; the bench's `+revision=B`
+switches the model. `make revb-bench` runs the twelve bench runs of `design_revb.json` (the ten of revision A
+and `ties` and `sticky`) through `signoff run signoff/ivtc_revb.toml --only lock,design,bench`, and
+`make revb-bench-fault` checks that `ties` and `sticky` fail on revision A's RTL and that `sticky` fails on a
+copy whose STATUS read wins over a lock drop. `make revb-eco` is the metal-only ECO (flow/revb_eco.tcl) on
+revision A's final database: it rewires spares and existing cells, routes the changed nets again, prints
+the gate count of each change and fails over 30. `make revb-instances` and `make revb-xor` compare the two
+databases' instance lists and the two GDS files layer by layer (no difference allowed below Metal1), each
+with a fault case (`-fault`), and `make revb-timing` gives the vector stage's slack before and after.
+Revision B's full sign-off is `signoff run signoff/ivtc_revb.toml`, with a `[frozen]` table against revision
+A's final database.
+
+## Hand-off
+
+`make handoff` writes, for each revision, the GDS, an abstract LEF (keep-out free of pins and obstruction,
+supply pins on TopMetal1), Liberty models at the slow, typical and fast corners (one corner per session),
+the netlist with and without supply pins, SPEF per corner and the SDC per mode, checks every view, and
+copies the revision B ECO script beside revision B's views; `make handoff-fault` shows the check failing on
+a LEF with a pin in the keep-out. The views stay in build/handoff.
 
 ## Tools
 
@@ -98,35 +113,38 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Closed and open
 
-Closed: the specification, interface and review table, the reference model and the self-checking bench
-(ten tests, all passing at RTL and on the final netlist, with coverage and mutants in CI), the RTL at 33
-columns with all twelve macros behind their wrappers, frozen at 2f60385, the constraints by mode, the flow
-from synthesis to GDS on the outline derived at RTL freeze (scan chains, clock tree, global and detailed
-routing, the routed-database ECO with antenna repair, decap and filler cells, metal fill, GDS), `make
-signoff` with the project's scripts and their fault cases, and the revision B patches with their cone counts.
-Passed in run 016's sign-off run, though nothing is signed off while other checks fail: hold in both modes at every corner, shift-mode setup, LVS, routing, antennas,
-IR drop, power, placement, grid, macros, clocks, the SDC checks, coverage and mutants.
+Closed: the specification, interface and review table, the reference model and the self-checking bench (ten
+runs for revision A, twelve for revision B), the RTL frozen at 2f60385, the constraints by mode, the flow
+from synthesis to GDS with the routed-database ECO, the fill stage, `make signoff`, the revision B patches,
+bench runs, ECO script and comparisons, and the hand-off views and their check.
 
 Open:
 
-- Setup at the slow corner misses by 1.768 ns (run 016) on paths from the SAD columns' results into the
-  argmin's stage_sad registers. The placer spreads the argmin cells across the current-field memory row,
-  so these nets cross it; the routed-database ECO takes its own estimate from -1.863 to -1.41 ns but cannot
-  mend placement. The next run has to hold the argmin beside the columns.
-- Slew on 13 memory input pins and capacitance on 4 nets at the slow corner, left after the ECO's repair
-  with a 20% margin on the flow's own extraction.
-- Memory clock balance at the slow corner: ref_band bank 1 and 2 clock pins arrive up to 0.332 ns after
-  the registers around them (limit 0.25 ns).
-- The kit's global density rules on Metal2 to Metal4 (28.64 to 34.49% against 35%) and 12 windows of
-  800 um under 25% coverage; the metal fill of flow/fill.json does not reach them, and the windows are not
-  yet analysed.
-- The ECO stage takes about an hour (61 minutes in run 016), with three rounds of antenna repair, each
-  with a detailed route of its own.
-- The revision B tie-break synthesizes to 38 gates, over the limit of 30. Mapped by hand onto the spare
-  cell types it is 29 gates, which the metal-only ECO will use.
-- The scan shift check does not check the order of the flops within a chain, simulates without delays,
-  shifts the two domains one after the other, and passes only buffers and delay cells between flops.
-- `runs/signoff.csv`, the record of the main figures, comes from the full run below, on layout that does
-  not meet timing yet, so it is to be recorded again once the figures move.
+- Revision A is not signed off. Run 019's sign-off command had not finished at this commit. On its own
+  figures the flow now misses setup by 0.17 ns (fmax 106.1 MHz) where run 016 missed by 1.19 ns, after the
+  search region and the corner parasitics ([runs/018_search_region.rst](runs/018_search_region.rst)). The
+  pending rows still give run 016's sign-off figures.
+- Correlation: on the worst class, run 019's global route read -0.04 ns and the ECO's extraction of its
+  detailed route -0.752 ns before the ECO's slew and capacitance repair and +0.193 ns after it. The table of
+  every class from placement to sign-off waits for run 019's sign-off figures.
+- Spare distance: run 019 has 10 cells 188.5 um from a spare group; in the CI rehearsal of the same settings
+  they were port buffers of the register read data strung along the south edge. Commit
+  ce7e51e covers long port wires with groups and passes the placed check in CI; it has not been routed.
+- Density: the fill stage (mk/fill.mk, [runs/017_density.rst](runs/017_density.rst)) and the denser flow fill
+  reach every metal minimum on a trial GDS of run 017, but not yet in a sign-off run. TopMetal2 is empty by the
+  specification, and the kit's TM2 density rule has not been seen to fail; if it does, it stands against the
+  specification's rule that TopMetal2 belongs to the chip.
+- The routed-database ECO stage took 78 minutes in run 019 with one antenna round (61 in run 016 with three).
+  Diodes placed ahead of its route stopped it in run 017 (DRT-1231), so the diodes still come after it.
+- Revision B: the tie-break maps to 44 gates against the limit of 30 (`signoff/pending`, row revb_tie_break);
+  two antenna violations remain after its route on the rehearsal database; it has not been built on a final
+  database, so its sign-off, XOR and instance list have not been run on one.
+- Hand-off: `make handoff` has been run only on run 017's routed database before its ECO; the figures in
+  doc/integration.rst are run 016's and run 017's.
+- The clock tree keeps the stock H-tree of the tree builder with the settings of the plan; the review table
+  (rows 15 to 17) lists its weak points, and `make clock-skew` has not been run on run 019 yet.
+- The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
+  shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
+  3_3_place_gp.odb beside the final netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
