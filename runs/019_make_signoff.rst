@@ -48,5 +48,29 @@ the feed points matched the committed ones. Its final report, on the flow's nomi
 WNS -0.17 ns, TNS -0.17 ns, fmax 106.1 MHz (run 016: -1.19 ns, 95.7 MHz). The floorplan check on the final
 database passes everything except the spare distance: 10 cells lie up to 188.5 um from a spare group, against
 150 um (spare share 2.16%, utilization 53.3%, chains of 1,093 to 1,094 flops and 67). The sign-off command
-started at 21:59 UTC and had not finished when these figures were written; its result and the project's
-scripts belong to the next record.
+started at 21:59 UTC. After 16 minutes it had passed design, size, structure, antenna, crossings, equiv,
+placement, parasitics, grid and corners, and failed two checks::
+
+    fail setup/func/slow_1p08V_125C: -0.93291 ns (at least 0), u_search_engine.feed_pixel[0]$_DFFE_PN0N_/Q to
+      u_search_engine.u_window_fetch.line[0][50]$_DFFE_PP_/D; 16 of 18139 endpoints miss, by 3.268 ns in all
+    fail slew/func/slow_1p08V_125C: 7 pins over; worst u_cur_band.g_bank[1].u_sram.u_macro/B_ADDR[6] 1.059 ns
+    fail capacitance/func/slow_1p08V_125C: 10 pins over; worst _166090_/Y 382.9 fF (at most 300)
+
+Hold and every shift-mode item passed (35 of 36 slack items). The argmin paths, run 016's worst, no longer
+miss. The worst path now starts at the engine's feed_pixel register, which the search region does not hold,
+and ends in the window fetch's line registers. The ECO had estimated +0.193 ns on sign-off's own extraction
+after its repair, so the 1.1 ns between them comes from the nets that it buffered and then routed again. The
+remaining checks (bench on the netlists, power, IR drop, DRC, LVS) and the project's scripts had not finished
+when this record was written.
+
++------------------------------+-------------------+-------------------+
+| Slow corner                  | Run 016           | Run 019           |
++==============================+===================+===================+
+| Setup WNS, sign-off          | -1.768 ns         | -0.933 ns         |
++------------------------------+-------------------+-------------------+
+| Failing endpoints, TNS       | 39, -29.47 ns     | 16, -3.27 ns      |
++------------------------------+-------------------+-------------------+
+| Slew pins over               | 13                | 7                 |
++------------------------------+-------------------+-------------------+
+| Capacitance pins over        | 4                 | 10                |
++------------------------------+-------------------+-------------------+

@@ -55,7 +55,7 @@ with spares, followed by the utilization over the core less the keep-out.
 | 018 | 610d011 + | global    | -0.088   | -0.21     | +0.015    | 0          | not run | not measured     |
 |     |           | route     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
-| 019 | 7cdc04d + | GDS       | -0.17    | -0.17     | not yet   | 0          | 0       | 1.255 mm2, 53.3% |
+| 019 | 7cdc04d + | sign-off  | -0.933   | -3.27     | passes    | 0          | 0       | 1.255 mm2, 53.3% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
@@ -69,8 +69,8 @@ figures are the flow's final report, on nominal extraction. Its build folder is 
 it with equal figures. Run 015 took run 013's routed database through fill again with flow/fill_keepout.tcl
 before it was committed. Run 017 rebuilt run 016's layout and stopped in its ECO stage. Run 018 is two trials to global route on
 run 017's synthesis (610d011 with the settings of 7cdc04d; its row is trial B, timed again by make stage-timing).
-Run 019 is make signoff on a clean clone of 7cdc04d, brought to 6fe1017 before its ECO; its WNS and TNS are
-the flow's final report on nominal extraction until its sign-off figures are in. Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
+Run 019 is make signoff on a clean clone of 7cdc04d, brought to 6fe1017 before its ECO; its WNS, TNS and hold
+are sign-off's, whose other checks had not finished when the row was written. Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
 

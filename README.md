@@ -23,13 +23,13 @@ been built on a final database yet. The RTL is frozen at commit 2f60385. The las
 (`make signoff` on commit 46011f7, SIGNOFF OPEN). Run 019 is `make signoff` on a clean clone of commit
 7cdc04d, the closure flow (corner parasitics at every stage, the search region, the new clock tree and memory
 clock balance); its clone was brought to commit 6fe1017 before its routed-database ECO started, for the ECO
-fix of that commit ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). At the commit that this README describes, run 019 has reached GDS and its sign-off command was still running, so its column holds the flow's own figures; the sign-off figures of the table are run 016's.
+fix of that commit ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). When this README was written, run 019's sign-off command had passed design, size, structure, antenna, crossings, equiv, placement, parasitics, grid and corners, and failed slack and electrical; its other checks and the project's scripts had not finished, and those rows hold the flow's own figures.
 
 | Target | Specification | Run 016 (sign-off) | Run 019 |
 |---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints, TNS -29.47 ns | -0.17 ns, TNS -0.17 ns, fmax 106.1 MHz (final report, nominal extraction); the ECO read -0.752 ns on sign-off's extraction before its repair |
-| Hold, all corners and modes | no violation | worst +0.048 ns | repaired at both corners in the flow; sign-off not in yet |
-| Shift mode | both clocks at 25 MHz | setup +2.619 ns | sign-off not in yet |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints, TNS -29.47 ns | sign-off: setup WNS -0.933 ns on 16 of 18,139 endpoints, TNS -3.27 ns, worst from the engine's feed_pixel register into a window fetch line register; the flow's final report read -0.17 ns (fmax 106.1 MHz) |
+| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes (sign-off) |
+| Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup and hold pass (sign-off) |
 | Throughput | at most 352 cycles a block | 328 cycles a block | 328 (bench on RTL, CI) |
 | Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 77,168 placed instances |
 | Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
@@ -37,7 +37,7 @@ fix of that commit ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). At 
 | Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.16%, but 10 cells 188.5 um from a group (fails); commit ce7e51e adds groups along long port wires (CI passes) |
 | Clock tree | fanout at most 8; memory clocks within 0.25 ns of the registers around them | slow corner fails, +0.332 ns | every memory pin within 0.152 ns at the tree stage (estimated parasitics); `make clock-skew` not in yet |
 | Static IR drop | at most 3% a rail | 0.16% | sign-off not in yet |
-| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | ECO repaired 43 slew, 67 capacitance and 33 fanout misses on sign-off's extraction with 20% margin; sign-off not in yet |
+| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | 7 slew pins over at the slow corner (worst cur_band bank 1 B_ADDR[6] 1.059 ns against 0.595 ns) and 10 capacitance pins (worst 382.9 fF against 300 fF), after the ECO repaired 43 slew and 67 capacitance misses on its own extraction (sign-off) |
 | DRC | the kit's rules, density included | 15 density violations | the fill stage of mk/fill.mk came after this run's commit; density is expected to fail as in run 016 |
 | Routing, antennas, LVS | clean | clean | 0 router violations, no antenna violation after one round |
 | Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,814 flops (core chains 1,093 to 1,094, register chain 67), floorplan check |
@@ -120,13 +120,14 @@ bench runs, ECO script and comparisons, and the hand-off views and their check.
 
 Open:
 
-- Revision A is not signed off. Run 019's sign-off command had not finished at this commit. On its own
-  figures the flow now misses setup by 0.17 ns (fmax 106.1 MHz) where run 016 missed by 1.19 ns, after the
-  search region and the corner parasitics ([runs/018_search_region.rst](runs/018_search_region.rst)). The
-  pending rows still give run 016's sign-off figures.
-- Correlation: on the worst class, run 019's global route read -0.04 ns and the ECO's extraction of its
-  detailed route -0.752 ns before the ECO's slew and capacitance repair and +0.193 ns after it. The table of
-  every class from placement to sign-off waits for run 019's sign-off figures.
+- Revision A is not signed off. Run 019's sign-off misses setup by 0.933 ns on 16 endpoints (run 016: 1.768 ns
+  on 39). The argmin paths now pass; the worst path runs from the engine's feed_pixel register, which the
+  search region does not hold, to the window fetch's line registers in the SAD band. Its slew and
+  capacitance misses are on memory address pins and two long nets.
+- Correlation: run 019's global route read -0.04 ns and the ECO, on sign-off's own extraction, +0.193 ns after
+  its repair, while sign-off read -0.933 ns on the routed result. The gap lies between the ECO's repair and
+  the routes it makes afterwards (nets that it buffered and routed again), and the stage table against
+  sign-off for every class is still to be made.
 - Spare distance: run 019 has 10 cells 188.5 um from a spare group; in the CI rehearsal of the same settings
   they were port buffers of the register read data strung along the south edge. Commit
   ce7e51e covers long port wires with groups and passes the placed check in CI; it has not been routed.
