@@ -171,83 +171,54 @@ eco-count: $(ECO_DIR)/a.json $(ECO_DIR)/b.json
 	test $$tie_break -eq 0 && test $$sticky_break -eq 0
 
 # Continuous integration
-# Every step runs even after a failure, and prints one line. Mutants run beside the flow, which takes 8 cores.
-ci:
-	@mkdir -p build/ci; \
-	passed=0; failed=0; \
-	step() { \
-	  name=$$1; shift; \
-	  if "$$@" > build/ci/$$name.log 2>&1; then \
-	    echo "ci: $$name passed"; passed=$$((passed + 1)); \
-	  else \
-	    tail -n 30 build/ci/$$name.log; echo "ci: $$name failed"; failed=$$((failed + 1)); \
-	  fi; \
-	}; \
-	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_CORES) --only coverage,mutants --out build/signoff-mutants > build/ci/signoff-mutants.log 2>&1 & \
-	mutants=$$!; \
-	step signoff-bench signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench; \
-	step global-place $(MAKE) --no-print-directory global-place; \
-	step flow-logs scripts/check_flow_logs.sh $(LOGS); \
-	step detail-place $(MAKE) --no-print-directory place; \
-	step signoff-early signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early; \
-	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
-	step check-floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
-	step xcheck $(MAKE) --no-print-directory xcheck; \
-	step xcheck-fault $(MAKE) --no-print-directory xcheck-fault; \
-	if wait $$mutants; then \
-	  echo "ci: signoff-coverage-mutants passed"; passed=$$((passed + 1)); \
-	else \
-	  tail -n 30 build/ci/signoff-mutants.log; echo "ci: signoff-coverage-mutants failed"; failed=$$((failed + 1)); \
-	fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# Four-state check, and the same check on a copy with a flop's reset removed, where it must fail
-xcheck:
-	scripts/xcheck.sh rtl build/xcheck
-
-xcheck-fault:
-	rm -rf build/xcheck-fault
-	mkdir -p build/xcheck-fault/copy
-	cp -r rtl build/xcheck-fault/copy/
-	patch -p1 -d build/xcheck-fault/copy < tests/cases/xcheck_lost_reset.patch
-	! scripts/xcheck.sh build/xcheck-fault/copy/rtl build/xcheck-fault > build/xcheck-fault/check.txt 2>&1
-	grep -q "XCHECK FAIL unknown" build/xcheck-fault/check.txt
-
-# Supply feed points from the routed database
-power-sources:
-	SOURCES_ODB=$(RESULTS)/6_final.odb SOURCES_OUT=signoff/ivtc.sources.toml $(OPENROAD) scripts/power_sources.tcl
-
-# Sign-off from a clean checkout
 # Every step runs even after a failure and writes one verdict line to build/signoff-verdicts.txt. The flow
-# runs to GDS with the routed-database ECO, the fill stage adds base-layer and metal fill to the GDS, the feed
-# points must match the committed ones, then the command runs in full and the project's own scripts follow.
+# runs to GDS with the routed-database ECO, the fill stage adds base-layer and metal fill to the GDS, and the
+# feed points must match the committed ones. Three branches then run side by side: sign-off of revision A with
+# the project's own scripts; revision B's metal-only ECO on revision A's final database, its metal fill, its
+# sign-off and its checks against revision A; and the hand-off views of both revisions once both exist.
 VERDICTS = build/signoff-verdicts.txt
 SIGNOFF_FULL_CORES ?= 8
+SIGNOFF_REVB_CORES ?= 6
+REVB_FILLED_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ivtc/revb
 signoff:
 	@mkdir -p build/signoff-logs; \
 	start=$$(date +%s); \
 	echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(VERDICTS); \
-	failed=0; \
 	step() { \
 	  name=$$1; shift; \
 	  step_start=$$(date +%s); \
-	  if "$$@" > build/signoff-logs/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  if "$$@" > build/signoff-logs/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  printf '%-4s %-22s %5d s  build/signoff-logs/%s.log\n' $$verdict $$name $$(( $$(date +%s) - step_start )) $$name | tee -a $(VERDICTS); \
+	  test $$verdict = PASS; \
 	}; \
 	step flow-to-gds $(MAKE) --no-print-directory gds; \
 	step fill $(MAKE) --no-print-directory fill; \
 	step power-sources sh -c '$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/ivtc.sources.toml'; \
-	step signoff sh -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) | tee build/signoff-logs/signoff-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-run.txt'; \
-	step scan-shift $(MAKE) --no-print-directory scan-shift; \
-	step scan-shift-fault $(MAKE) --no-print-directory scan-shift-fault; \
-	step xcheck $(MAKE) --no-print-directory xcheck; \
-	step xcheck-fault $(MAKE) --no-print-directory xcheck-fault; \
-	step floorplan-final $(MAKE) --no-print-directory check-floorplan-final; \
-	step floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
-	step clock-skew $(MAKE) --no-print-directory clock-skew; \
-	step clock-skew-fault $(MAKE) --no-print-directory clock-skew-fault; \
-	grep -E '^SIGNOFF ' build/signoff-logs/signoff-run.txt | tail -n 1 | tee -a $(VERDICTS); \
+	( step signoff sh -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) | tee build/signoff-logs/signoff-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-run.txt'; \
+	  step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	  step scan-shift-fault $(MAKE) --no-print-directory scan-shift-fault; \
+	  step xcheck $(MAKE) --no-print-directory xcheck; \
+	  step xcheck-fault $(MAKE) --no-print-directory xcheck-fault; \
+	  step floorplan-final $(MAKE) --no-print-directory check-floorplan-final; \
+	  step floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
+	  step clock-skew $(MAKE) --no-print-directory clock-skew; \
+	  step clock-skew-fault $(MAKE) --no-print-directory clock-skew-fault ) & \
+	( step revb-eco $(MAKE) --no-print-directory revb-eco; \
+	  step revb-fill $(MAKE) --no-print-directory fill-metal FILL_RESULTS=$(REVB_FILLED_RESULTS) FILL_BASE_FROM=$(RESULTS)/6_filled.gds; \
+	  step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt'; \
+	  step revb-timing $(MAKE) --no-print-directory revb-timing; \
+	  step revb-instances $(MAKE) --no-print-directory revb-instances; \
+	  step revb-instances-fault $(MAKE) --no-print-directory revb-instances-fault; \
+	  step revb-xor $(MAKE) --no-print-directory revb-xor REVB_GDS=6_filled.gds; \
+	  step revb-xor-fault $(MAKE) --no-print-directory revb-xor-fault REVB_GDS=6_filled.gds; \
+	  step revb-bench $(MAKE) --no-print-directory revb-bench; \
+	  step revb-bench-fault $(MAKE) --no-print-directory revb-bench-fault; \
+	  step handoff $(MAKE) --no-print-directory handoff HANDOFF_GDS=6_filled.gds; \
+	  step handoff-fault $(MAKE) --no-print-directory handoff-fault ) & \
+	wait; \
+	grep -E '^SIGNOFF ' build/signoff-logs/signoff-run.txt | tail -n 1 | sed 's/^/ivtc      /' | tee -a $(VERDICTS); \
+	grep -E '^SIGNOFF ' build/signoff-logs/signoff-revb-run.txt | tail -n 1 | sed 's/^/ivtc-revb /' | tee -a $(VERDICTS); \
+	failed=$$(grep -c '^FAIL ' $(VERDICTS)); \
 	echo "$$failed steps failed, $$(( ($$(date +%s) - start) / 60 )) minutes in all" | tee -a $(VERDICTS); \
 	test $$failed -eq 0
 
