@@ -1,129 +1,185 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, in rounds
 # Detailed routing detours some long nets far beyond their global routes, so the last repair runs on extracted
-# parasitics. Only new and resized cells move, and only the nets that they touch are routed again.
+# parasitics. Only new and resized cells move, and only the nets that they touch are routed again. Each round
+# ends with a new extraction of its own result, and another round follows while setup, hold, slew or
+# capacitance still fail on it, up to two rounds: each round costs a detailed route over the whole die.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(IVTC_SDC)
 set_propagated_clock [all_clocks]
 
+# Parasitics of changed nets
+# A net that a repair creates or changes has no extracted parasitics. Without an estimate the resizer times it
+# by wire load models, which carry no wire at all here: in run 019 a buffer_1 that repair_design added drove
+# 265 fF that it had timed as a few fF, and the path lost 0.9 ns after the reroute. The placement estimate,
+# with the per-corner layer values of flow/parasitics.tcl, is made for every net first; the extracted
+# parasitics then replace it on every net that the SPEF holds, and a net changed later is estimated again.
+estimate_parasitics -placement
+
 # Extraction
 # Extraction rewrites the routed wires in a form that the detailed router then rejects (DRT-1010), so it runs
-# on the saved database in a session of its own. It follows sign-off's: the kit's rules with the technology
+# on a saved database in a session of its own. It follows sign-off's: the kit's rules with the technology
 # LEF's cut resistances (20 ohms on Via1 to Via4), and wire capacitance scaled by 1.12 at the slow corner and
 # 0.88 at the fast one.
-set spef [file join $::env(OBJECTS_DIR) route_eco.spef]
-set script [open $spef.tcl w]
-puts $script "read_db [file join $::env(RESULTS_DIR) 5_2_route.odb]"
-puts $script {foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $via] setResistance $ohms
-}}
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $spef"
-close $script
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $spef.tcl > $spef.log 2>@1
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
-  read_spef -corner $corner $spef.$corner
-}
-file delete $spef $spef.slow $spef.fast
-
-proc routed_figures {label} {
-  foreach corner {slow fast} {
-    puts [format "%s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+proc read_extracted {odb} {
+  set spef [file join $::env(OBJECTS_DIR) route_eco.spef]
+  set script [open $spef.tcl w]
+  puts $script "read_db $odb"
+  puts $script {foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }}
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $spef.tcl > $spef.log 2>@1
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
+    read_spef -corner $corner $spef.$corner
   }
-  puts [format "%s: %d slew and %d capacitance violations" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  file delete $spef $spef.slow $spef.fast
 }
-routed_figures "Routed"
+
+# Figures on the parasitics loaded; returns 1 while any class fails
+proc routed_figures {label} {
+  set failing 0
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts [format "%s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $corner \
+      $setup [sta::total_negative_slack -corner $corner -max] $hold [sta::total_negative_slack -corner $corner -min]]
+    if {$setup < 0 || $hold < 0} {
+      set failing 1
+    }
+  }
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "%s: %d slew and %d capacitance violations" $label $slews $caps]
+  if {$slews || $caps} {
+    set failing 1
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  return $failing
+}
+
+read_extracted [file join $::env(RESULTS_DIR) 5_2_route.odb]
+set failing [routed_figures "Routed"]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
-# Cells before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Repair
-# Slew, capacitance and fanout first, then setup with the vector stage reserve and hold at both corners. The
-# slack margins are the flow's own (0.05 ns). Slew and capacitance keep 20% in hand, because the antenna
-# diodes that the router adds after this repair load some of the long nets again.
-source [file join $::env(FLOW_DIR) global_route.tcl]
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-set vector_clocks [get_pins {u_search_engine.vector_x*/CLK u_search_engine.vector_y*/CLK}]
-set_clock_uncertainty -setup [expr {0.25 + 3.1}] $vector_clocks
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-unset_clock_uncertainty -setup $vector_clocks
-repair_timing -hold -hold_margin 0.05 -verbose
-
-# Legalize the new and resized cells alone
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-# Nets to route again
-# Every net on a new, resized or moved cell loses its wires, so the detailed router takes it from new guides.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 951 "[llength $changed] new or resized cells, [dict size $touched] nets routed again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Decap and filler cells
-# Every gap in the rows is filled before the router runs again, because decap cells dropped into a routed
-# layout can break Metal1 spacing to the wires. Decap cells go first, because the kit's Activ and Metal1
-# density minimums (35%) are out of reach with the narrow filler cells alone.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-# Detailed route
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+# The flow sources this script inside a procedure, so what the rounds share is global
+set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
+  lappend ::eco_route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+source [file join $::env(FLOW_DIR) global_route.tcl]
 
-# Antennas
-# Diodes placed on the new global routes ahead of this route left two untouched scan pins without an access
-# point (DRT-1231, run 017), so they come after it, with the fillers out for each round.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  utl::info FLW 953 "Antenna round [expr {$round + 1}] after detailed routing."
-  remove_fillers
-  repair_antennas
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set route_args $::eco_route_args
+
+  # Cells before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  # Repair
+  # Slew, capacitance and fanout first, then setup with the vector stage reserve and hold at both corners. Slew
+  # and capacitance keep 20% in hand, because the antenna diodes that the router adds after this repair load
+  # some of the long nets again. Setup keeps 0.1 ns, twice the flow's margin, for the reroute of the changed
+  # nets, which the placement estimate does not see.
+  if {$round > 1} {
+    remove_fillers
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set vector_clocks [get_pins {u_search_engine.vector_x*/CLK u_search_engine.vector_y*/CLK}]
+  set_clock_uncertainty -setup [expr {0.25 + 3.1}] $vector_clocks
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  unset_clock_uncertainty -setup $vector_clocks
+  repair_timing -hold -hold_margin 0.05 -verbose
+  routed_figures "Round $round, estimated after repair"
+
+  # Legalize the new and resized cells alone
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Nets to route again
+  # Every net on a new, resized or moved cell loses its wires, so the detailed router takes it from new guides.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 951 "Round $round: [llength $changed] new or resized cells, [dict size $touched] nets routed again."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # Decap and filler cells
+  # Every gap in the rows is filled before the router runs again, because decap cells dropped into a routed
+  # layout can break Metal1 spacing to the wires. Decap cells go first, because the kit's Activ and Metal1
+  # density minimums (35%) are out of reach with the narrow filler cells alone.
   filler_placement $::env(FILL_CELLS)
-  check_placement
+  check_placement -verbose
   global_connect
+
+  # Detailed route
   detailed_route {*}$route_args
+
+  # Antennas
+  # Diodes placed on the new global routes ahead of this route left two untouched scan pins without an access
+  # point (DRT-1231, run 017), so they come after it, with the fillers out for each pass.
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    utl::info FLW 953 "Round $round: antenna pass [expr {$pass + 1}] after detailed routing."
+    remove_fillers
+    repair_antennas
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    detailed_route {*}$route_args
+  }
+
+  # The round's own result, extracted
+  set odb [file join $::env(OBJECTS_DIR) route_eco_round.odb]
+  write_db $odb
+  read_extracted $odb
+  file delete $odb
+  set failing [routed_figures "Round $round, extracted"]
+  report_checks -path_delay max -group_path_count 5 -format end
+  return $failing
+}
+
+for {set round 1} {$round <= 2 && $failing} {incr round} {
+  set failing [eco_round $round]
+}
+if {$failing} {
+  utl::warn FLW 954 "Timing or electrical violations remain after the ECO rounds."
 }
 if {[check_antennas]} {
   utl::warn FLW 952 "Antenna violations remain after the ECO."
