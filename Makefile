@@ -194,7 +194,7 @@ signoff:
 	step flow-to-gds $(MAKE) --no-print-directory gds; \
 	step fill $(MAKE) --no-print-directory fill; \
 	step power-sources sh -c '$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/ivtc.sources.toml'; \
-	( step signoff sh -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) | tee build/signoff-logs/signoff-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-run.txt'; \
+	( step signoff sh -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --record | tee build/signoff-logs/signoff-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-run.txt'; \
 	  step scan-shift $(MAKE) --no-print-directory scan-shift; \
 	  step scan-shift-fault $(MAKE) --no-print-directory scan-shift-fault; \
 	  step xcheck $(MAKE) --no-print-directory xcheck; \
@@ -205,7 +205,7 @@ signoff:
 	  step clock-skew-fault $(MAKE) --no-print-directory clock-skew-fault ) & \
 	( step revb-eco $(MAKE) --no-print-directory revb-eco; \
 	  step revb-fill $(MAKE) --no-print-directory fill-metal FILL_RESULTS=$(REVB_FILLED_RESULTS) FILL_BASE_FROM=$(RESULTS)/6_filled.gds; \
-	  step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt'; \
+	  step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) --record | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt'; \
 	  step revb-timing $(MAKE) --no-print-directory revb-timing; \
 	  step revb-instances $(MAKE) --no-print-directory revb-instances; \
 	  step revb-instances-fault $(MAKE) --no-print-directory revb-instances-fault; \

@@ -74,6 +74,93 @@ if {[info exists ::env(OR_SEED)]} {
 }
 source [file join $::env(FLOW_DIR) global_route.tcl]
 
+# Limits that repair_design leaves
+# repair_design judges a long net by its Steiner tree, so a net that the router detoured around a macro column
+# can keep a slew or capacitance miss that its estimate does not show (run 020: 5 slew and 7 capacitance misses
+# left after two rounds). Their drivers are upsized on the extracted figures, and what still misses gets a
+# buffer beside its driver.
+# Drivers of the pins that still break a slew or capacitance limit on the loaded parasitics, each swapped for
+# up to four times the drive in its own family
+proc upsize_violators {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::warn FLW 955 "Pin $name of a limit report not found."
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} continue
+    set pins [sta::net_driver_pins $net]
+    foreach driver $pins {
+      if {[$driver is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base drive]} continue
+    # Four times the drive where the family has it, else the strongest below that
+    foreach bigger [lsort -integer -decreasing {2 4 8 16}] {
+      if {$bigger <= $drive || $bigger > 4 * $drive} continue
+      if {[$db findMaster ${base}_$bigger] ne "NULL"} {
+        replace_cell [sta::find_instance $name] ${base}_$bigger
+        utl::info FLW 956 "$name: $master to ${base}_$bigger for a slew or capacitance limit."
+        incr swapped
+        break
+      }
+    }
+  }
+  return $swapped
+}
+
+# Nets that still break a limit after the upsizing get a strong buffer beside their driver, which then drives
+# only that buffer's input
+proc buffer_violators {tag} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::warn FLW 955 "Pin $name of a limit report not found."
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} continue
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] != 1 || [[lindex $drivers 0] is_top_level_port]} continue
+    dict set nets [get_full_name $net] [lindex $drivers 0]
+  }
+  set index 0
+  dict for {name driver} $nets {
+    set iterm [sta::sta_to_db_pin $driver]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_limit_${tag}_$index -net_name eco_limit_${tag}_net_$index
+    utl::info FLW 957 "$name: sg13g2_buf_4 eco_limit_${tag}_$index beside its driver for a slew or capacitance limit."
+    incr index
+  }
+  return $index
+}
+
 proc eco_round {round} {
   set block [ord::get_db_block]
   set route_args $::eco_route_args
@@ -87,16 +174,19 @@ proc eco_round {round} {
   # Repair
   # Slew, capacitance and fanout first, then setup with the vector stage reserve and hold at both corners. Slew
   # and capacitance keep 20% in hand, because the antenna diodes that the router adds after this repair load
-  # some of the long nets again. Setup keeps 0.1 ns, twice the flow's margin, for the reroute of the changed
-  # nets, which the placement estimate does not see.
+  # some of the long nets again. Setup keeps 0.3 ns for the reroute of the changed nets, which the placement
+  # estimate does not see: on run 019's routed database the first round's estimate was 0.29 ns above its
+  # extraction (run 020).
   if {$round > 1} {
     remove_fillers
   }
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20 -verbose
+  for {set pass 1} {$pass <= 3 && [upsize_violators]} {incr pass} {}
+  buffer_violators r$round
   set vector_clocks [get_pins {u_search_engine.vector_x*/CLK u_search_engine.vector_y*/CLK}]
   set_clock_uncertainty -setup [expr {0.25 + 3.1}] $vector_clocks
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
   unset_clock_uncertainty -setup $vector_clocks
   repair_timing -hold -hold_margin 0.05 -verbose
   routed_figures "Round $round, estimated after repair"

@@ -3,7 +3,7 @@ REVB_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # REVB_BASE is revision A's results folder. REVB_WORK_HOME takes the flow variant revb elsewhere, for a trial.
 REVB_BASE ?= $(RESULTS)
 REVB_WORK_HOME ?= $(WORK_HOME)
-REVB_THREADS ?= 4
+REVB_THREADS ?= 6
 REVB_BASE_DIR = $(abspath $(REVB_BASE))
 REVB_RESULTS = $(abspath $(REVB_WORK_HOME))/results/ihp-sg13g2/ivtc/revb
 REVB_REPORTS = $(abspath $(REVB_WORK_HOME))/reports/ihp-sg13g2/ivtc/revb
