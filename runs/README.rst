@@ -57,6 +57,9 @@ with spares, followed by the utilization over the core less the keep-out.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 019 | 7cdc04d + | sign-off  | -0.933   | -3.27     | passes    | 0          | 0       | 1.255 mm2, 53.3% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 020 | 3b402cd + | ECO round | -0.048   | -0.048    | +0.008    | 0          | 0       | as 019           |
+|     |           | 1         |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -70,7 +73,8 @@ it with equal figures. Run 015 took run 013's routed database through fill again
 before it was committed. Run 017 rebuilt run 016's layout and stopped in its ECO stage. Run 018 is two trials to global route on
 run 017's synthesis (610d011 with the settings of 7cdc04d; its row is trial B, timed again by make stage-timing).
 Run 019 is make signoff on a clean clone of 7cdc04d, brought to 6fe1017 before its ECO; its WNS, TNS and hold
-are sign-off's, whose other checks had not finished when the row was written. Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
+are sign-off's, whose other checks had not finished when the row was written. Run 020 is the ECO stage alone on run 019's routed database, with estimates for the nets it changes; its
+row is the extraction after the first round (sign-off's extraction, 020_eco_rounds.rst). Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
 
@@ -103,6 +107,7 @@ Records
 * :doc:`017_density`: where the density windows lie, and the fill stage.
 * :doc:`018_search_region`: corner parasitics, the search region and the clock tree, judged at global route.
 * :doc:`019_make_signoff`: make signoff with the closure flow, to GDS.
+* :doc:`020_eco_rounds`: the ECO's changed nets on wire load models, its estimates, and its rounds.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 019 after detailed placement, with the macros in blue, the search engine
