@@ -171,6 +171,54 @@ eco-count: $(ECO_DIR)/a.json $(ECO_DIR)/b.json
 	test $$tie_break -eq 0 && test $$sticky_break -eq 0
 
 # Continuous integration
+# Every step runs even after a failure, and prints one line. Mutants run beside the flow, which takes 8 cores.
+ci:
+	@mkdir -p build/ci; \
+	passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  if "$$@" > build/ci/$$name.log 2>&1; then \
+	    echo "ci: $$name passed"; passed=$$((passed + 1)); \
+	  else \
+	    tail -n 30 build/ci/$$name.log; echo "ci: $$name failed"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_CORES) --only coverage,mutants --out build/signoff-mutants > build/ci/signoff-mutants.log 2>&1 & \
+	mutants=$$!; \
+	step signoff-bench signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench; \
+	step global-place $(MAKE) --no-print-directory global-place; \
+	step flow-logs scripts/check_flow_logs.sh $(LOGS); \
+	step detail-place $(MAKE) --no-print-directory place; \
+	step signoff-early signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early; \
+	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step check-floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
+	step xcheck $(MAKE) --no-print-directory xcheck; \
+	step xcheck-fault $(MAKE) --no-print-directory xcheck-fault; \
+	if wait $$mutants; then \
+	  echo "ci: signoff-coverage-mutants passed"; passed=$$((passed + 1)); \
+	else \
+	  tail -n 30 build/ci/signoff-mutants.log; echo "ci: signoff-coverage-mutants failed"; failed=$$((failed + 1)); \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Four-state check, and the same check on a copy with a flop's reset removed, where it must fail
+xcheck:
+	scripts/xcheck.sh rtl build/xcheck
+
+xcheck-fault:
+	rm -rf build/xcheck-fault
+	mkdir -p build/xcheck-fault/copy
+	cp -r rtl build/xcheck-fault/copy/
+	patch -p1 -d build/xcheck-fault/copy < tests/cases/xcheck_lost_reset.patch
+	! scripts/xcheck.sh build/xcheck-fault/copy/rtl build/xcheck-fault > build/xcheck-fault/check.txt 2>&1
+	grep -q "XCHECK FAIL unknown" build/xcheck-fault/check.txt
+
+# Supply feed points from the routed database
+power-sources:
+	SOURCES_ODB=$(RESULTS)/6_final.odb SOURCES_OUT=signoff/ivtc.sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+# Sign-off from a clean checkout
 # Every step runs even after a failure and writes one verdict line to build/signoff-verdicts.txt. The flow
 # runs to GDS with the routed-database ECO, the fill stage adds base-layer and metal fill to the GDS, and the
 # feed points must match the committed ones. Three branches then run side by side: sign-off of revision A with
