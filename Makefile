@@ -15,7 +15,7 @@ PYTHON_EXE ?= python3
 include $(wildcard mk/*.mk)
 
 .PHONY: synth floorplan place global-place cts global-route route gds timing-place timing-cts timing-route stage-timing endpoint-summary place-image route-image check-flow check-floorplan check-floorplan-final scan-shift scan-shift-fault clock-skew clock-skew-fault power-sources signoff \
-  check-floorplan-fault signoff-early eco-count xcheck xcheck-fault ci clean-flow
+  check-floorplan-fault signoff-early eco-count xcheck xcheck-fault ci clean-flow layer-cap-fit
 
 # Flow stages
 # ORFS keeps a database after every step and restarts from the first one whose inputs changed.
@@ -82,6 +82,15 @@ stage-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_timing.tcl RUN_LOG_NAME_STEM=stage_timing_$(STAGE) \
 	  TIMING_STAGE=$(STAGE) TIMING_ODB=$(STAGE_ODB_$(STAGE)) TIMING_SDC=$(STAGE_SDC_$(STAGE)) \
 	  TIMING_PARASITICS=$(STAGE_PARASITICS_$(STAGE)) TIMING_REPORT=$(REPORTS)/stage_timing_$(STAGE).txt
+
+# Capacitance per micron of each layer fitted to an extraction of the same routed database, the source of the
+# layer values in flow/parasitics.tcl: make layer-cap-fit FIT_ODB=... FIT_SPEF=... (typical corner, unscaled)
+FIT_ODB ?= $(RESULTS)/6_final.odb
+FIT_SPEF ?= build/signoff/ivtc/parasitics/typ_1p20V_25C.spef
+layer-cap-fit:
+	mkdir -p build/layer-cap-fit
+	WIRE_ODB=$(FIT_ODB) WIRE_OUT=build/layer-cap-fit/lengths.txt $(OPENROAD) scripts/wire_lengths.tcl
+	$(PYTHON_EXE) scripts/fit_layer_cap.py build/layer-cap-fit/lengths.txt $(FIT_SPEF)
 
 endpoint-summary:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_summary.tcl RUN_LOG_NAME_STEM=3_endpoints
