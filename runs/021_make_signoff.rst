@@ -1,0 +1,87 @@
+Run 021: make signoff with estimates for the ECO's changed nets, and the layer capacitance fit
+=============================================================================================
+
+``make signoff`` started at 23:21 UTC on a clean clone of commit 4ab30b7, with the flow at 8 threads. Its
+first ECO attempt ran the script of commit 3b402cd (pulled before the stage began), and was stopped in its
+first round's detailed route once run 020 had shown that repair_design leaves slew and capacitance misses. The
+clone was brought to commit 1af7de0 and ``make signoff`` started again at 01:36 UTC; the flow went on from the
+routed database (5_2_route.odb), since nothing that the earlier stages read had changed. Commit ec102d7 was
+pulled at 01:50, during the ECO: it puts back the CI target, the four-state checks and the feed-point target,
+which the rework of the make signoff target in 4ab30b7 had cut out; the later steps of make signoff call them.
+Everything up to the routed database was therefore built from 4ab30b7, the ECO from 1af7de0, and the steps
+after it from ec102d7.
+
+Correlation
+-----------
+
+The worst path of each class at each stage, slow corner, from ``make stage-timing`` on this run's databases
+(placement and tree on placement estimates, global route on its own routes made again, the routed database on
+sign-off's extraction):
+
++-----------------+------------------+------------------+------------------+------------------+
+| Class           | Placement        | Tree             | Global route     | Routed (before   |
+|                 |                  |                  |                  | the ECO)         |
++=================+==================+==================+==================+==================+
+| core register   | +0.127           | +0.038           | -0.041           | -2.991           |
++-----------------+------------------+------------------+------------------+------------------+
+| memory read     | +0.965           | +0.585           | +0.537           | +0.703           |
++-----------------+------------------+------------------+------------------+------------------+
+| memory input    | +5.351           | +5.195           | +4.086           | +3.163           |
++-----------------+------------------+------------------+------------------+------------------+
+| register clock  | +0.367           | +0.104           | +0.162           | +1.075           |
++-----------------+------------------+------------------+------------------+------------------+
+| input           | +0.170           | +0.053           | +0.108           | +0.192           |
++-----------------+------------------+------------------+------------------+------------------+
+| output          | +2.114           | +2.112           | +2.712           | +2.684           |
++-----------------+------------------+------------------+------------------+------------------+
+
+Global route read -0.041 ns on an argmin path, and the routed database -2.991 ns on a window fetch path
+(staging_shift[0][0] into staging[0][153]): a 2.95 ns gap on the worst class, against the aim of 0.3 ns.
+The path's four long nets extract 239 to 366 fF at the slow corner. Their routes follow their global routes
+(net _078162_: 1,145 um routed, about 1,150 um of guides, around ref_band bank 3 and back over it on Metal5),
+so the detour is the global router's own, and the difference lies in the capacitance per micron.
+
+make layer-cap-fit fits each net's extracted capacitance to its routed length by layer and its cut count, on
+run 019's final database against its sign-off extraction at the typical corner (75,401 nets):
+
++---------+-------------------------+---------------------------+
+| Layer   | Fit (fF/um)             | Platform value, used by   |
+|         |                         | the flow up to this run   |
++=========+=========================+===========================+
+| Metal2  | 0.1128                  | 0.1691                    |
++---------+-------------------------+---------------------------+
+| Metal3  | 0.1455                  | 0.1828                    |
++---------+-------------------------+---------------------------+
+| Metal4  | 0.1449                  | 0.1665                    |
++---------+-------------------------+---------------------------+
+| Metal5  | 0.1786                  | 0.0857                    |
++---------+-------------------------+---------------------------+
+| cut     | 0.1505 fF a cut         | none                      |
++---------+-------------------------+---------------------------+
+
+Over all nets the platform's values come within 2% of the extraction (705.8 against 721.4 pF), but the 1,152
+nets with over 300 um of Metal5, which are the long nets across the macro rows, extract 1.54 times their
+estimate, and 1.00 times the fit. Metal5 runs east-west over the macros' own metal here, and the platform's
+value leaves that out. Global route timed again on this run's 5_1_grt.odb with the fitted values (commit
+fc8831d) reads -1.295 ns on the same window fetch path that the routed database shows, and -0.555 ns on an
+input path from rec_tready; the gap on the worst class falls from 2.95 to 1.70 ns. The rest lies in single nets
+that extract above the fit (the path's o21ai_1 net: 183 fF by the fit at the slow corner, 239 fF extracted).
+flow/parasitics.tcl takes the fitted values from commit fc8831d, for the next run; this run used the
+platform's.
+
+ECO
+---
+
++-----------------------------------+----------------------------------------------------------+
+| Point                             | Figure (slow corner unless named)                        |
++===================================+==========================================================+
+| Routed, before repair             | setup WNS -2.991 ns, TNS -10.27 ns; hold -0.104 ns       |
+|                                   | (fast); 20 slew and 24 capacitance pins                  |
++-----------------------------------+----------------------------------------------------------+
+| First attempt (3b402cd), round 1  | setup WNS +0.467 ns; 9 slew and 13 capacitance pins      |
+| estimate after repair             | left; 209 new or resized cells, 411 nets; stopped        |
++-----------------------------------+----------------------------------------------------------+
+| Round 1 (1af7de0), estimate after | setup WNS +0.497 ns; hold +0.050 ns (fast); 0 slew and 0 |
+| repair                            | capacitance pins after 12 drivers upsized and 6 buffers  |
+|                                   | beside drivers; 222 new or resized cells, 445 nets       |
++-----------------------------------+----------------------------------------------------------+

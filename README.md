@@ -8,9 +8,9 @@ previous one, the next one or neither. It reports the 3:2 or 2:2 phase and lock,
 block to the deinterlacer and sends one decision word per field. The block is one flat level in IHP SG13G2
 with a 108 MHz core clock, a 50 MHz register clock and twelve kit SRAMs.
 
-![Floorplan of run 019 after placement: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
+![Floorplan of run 021 after placement: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
 
-The picture shows run 019 after detailed placement (`make place-image`); the routed layout of run 016 is
+The picture shows run 021 after detailed placement (`make place-image`); the routed layout of run 016 is
 [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
@@ -18,31 +18,34 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A is routed to GDS and **not signed off**; revision B is written as scripts and patches and has not
-been built on a final database yet. The RTL is frozen at commit 2f60385. The last full sign-off is run 016
-(`make signoff` on commit 46011f7, SIGNOFF OPEN). Run 019 is `make signoff` on a clean clone of commit
-7cdc04d, the closure flow (corner parasitics at every stage, the search region, the new clock tree and memory
-clock balance); its clone was brought to commit 6fe1017 before its routed-database ECO started, for the ECO
-fix of that commit ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). When this README was written, run 019's sign-off command had passed design, size, structure, antenna, crossings, equiv, placement, parasitics, grid and corners, and failed slack and electrical; its other checks and the project's scripts had not finished, and those rows hold the flow's own figures.
+Revision A is routed to GDS and **not signed off**; revision B's ECO has been built on a final database (run
+019's, run 022) but not signed off. The RTL is frozen at commit 2f60385. The last full sign-off is run 016
+(`make signoff` on commit 46011f7, SIGNOFF OPEN); run 019's sign-off (clean clone of 7cdc04d, brought to
+6fe1017 before its ECO) was stopped part way, and its figures are the sign-off command's for the checks that
+had finished ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). Run 021 is `make signoff` on a clean
+clone of 4ab30b7, restarted from its routed database at 1af7de0 for the ECO of that commit and brought to
+ec102d7 during its ECO ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)). When this README was
+written, run 021 was in its ECO stage: its figures are the ECO's own, on sign-off's extraction, and its
+sign-off had not started.
 
-| Target | Specification | Run 016 (sign-off) | Run 019 |
-|---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints, TNS -29.47 ns | sign-off: setup WNS -0.933 ns on 16 of 18,139 endpoints, TNS -3.27 ns, worst from the engine's feed_pixel register into a window fetch line register; the flow's final report read -0.17 ns (fmax 106.1 MHz) |
-| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes (sign-off) |
-| Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup and hold pass (sign-off) |
-| Throughput | at most 352 cycles a block | 328 cycles a block | 328 (bench on RTL, CI) |
-| Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 77,168 placed instances |
-| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
-| Utilization | 53%, spares included | 53.1% (52.4% of the whole core) | 53.3% (52.6% of the whole core), `make check-floorplan-final` |
-| Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.16%, but 10 cells 188.5 um from a group (fails); commit ce7e51e adds groups along long port wires (CI passes) |
-| Clock tree | fanout at most 8; memory clocks within 0.25 ns of the registers around them | slow corner fails, +0.332 ns | every memory pin within 0.152 ns at the tree stage (estimated parasitics); `make clock-skew` not in yet |
-| Static IR drop | at most 3% a rail | 0.16% | sign-off not in yet |
-| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | 7 slew pins over at the slow corner (worst cur_band bank 1 B_ADDR[6] 1.059 ns against 0.595 ns) and 10 capacitance pins (worst 382.9 fF against 300 fF), after the ECO repaired 43 slew and 67 capacitance misses on its own extraction (sign-off) |
-| DRC | the kit's rules, density included | 15 density violations | the fill stage of mk/fill.mk came after this run's commit; density is expected to fail as in run 016 |
-| Routing, antennas, LVS | clean | clean | 0 router violations, no antenna violation after one round |
-| Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,814 flops (core chains 1,093 to 1,094, register chain 67), floorplan check |
-| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.6%, 98.7%; 100%, 95% | CI on this commit |
-| Revision B changes | at most 30 gates each, metal only | tie-break 38 as synthesized | tie-break 44 and sticky bit 9 as mapped by `make revb-eco` on run 017's routed database |
+| Target | Specification | Run 016 (sign-off) | Run 019 (sign-off, partial) | Run 021 (ECO, sign-off's extraction) |
+|---|---|---|---|---|
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints | setup WNS -0.933 ns on 16 endpoints, TNS -3.27 ns | routed -2.991 ns before the ECO; +0.273 ns after its first round; second round running |
+| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes | -0.045 ns (fast) after the first round, repaired in the second |
+| Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup and hold pass | not yet run |
+| Throughput | at most 352 cycles a block | 328 cycles a block | 328 (bench on RTL, CI) | 328 (CI) |
+| Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 77,168 placed instances | not yet counted |
+| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline | same outline |
+| Utilization | 53%, spares included | 53.1% | 53.3%, `make check-floorplan-final` | not yet checked on the final database |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.16%, but 188.5 um (fails) | groups along long port wires (ce7e51e); CI's placed check passes |
+| Clock tree | fanout at most 8; memory clocks within 0.25 ns of the registers around them | slow corner fails, +0.332 ns | every memory pin within 0.152 ns at the tree stage | `make clock-skew` not yet run |
+| Static IR drop | at most 3% a rail | 0.16% | not finished | not yet run |
+| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | 7 slew and 10 capacitance pins over | 20 slew and 24 capacitance pins before the ECO; 0 slew and 3 capacitance pins (at most 33 fF over) after its first round |
+| DRC | the kit's rules, density included | 15 density violations | not finished | fill stage in make signoff, not yet run |
+| Routing, antennas, LVS | clean | clean | 0 router violations, no antenna violation | 0 antenna violations after the first round's two antenna passes |
+| Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,814 flops | not yet run |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.6%, 98.7%; 100%, 95% | CI | CI on fc8831d passes |
+| Revision B changes | at most 30 gates each, metal only | tie-break 38 as synthesized | tie-break 44, sticky bit 9 (run 017's routed database) | tie-break 44, sticky bit 9 on run 019's final database (run 022) |
 
 ## Test command
 
@@ -54,21 +57,33 @@ through global and detailed placement with a check of its logs (`scripts/check_f
 `signoff run --early` on the placed database, the floorplan and scan check (`scripts/check_floorplan.tcl`)
 on the placed database and on a deliberately damaged copy, where it must fail, and the four-state check
 (`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
-last line is `ci: N passed, M failed`. It took 40 minutes on a clean clone of commit ce7e51e beside a flow run (10 passed, 0 failed).
+last line is `ci: N passed, M failed`. It took 42 minutes on a clean clone of commit fc8831d, with an empty
+HOME, beside a flow run (10 passed, 0 failed).
 
 ## Sign-off
 
     make signoff
 
 rebuilds the block from the checkout to GDS (`make gds`), adds the base-layer and metal fill of the kit's
-generators to the GDS (`make fill`, mk/fill.mk), checks that the supply feed points (`make power-sources`)
-equal the committed `signoff/ivtc.sources.toml`, runs `signoff run signoff/ivtc.toml` in full (a step passes
-only on SIGNOFF PASS), and then the project's own checks, each beside its fault case: the scan shift
-simulation (`make scan-shift`, `make scan-shift-fault`), the four-state reset check (`make xcheck`,
-`make xcheck-fault`), utilization, spares, pin sides, keep-out and macro orientation
-(`make check-floorplan-final`, `make check-floorplan-fault`), and clock skew and insertion delay at each
-corner (`make clock-skew`, `make clock-skew-fault`). It writes one verdict line a step to
-`build/signoff-verdicts.txt`. Revision B's steps are not in it yet.
+generators to the GDS (`make fill`, mk/fill.mk), and checks that the supply feed points (`make power-sources`)
+equal the committed `signoff/ivtc.sources.toml`. Two branches then run side by side. The first runs
+`signoff run signoff/ivtc.toml --record` in full (a step passes only on SIGNOFF PASS) and the project's own
+checks, each beside its fault case: the scan shift simulation (`make scan-shift`, `make scan-shift-fault`),
+the four-state reset check (`make xcheck`, `make xcheck-fault`), utilization, spares, pin sides, keep-out and
+macro orientation (`make check-floorplan-final`, `make check-floorplan-fault`), and clock skew and insertion
+delay at each corner (`make clock-skew`, `make clock-skew-fault`). The second builds revision B on revision
+A's final database (`make revb-eco`), fills its metals again over revision A's base-layer fill, runs
+`signoff run signoff/ivtc_revb.toml --record`, the vector stage timing of both revisions, the instance list
+and GDS comparisons with their fault cases, revision B's bench runs and their fault case, and then
+`make handoff` and `make handoff-fault` for both revisions. Every step writes one verdict line to
+`build/signoff-verdicts.txt`, and the last lines give each revision's verdict and the count of failed steps.
+
+The routed-database ECO (flow/route_eco.tcl) repairs on sign-off's own extraction. A net that it changes is
+estimated from placement with the corner values of flow/parasitics.tcl, never by wire load models, which
+had hidden 1.1 ns in run 019 ([runs/020_eco_rounds.rst](runs/020_eco_rounds.rst)). Drivers of the slew and
+capacitance misses that repair_design leaves are upsized, or buffered where no stronger size exists; setup
+keeps 0.3 ns for the reroute. Each round routes the changed nets again, extracts its own result, and a second
+round follows while any class fails.
 
 The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
 checks every flop against the position in its chain that the stitching wrote into 3_3_place_gp.odb, and the
@@ -77,10 +92,13 @@ on the other clock.
 
 `make stage-timing STAGE=place|cts|grt|route|final` gives the worst path of each class at a stage, on the
 parasitics that the stage has (global routes made again, or sign-off's extraction). Every stage estimates
-with flow/parasitics.tcl, which scales wire capacitance by corner as sign-off does.
+with flow/parasitics.tcl, which scales wire capacitance by corner as sign-off does. `make layer-cap-fit`
+fits the capacitance per micron of each layer to an extraction of a routed database; from commit fc8831d
+flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform gives 0.086), which no full run
+has used yet ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
 What still fails stands in `signoff/pending`, one row each with its figure and cause. No row is a fault of
-the sign-off command. `runs/signoff.csv` is run 016's.
+the sign-off command. `runs/signoff.csv` is run 016's; make signoff writes it from run 021 on.
 
 ## Revision B
 
