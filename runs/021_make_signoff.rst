@@ -85,3 +85,20 @@ ECO
 | repair                            | capacitance pins after 12 drivers upsized and 6 buffers  |
 |                                   | beside drivers; 222 new or resized cells, 445 nets       |
 +-----------------------------------+----------------------------------------------------------+
+| Round 1, detailed route           | the changed nets, then two antenna passes, each with its |
+|                                   | own detailed route; no antenna violation after them      |
++-----------------------------------+----------------------------------------------------------+
+| Round 1, extracted                | setup WNS +0.273 ns, TNS 0; hold +0.035 ns (slow),       |
+|                                   | -0.045 ns, TNS -0.569 ns (fast); 0 slew and 3            |
+|                                   | capacitance pins (write_address[7] 330 fF, output9771    |
+|                                   | 320 fF, hold37608 300 fF against 300 fF)                 |
++-----------------------------------+----------------------------------------------------------+
+| Round 2, estimate after repair    | setup WNS +0.386 ns; hold +0.050 ns (fast); 0 slew and 0 |
+|                                   | capacitance pins; 38 new or resized cells, 74 nets       |
++-----------------------------------+----------------------------------------------------------+
+
+Against run 019's ECO on a database that started 0.752 ns short, this ECO started 2.991 ns short and came out
+of its first round at +0.273 ns on sign-off's extraction, with its estimate 0.22 ns above it (+0.497 ns).
+The fast corner lost hold on nets that the round routed again, which is why the second round runs. The first
+round took about 110 minutes with the machine shared: each of its three detailed routes (the changed nets and
+two antenna passes) takes 25 to 40 minutes, because the router's first iteration works over the whole die.
