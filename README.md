@@ -133,37 +133,39 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Closed: the specification, interface and review table, the reference model and the self-checking bench (ten
 runs for revision A, twelve for revision B), the RTL frozen at 2f60385, the constraints by mode, the flow
-from synthesis to GDS with the routed-database ECO, the fill stage, `make signoff`, the revision B patches,
-bench runs, ECO script and comparisons, and the hand-off views and their check.
+from synthesis to GDS with the routed-database ECO, the fill stage, `make signoff` with both revisions and the
+hand-off, the revision B patches, bench runs, ECO script and comparisons, and the hand-off views and their
+check.
 
 Open:
 
-- Revision A is not signed off. Run 019's sign-off misses setup by 0.933 ns on 16 endpoints (run 016: 1.768 ns
-  on 39). The argmin paths now pass; the worst path runs from the engine's feed_pixel register, which the
-  search region does not hold, to the window fetch's line registers in the SAD band. Its slew and
-  capacitance misses are on memory address pins and two long nets.
-- Correlation: run 019's global route read -0.04 ns and the ECO, on sign-off's own extraction, +0.193 ns after
-  its repair, while sign-off read -0.933 ns on the routed result. The gap lies between the ECO's repair and
-  the routes it makes afterwards (nets that it buffered and routed again), and the stage table against
-  sign-off for every class is still to be made.
-- Spare distance: run 019 has 10 cells 188.5 um from a spare group; in the CI rehearsal of the same settings
-  they were port buffers of the register read data strung along the south edge. Commit
-  ce7e51e covers long port wires with groups and passes the placed check in CI; it has not been routed.
-- Density: the fill stage (mk/fill.mk, [runs/017_density.rst](runs/017_density.rst)) and the denser flow fill
-  reach every metal minimum on a trial GDS of run 017, but not yet in a sign-off run. TopMetal2 is empty by the
-  specification, and the kit's TM2 density rule has not been seen to fail; if it does, it stands against the
-  specification's rule that TopMetal2 belongs to the chip.
-- The routed-database ECO stage took 78 minutes in run 019 with one antenna round (61 in run 016 with three).
-  Diodes placed ahead of its route stopped it in run 017 (DRT-1231), so the diodes still come after it.
-- Revision B: the tie-break maps to 44 gates against the limit of 30 (`signoff/pending`, row revb_tie_break);
-  two antenna violations remain after its route on the rehearsal database; it has not been built on a final
-  database, so its sign-off, XOR and instance list have not been run on one.
+- Revision A is not signed off. The best sign-off figure is run 019's setup miss of 0.933 ns on 16 endpoints
+  (run 016: 1.768 ns on 39), with 7 slew and 10 capacitance pins over. Run 021's ECO reached +0.273 ns with 3
+  capacitance pins and a fast-corner hold miss of 0.045 ns on sign-off's extraction after its first round; its
+  second round and its sign-off had not finished when this README was written.
+- Correlation: global route read -0.041 ns and the routed database -2.991 ns in run 021 (2.95 ns on the worst
+  class, against an aim of 0.3 ns). The cause is the platform's Metal5 capacitance, half what the kit's
+  extraction gives over the macros; with the fitted values of fc8831d, global route on the same database reads
+  -1.295 ns on the routed database's worst path, and 1.70 ns remain on single nets above the fit. No full run
+  has used the fit yet.
+- The ECO stage costs about 110 minutes a round (run 021), since each detailed route on the routed database
+  works over the whole die, and the antenna passes after it add a detailed route each. Diodes placed ahead of
+  its route stopped it in run 017 (DRT-1231).
+- Spare distance: commit ce7e51e covers long port wires with groups and passes the placed check in CI; run
+  021's final database has not been checked yet.
+- Density: the fill stage reaches every metal minimum on a trial GDS of run 017 and has not yet been judged by
+  a sign-off run. TopMetal2 is empty by the specification; the kit's TM2 density rule has not been seen to fail.
+- Revision B: the tie-break maps to 44 gates against the limit of 30 on run 019's final database as on run
+  017's (`signoff/pending`, row revb_tie_break); the sticky bit takes 9. Its sign-off has not been run on a
+  final database.
 - Hand-off: `make handoff` has been run only on run 017's routed database before its ECO; the figures in
   doc/integration.rst are run 016's and run 017's.
-- The clock tree keeps the stock H-tree of the tree builder with the settings of the plan; the review table
-  (rows 15 to 17) lists its weak points, and `make clock-skew` has not been run on run 019 yet.
+- Clock tree: `make clock-skew` has not been run since run 016, whose ref_band memory clocks missed the 0.25 ns
+  balance at the slow corner.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist.
+- Revision B's new bench runs are shown to fail on revision A's RTL, not on revision A's netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
+- Release 1.0 is not marked.
