@@ -97,8 +97,16 @@ ECO
 |                                   | capacitance pins; 38 new or resized cells, 74 nets       |
 +-----------------------------------+----------------------------------------------------------+
 
+| Round 2, extracted                | setup WNS +0.398 ns, TNS 0; hold +0.035 ns (slow),       |
+|                                   | -0.045 ns, TNS -0.560 ns (fast); 0 slew and 0            |
+|                                   | capacitance pins; FLW-0954 (a class still fails)         |
++-----------------------------------+----------------------------------------------------------+
+
 Against run 019's ECO on a database that started 0.752 ns short, this ECO started 2.991 ns short and came out
 of its first round at +0.273 ns on sign-off's extraction, with its estimate 0.22 ns above it (+0.497 ns).
-The fast corner lost hold on nets that the round routed again, which is why the second round runs. The first
+The fast corner lost hold on nets that the round routed again, which is why the second round runs. The second round found 43 hold endpoints within its 0.05 ns margin and
+added 25 hold buffers, and its estimate read +0.050 ns at the fast corner, yet its extraction reads -0.045 ns
+and -0.560 ns in all again, almost the first round's figure: the endpoints that stay short have not yet been
+named, and this is the next item of the ECO. The first
 round took about 110 minutes with the machine shared: each of its three detailed routes (the changed nets and
 two antenna passes) takes 25 to 40 minutes, because the router's first iteration works over the whole die.

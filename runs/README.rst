@@ -60,8 +60,11 @@ with spares, followed by the utilization over the core less the keep-out.
 | 020 | 3b402cd + | ECO round | -0.048   | -0.048    | +0.008    | 0          | 0       | as 019           |
 |     |           | 1         |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
-| 021 | 4ab30b7 + | ECO round | +0.273   | 0         | -0.045    | 0          | 0       | not measured     |
-|     |           | 1         |          |           |           |            |         |                  |
+| 021 | 4ab30b7 + | ECO round | +0.398   | 0         | -0.045    | 0          | 0       | not measured     |
+|     |           | 2         |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 022 | fc8831d   | revision  | -0.933   | not       | not       | 0          | 0       | as 019           |
+|     |           | B ECO     |          | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
@@ -78,7 +81,8 @@ run 017's synthesis (610d011 with the settings of 7cdc04d; its row is trial B, t
 Run 019 is make signoff on a clean clone of 7cdc04d, brought to 6fe1017 before its ECO; its WNS, TNS and hold
 are sign-off's, whose other checks had not finished when the row was written. Run 020 is the ECO stage alone on run 019's routed database, with estimates for the nets it changes; its
 row is the extraction after the first round (sign-off's extraction, 020_eco_rounds.rst). Run 021 is make signoff on a clean clone of 4ab30b7, restarted from its routed database at 1af7de0 and brought
-to ec102d7 during its ECO; its row is the ECO's first round on sign-off's extraction (021_make_signoff.rst).
+to ec102d7 during its ECO; its row is the ECO's second round on sign-off's extraction (021_make_signoff.rst). Run 022 is revision B's
+ECO on run 019's final database (022_revb_on_final.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
@@ -114,6 +118,7 @@ Records
 * :doc:`019_make_signoff`: make signoff with the closure flow, to GDS.
 * :doc:`020_eco_rounds`: the ECO's changed nets on wire load models, its estimates, and its rounds.
 * :doc:`021_make_signoff`: the stage table, the layer capacitance fit, and the ECO in two rounds.
+* :doc:`022_revb_on_final`: revision B's ECO on a final database, its gate counts, instance list and timing.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 021 after detailed placement, with the macros in blue, the search engine

@@ -25,13 +25,13 @@ Revision A is routed to GDS and **not signed off**; revision B's ECO has been bu
 had finished ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). Run 021 is `make signoff` on a clean
 clone of 4ab30b7, restarted from its routed database at 1af7de0 for the ECO of that commit and brought to
 ec102d7 during its ECO ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)). When this README was
-written, run 021 was in its ECO stage: its figures are the ECO's own, on sign-off's extraction, and its
-sign-off had not started.
+written, run 021 had finished its ECO stage and was writing its final database: its figures are the ECO's own,
+on sign-off's extraction, and its sign-off had not started.
 
 | Target | Specification | Run 016 (sign-off) | Run 019 (sign-off, partial) | Run 021 (ECO, sign-off's extraction) |
 |---|---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints | setup WNS -0.933 ns on 16 endpoints, TNS -3.27 ns | routed -2.991 ns before the ECO; +0.273 ns after its first round; second round running |
-| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes | -0.045 ns (fast) after the first round, repaired in the second |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints | setup WNS -0.933 ns on 16 endpoints, TNS -3.27 ns | routed -2.991 ns before the ECO; +0.273 ns after its first round, +0.398 ns after its second |
+| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes | -0.045 ns, TNS -0.560 ns (fast) after the second round, which did not mend it |
 | Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup and hold pass | not yet run |
 | Throughput | at most 352 cycles a block | 328 cycles a block | 328 (bench on RTL, CI) | 328 (CI) |
 | Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 77,168 placed instances | not yet counted |
@@ -40,9 +40,9 @@ sign-off had not started.
 | Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.16%, but 188.5 um (fails) | groups along long port wires (ce7e51e); CI's placed check passes |
 | Clock tree | fanout at most 8; memory clocks within 0.25 ns of the registers around them | slow corner fails, +0.332 ns | every memory pin within 0.152 ns at the tree stage | `make clock-skew` not yet run |
 | Static IR drop | at most 3% a rail | 0.16% | not finished | not yet run |
-| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | 7 slew and 10 capacitance pins over | 20 slew and 24 capacitance pins before the ECO; 0 slew and 3 capacitance pins (at most 33 fF over) after its first round |
+| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | 7 slew and 10 capacitance pins over | 20 slew and 24 capacitance pins before the ECO; 0 and 3 after its first round; 0 and 0 after its second |
 | DRC | the kit's rules, density included | 15 density violations | not finished | fill stage in make signoff, not yet run |
-| Routing, antennas, LVS | clean | clean | 0 router violations, no antenna violation | 0 antenna violations after the first round's two antenna passes |
+| Routing, antennas, LVS | clean | clean | 0 router violations, no antenna violation | 0 antenna violations after each round's antenna passes |
 | Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,814 flops | not yet run |
 | Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.6%, 98.7%; 100%, 95% | CI | CI on fc8831d passes |
 | Revision B changes | at most 30 gates each, metal only | tie-break 38 as synthesized | tie-break 44, sticky bit 9 (run 017's routed database) | tie-break 44, sticky bit 9 on run 019's final database (run 022) |
@@ -140,9 +140,10 @@ check.
 Open:
 
 - Revision A is not signed off. The best sign-off figure is run 019's setup miss of 0.933 ns on 16 endpoints
-  (run 016: 1.768 ns on 39), with 7 slew and 10 capacitance pins over. Run 021's ECO reached +0.273 ns with 3
-  capacitance pins and a fast-corner hold miss of 0.045 ns on sign-off's extraction after its first round; its
-  second round and its sign-off had not finished when this README was written.
+  (run 016: 1.768 ns on 39), with 7 slew and 10 capacitance pins over. Run 021's ECO, on sign-off's
+  extraction, ends at setup +0.398 ns with no slew or capacitance miss, but with a fast-corner hold miss of
+  0.045 ns (TNS -0.560 ns) that its second round's hold repair did not mend; the endpoints are not yet named,
+  and run 021's sign-off had not run when this README was written.
 - Correlation: global route read -0.041 ns and the routed database -2.991 ns in run 021 (2.95 ns on the worst
   class, against an aim of 0.3 ns). The cause is the platform's Metal5 capacitance, half what the kit's
   extraction gives over the macros; with the fitted values of fc8831d, global route on the same database reads
@@ -155,9 +156,11 @@ Open:
   021's final database has not been checked yet.
 - Density: the fill stage reaches every metal minimum on a trial GDS of run 017 and has not yet been judged by
   a sign-off run. TopMetal2 is empty by the specification; the kit's TM2 density rule has not been seen to fail.
-- Revision B: the tie-break maps to 44 gates against the limit of 30 on run 019's final database as on run
-  017's (`signoff/pending`, row revb_tie_break); the sticky bit takes 9. Its sign-off has not been run on a
-  final database.
+- Revision B: on run 019's final database (run 022) the tie-break maps to 44 gates against the limit of 30
+  (`signoff/pending`, row revb_tie_break) and the sticky bit to 9; the instance list is unchanged (307,260
+  instances), the vector stage keeps +4.044 ns (revision A +4.155 ns), and two nets (lock, best_column[2])
+  break the antenna rule, which a metal-only ECO cannot mend without spare diodes. Its sign-off has not been
+  run on a final database.
 - Hand-off: `make handoff` has been run only on run 017's routed database before its ECO; the figures in
   doc/integration.rst are run 016's and run 017's.
 - Clock tree: `make clock-skew` has not been run since run 016, whose ref_band memory clocks missed the 0.25 ns
