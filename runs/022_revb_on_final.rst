@@ -31,6 +31,13 @@ sign-off.
 | revb-timing)                      | 019's miss, which revision B does not touch              |
 +-----------------------------------+----------------------------------------------------------+
 
+make revb-xor on the two unfilled GDS files passes: the 10 layers below Metal1 (Activ, GatPoly, contacts,
+wells, the macros' own layers and the boundaries among them) are identical, and 13 routing, via and metal fill
+layers differ (Metal3 1,443 um2, Metal4 2,205 um2 and Metal4 fill 3,947 um2 of XOR area among them). The same
+report shows 59,114 TopMetal2 fill shapes (134/22) in both GDS files. flow/fill.json names no TopMetal2 and
+the memories' GDS holds none, so they come from another step of the flow's GDS build that is not yet traced;
+the specification leaves TopMetal2 to the chip, so this is an open fault of the GDS of both revisions.
+
 The tie-break keeps failing its limit by design of the mapping: the 14-bit equality with the center's pass
 result takes 19 gates, the inverted tie 1, and each of the seven forced offset bits a spare gate plus the
 existing adder gates that its register output drives (17 in all), so no mapping of this netlist onto the

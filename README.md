@@ -158,9 +158,12 @@ Open:
   a sign-off run. TopMetal2 is empty by the specification; the kit's TM2 density rule has not been seen to fail.
 - Revision B: on run 019's final database (run 022) the tie-break maps to 44 gates against the limit of 30
   (`signoff/pending`, row revb_tie_break) and the sticky bit to 9; the instance list is unchanged (307,260
-  instances), the vector stage keeps +4.044 ns (revision A +4.155 ns), and two nets (lock, best_column[2])
+  instances), every layer below Metal1 is identical in the XOR, the vector stage keeps +4.044 ns (revision A +4.155 ns), and two nets (lock, best_column[2])
   break the antenna rule, which a metal-only ECO cannot mend without spare diodes. Its sign-off has not been
   run on a final database.
+- TopMetal2: the GDS of run 019 (and revision B's of run 022) holds 59,114 TopMetal2 fill shapes (134/22);
+  flow/fill.json names no TopMetal2 and the memories hold none, so another step of the GDS build adds them. The
+  specification leaves TopMetal2 to the chip; the step is not yet traced.
 - Hand-off: `make handoff` has been run only on run 017's routed database before its ECO; the figures in
   doc/integration.rst are run 016's and run 017's.
 - Clock tree: `make clock-skew` has not been run since run 016, whose ref_band memory clocks missed the 0.25 ns
