@@ -106,7 +106,12 @@ Against run 019's ECO on a database that started 0.752 ns short, this ECO starte
 of its first round at +0.273 ns on sign-off's extraction, with its estimate 0.22 ns above it (+0.497 ns).
 The fast corner lost hold on nets that the round routed again, which is why the second round runs. The second round found 43 hold endpoints within its 0.05 ns margin and
 added 25 hold buffers, and its estimate read +0.050 ns at the fast corner, yet its extraction reads -0.045 ns
-and -0.560 ns in all again, almost the first round's figure: the endpoints that stay short have not yet been
-named, and this is the next item of the ECO. The first
+and -0.560 ns in all again, almost the first round's figure. Timed again in a session with the fast corner
+alone (the round's result, 5_3_fillcell.odb, extracted as sign-off does and scaled by 0.88, functional mode),
+hold passes, worst +0.03 ns at u_prev_ingest.wr_data[15]. The miss is the two-corner session's own: with both
+corners loaded, clocks behind a gate take the slow corner's latency up to the gate at the fast corner too, as
+'signoff help closing' warns. The second round was therefore started by three real capacitance pins and a
+hold miss that sign-off, one corner at a time, does not see; the ECO should judge hold with one corner
+loaded. The first
 round took about 110 minutes with the machine shared: each of its three detailed routes (the changed nets and
 two antenna passes) takes 25 to 40 minutes, because the router's first iteration works over the whole die.

@@ -31,7 +31,7 @@ on sign-off's extraction, and its sign-off had not started.
 | Target | Specification | Run 016 (sign-off) | Run 019 (sign-off, partial) | Run 021 (ECO, sign-off's extraction) |
 |---|---|---|---|---|
 | Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints | setup WNS -0.933 ns on 16 endpoints, TNS -3.27 ns | routed -2.991 ns before the ECO; +0.273 ns after its first round, +0.398 ns after its second |
-| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes | -0.045 ns, TNS -0.560 ns (fast) after the second round, which did not mend it |
+| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes | +0.03 ns at the fast corner timed alone; -0.045 ns in the ECO's two-corner session |
 | Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup and hold pass | not yet run |
 | Throughput | at most 352 cycles a block | 328 cycles a block | 328 (bench on RTL, CI) | 328 (CI) |
 | Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 77,168 placed instances | not yet counted |
@@ -141,9 +141,9 @@ Open:
 
 - Revision A is not signed off. The best sign-off figure is run 019's setup miss of 0.933 ns on 16 endpoints
   (run 016: 1.768 ns on 39), with 7 slew and 10 capacitance pins over. Run 021's ECO, on sign-off's
-  extraction, ends at setup +0.398 ns with no slew or capacitance miss, but with a fast-corner hold miss of
-  0.045 ns (TNS -0.560 ns) that its second round's hold repair did not mend; the endpoints are not yet named,
-  and run 021's sign-off had not run when this README was written.
+  extraction, ends at setup +0.398 ns with no slew or capacitance miss, and with a fast-corner hold miss of
+  0.045 ns (TNS -0.560 ns) in its two-corner session that the fast corner alone does not show (worst +0.03 ns
+  there); run 021's sign-off had not run when this README was written.
 - Correlation: global route read -0.041 ns and the routed database -2.991 ns in run 021 (2.95 ns on the worst
   class, against an aim of 0.3 ns). The cause is the platform's Metal5 capacitance, half what the kit's
   extraction gives over the macros; with the fitted values of fc8831d, global route on the same database reads
