@@ -151,7 +151,8 @@ Open:
   has used the fit yet.
 - The ECO stage costs about 110 minutes a round (run 021), since each detailed route on the routed database
   works over the whole die, and the antenna passes after it add a detailed route each. Diodes placed ahead of
-  its route stopped it in run 017 (DRT-1231).
+  its route stopped it in run 017 (DRT-1231). It judges hold with both corners loaded, which shows a fast-corner
+  miss (-0.045 ns in run 021) that the fast corner alone does not, and so starts rounds that are not needed.
 - Spare distance: commit ce7e51e covers long port wires with groups and passes the placed check in CI; run
   021's final database has not been checked yet.
 - Density: the fill stage reaches every metal minimum on a trial GDS of run 017 and has not yet been judged by
