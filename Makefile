@@ -5,7 +5,11 @@ FLOW_CONFIG = $(CURDIR)/flow/config.mk
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ivtc/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/ivtc/base
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/ivtc/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME)
+# The platform's config.mk sets FILL_CONFIG after the design's own, so the project's fill rules are given on
+# the command line
+FILL_RULES = $(CURDIR)/flow/fill.json
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) \
+  FILL_CONFIG=$(FILL_RULES)
 SIGNOFF_CONFIG = signoff/ivtc.toml
 SIGNOFF_CORES ?= 3
 MUTANT_CORES ?= 4
@@ -110,13 +114,14 @@ check-floorplan:
 check-floorplan-final:
 	CHECK_ODB=$(RESULTS)/6_final.odb FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a database with a macro turned R180, a current-field pin moved north and chain 3 cut
+# The check must fail on a database with a macro turned R180, a current-field pin moved north, chain 3 cut and a
+# fill shape on TopMetal2
 check-floorplan-fault:
 	CHECK_ODB=$(RESULTS)/3_place.odb FAULTY_ODB=$(WORK_HOME)/faulty_place.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
 	CHECK_ODB=$(WORK_HOME)/faulty_place.odb FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(WORK_HOME)/faulty_check.txt; test $$? -eq 1
-	grep -E '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt
-	test `grep -cE '^FAIL (macro_ref2|pins_current_field|scan_chains) ' $(WORK_HOME)/faulty_check.txt` -eq 3
+	grep -E '^FAIL (macro_ref2|pins_current_field|scan_chains|chip_layer) ' $(WORK_HOME)/faulty_check.txt
+	test `grep -cE '^FAIL (macro_ref2|pins_current_field|scan_chains|chip_layer) ' $(WORK_HOME)/faulty_check.txt` -eq 4
 
 # Scan shift through every chain of the final netlist, each flop against the order stitched in 3_3_place_gp.odb, and
 # the same check on copies with a chain cut, a flop's reset held, two flops swapped and a flop on the other clock,

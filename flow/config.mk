@@ -103,9 +103,10 @@ export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 # Metal fill on Metal1 to TopMetal1 for the kit's density rules. TopMetal2 belongs to the chip, so flow/fill.json
 # is the platform's fill rule set without it, and on Metal1 to Metal4 its shapes step down from 5 to 1 um at 0.6 um
 # spacing: the platform's 5 x 2 um shapes 1.2 um apart left Metal2 at 28.6% against the kit's 35% (run 016). The
-# base-layer fill and the rest of the metal fill are added to the GDS by make fill (mk/fill.mk).
+# base-layer fill and the rest of the metal fill are added to the GDS by make fill (mk/fill.mk). The Makefile
+# passes FILL_CONFIG on the command line, because the platform's config.mk, read after this one, sets it to the
+# platform's own rules, which fill TopMetal2 too (runs 019 to 021: 59,114 TopMetal2 shapes).
 export USE_FILL = 1
-export FILL_CONFIG = $(FLOW_DIR)/fill.json
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_keepout.tcl
 
 # Timing ECO on extracted parasitics, ahead of fill

@@ -8,7 +8,7 @@ REVB_BASE_DIR = $(abspath $(REVB_BASE))
 REVB_RESULTS = $(abspath $(REVB_WORK_HOME))/results/ihp-sg13g2/ivtc/revb
 REVB_REPORTS = $(abspath $(REVB_WORK_HOME))/reports/ihp-sg13g2/ivtc/revb
 REVB_CHECKS = $(abspath $(REVB_WORK_HOME))/revb-checks
-REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FILL_CONFIG=$(FILL_RULES) \
   WORK_HOME=$(abspath $(REVB_WORK_HOME)) FLOW_VARIANT=revb NUM_CORES=$(REVB_THREADS)
 
 # The main flow's own fill stage, run on the rewired database. Another fill step can be given here.

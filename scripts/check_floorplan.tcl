@@ -307,6 +307,13 @@ foreach net [$block getNets] {
 }
 set layers [lsort [dict keys $grid_layers]]
 report [expr {$layers eq {Metal1 Metal5 TopMetal1} ? "PASS" : "FAIL"}] grid_layers "supply shapes on {$layers}, planned Metal1 Metal5 TopMetal1"
+set chip_layer [[ord::get_db_tech] findLayer TopMetal2]
+set chip_fill 0
+foreach fill [$block getFills] {
+  if {[$fill getTechLayer] eq $chip_layer} { incr chip_fill }
+}
+report [expr {$chip_fill || [dict exists $grid_layers TopMetal2] ? "FAIL" : "PASS"}] chip_layer \
+  "$chip_fill fill shapes and [expr {[dict exists $grid_layers TopMetal2] ? [dict get $grid_layers TopMetal2] : 0}] supply shapes on TopMetal2"
 set supply_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue

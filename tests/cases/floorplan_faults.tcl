@@ -1,4 +1,5 @@
-# A placed database with two floorplan faults and a broken scan chain, for the check to catch
+# A placed database with two floorplan faults, a broken scan chain and fill on the chip's layer, for the check to
+# catch
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -37,5 +38,10 @@ while {$first eq "NULL"} {
 set scan_data [$first findITerm SCD]
 $scan_data disconnect
 $scan_data connect [[$first findITerm D] getNet]
+
+# A fill shape on TopMetal2, which belongs to the chip
+set die [$block getDieArea]
+odb::dbFill_create $block 0 0 [[ord::get_db_tech] findLayer TopMetal2] \
+  [expr {[$die xMin] + 100000}] [expr {[$die yMax] - 200000}] [expr {[$die xMin] + 105000}] [expr {[$die yMax] - 190000}]
 
 write_db $::env(FAULTY_ODB)
