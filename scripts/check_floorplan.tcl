@@ -554,7 +554,7 @@ foreach inst [$block getInsts] {
     if {$is_flop && [$inst isDoNotTouch]} { lappend flops_held $name }
     if {!$is_flop && ![$inst isDoNotTouch]} { lappend gates_free $name }
   } else {
-    lappend logic $centre
+    lappend logic [list {*}$centre $name]
   }
 }
 if {$spares == 0} {
@@ -575,19 +575,23 @@ if {$spares == 0} {
     lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
   set worst 0
+  set worst_name ""
   set far 0
   foreach cell $logic {
-    lassign $cell x y
+    lassign $cell x y name
     set nearest 1e12
     foreach centre $centres {
       lassign $centre gx gy
       set nearest [expr {min($nearest, hypot($x - $gx, $y - $gy))}]
     }
-    set worst [expr {max($worst, $nearest)}]
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name $name
+    }
     if {[um [expr {round($nearest)}]] > 150} { incr far }
   }
   report [expr {$far ? "FAIL" : "PASS"}] spare_distance [format \
-    "farthest logic cell %.1f um from a group (150 um), %d beyond" [um [expr {round($worst)}]] $far]
+    "farthest logic cell %.1f um from a group (150 um, %s), %d beyond" [um [expr {round($worst)}]] $worst_name $far]
   report [expr {[llength $gates_free] || [llength $flops_held] ? "FAIL" : "PASS"}] spare_dont_touch \
     "[llength $gates_free] spare gates without dont_touch, [llength $flops_held] spare flops with it"
 }
