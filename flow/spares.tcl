@@ -138,6 +138,19 @@ foreach span [list $corridor $main_corridor] {
   lappend groups [list $x $top]
 }
 
+# Free rows
+# Hold repair strings delay cells along scan nets that cross rows holding no logic: in run 021 a delay cell on a
+# spare flop's scan output stood 170 um from any group, near the south edge. Points every 25 um over the rows
+# that no macro, halo or keep-out covers are covered like logic cells.
+set step_free [ord::microns_to_dbu 25]
+for {set x [expr {[$core xMin] + $step_free / 2}]} {$x < [$core xMax]} {incr x $step_free} {
+  for {set y [expr {[$core yMin] + $step_free / 2}]} {$y < [$core yMax]} {incr y $step_free} {
+    if {[free_point $x $y $blocked] && ![covered $x $y $groups $reach]} {
+      lappend groups [list $x $y]
+    }
+  }
+}
+
 # Tie-break cluster
 # Revision B's tie-break compares the centre candidate's pass result with the best SAD, so its gates sit at
 # the centroid of those registers.
