@@ -1,5 +1,72 @@
 set block [ord::get_db_block]
 
+# Registers off the trunk
+# The tree builder leaves a few registers on nets that also drive the next level's buffers, and such a net can
+# run a millimetre to those buffers (run 021: 328 ps of clock slew at typical on a record store register
+# against 150 ps). Each such register moves to the nearest leaf of its own tree, a net that drives no clock
+# buffer, with room under the fanout limit of 8.
+proc clock_buffer {iterm} {
+  return [string match clkbuf* [[$iterm getInst] getName]]
+}
+proc tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![clock_buffer $driver]} { return $net }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+    set net [$input getNet]
+  }
+}
+set tree_leaves [dict create]
+set trunk_registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[clock_buffer $iterm]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![clock_buffer $driver]} continue
+  if {$buffers} {
+    lappend trunk_registers {*}$registers
+  } elseif {[llength $registers]} {
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend tree_leaves [[tree_root $net] getName] [list $net $x $y]
+  }
+}
+set moved 0
+foreach iterm $trunk_registers {
+  set root [[tree_root [$iterm getNet]] getName]
+  if {![dict exists $tree_leaves $root]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set best NULL
+  set best_distance 1e12
+  foreach leaf [dict get $tree_leaves $root] {
+    lassign $leaf net bx by
+    if {[llength [$net getITerms]] > 8} continue
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} continue
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+}
+utl::info FLW 943 "[llength $trunk_registers] registers on trunk nets of the clock trees, $moved moved to leaves."
+
 # Memory clock pins onto register leaves
 # Each pin joins the nearest leaf of the ungated tree with room under the fanout limit of 8, so the memory is
 # clocked with the registers around it. Write ports behind their clock gates stayed on the gates.
