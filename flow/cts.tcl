@@ -65,7 +65,7 @@ foreach iterm $trunk_registers {
   $iterm connect $best
   incr moved
 }
-utl::info FLW 943 "[llength $trunk_registers] registers on trunk nets of the clock trees, $moved moved to leaves."
+utl::info FLW 945 "[llength $trunk_registers] registers on trunk nets of the clock trees, $moved moved to leaves."
 
 # Memory clock pins onto register leaves
 # Each pin joins the nearest leaf of the ungated tree with room under the fanout limit of 8, so the memory is
