@@ -333,11 +333,18 @@ foreach {bus bit value} $forced {
     attach tie_break $gate A $source
     attach tie_break $gate B $center_tie_n
   } else {
-    # The cluster has four AND2, so the last forced bits take the two AND4 that the tree leaves
+    # The cluster has four AND2, so the last forced bits take the two AND4 that the tree leaves. Their three
+    # inputs each would give the inverter nine loads against the fanout limit of 8, so they take a second one.
+    if {![info exists center_tie_n_and4]} {
+      set inverter [take cluster sg13g2_inv_1]
+      set center_tie_n_and4 [new_net revb_center_tie_n_and4]
+      attach tie_break $inverter A $center_tie
+      attach tie_break $inverter Y $center_tie_n_and4
+    }
     set gate [take cluster sg13g2_and4_1]
     attach tie_break $gate A $source
     foreach pin {B C D} {
-      attach tie_break $gate $pin $center_tie_n
+      attach tie_break $gate $pin $center_tie_n_and4
     }
   }
   attach tie_break $gate X $chosen
@@ -447,10 +454,45 @@ if {$group eq ""} {
 utl::info FLW 986 [format "Sticky cadence break from spare_%s, %.1f um from the status flags." $group \
   [ord::dbu_to_microns [expr {round($best_distance)}]]]
 
-# Both flops move from the tie-high to the core's synchronized reset of the status flags
-set core_reset [pin_net $abandon RESET_B]
+# Both flops move from the tie-high to the core's synchronized reset of the status flags. The status flags'
+# own reset net can be full (run 021: its buffer reached 9 loads against the fanout limit of 8), so the flops
+# take the net of that reset's buffer tree with two loads to spare that lies nearest to them.
 set break_flop [take spares sg13g2_sdfrbpq_1]
 set flag_flop [take spares sg13g2_sdfrbpq_1]
+proc input_count {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+set reset_root [pin_net $abandon RESET_B]
+while {1} {
+  set source [driver $reset_root]
+  if {$source eq "NULL" || ![buffer [$source getInst]]} break
+  set reset_root [pin_net [$source getInst] A]
+}
+set reset_nets [list $reset_root]
+set core_reset NULL
+set reset_distance ""
+lassign [$break_flop getLocation] flop_x flop_y
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+  set net [lindex $reset_nets $index]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [buffer [$iterm getInst]]} {
+      lappend reset_nets [pin_net [$iterm getInst] X]
+    }
+  }
+  set source [driver $net]
+  if {$source eq "NULL" || [input_count $net] > 6} continue
+  lassign [[$source getInst] getLocation] x y
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  if {$reset_distance eq "" || $distance < $reset_distance} {
+    set reset_distance $distance
+    set core_reset $net
+  }
+}
+if {$core_reset eq "NULL"} {
+  utl::error FLW 992 "No net of the core reset tree has room for the two sticky break flops."
+}
+utl::info FLW 993 [format "Sticky break flops on reset net %s, %.1f um from its driver." [$core_reset getName] \
+  [ord::dbu_to_microns $reset_distance]]
 set tie_high [pin_net $flag_flop RESET_B]
 foreach flop [list $break_flop $flag_flop] {
   attach sticky_break $flop RESET_B $core_reset
