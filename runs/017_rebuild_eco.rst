@@ -1,5 +1,5 @@
 Run 017: run 016's layout rebuilt, and the ECO stage with diodes ahead of its route
-==================================================================================
+===================================================================================
 
 The build folder of run 016 was gone, so run 017 rebuilt the block from commit aba250c (flow as in 46011f7)
 with 8 threads, to serve as the database for the fill, hand-off and revision B scripts and to time its stages

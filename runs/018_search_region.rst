@@ -1,5 +1,5 @@
 Run 018: corner parasitics, the search region and the clock tree, judged at global route
-=======================================================================================
+========================================================================================
 
 Two trial runs at 8 threads took run 017's synthesis through global route. Trial A changed only the
 parasitics that every stage estimates with (flow/parasitics.tcl: the platform's layer values, wire capacitance

@@ -1,5 +1,5 @@
 Run 021: make signoff with estimates for the ECO's changed nets, and the layer capacitance fit
-=============================================================================================
+==============================================================================================
 
 ``make signoff`` started at 23:21 UTC on a clean clone of commit 4ab30b7, with the flow at 8 threads. Its
 first ECO attempt ran the script of commit 3b402cd (pulled before the stage began), and was stopped in its
@@ -96,7 +96,6 @@ ECO
 | Round 2, estimate after repair    | setup WNS +0.386 ns; hold +0.050 ns (fast); 0 slew and 0 |
 |                                   | capacitance pins; 38 new or resized cells, 74 nets       |
 +-----------------------------------+----------------------------------------------------------+
-
 | Round 2, extracted                | setup WNS +0.398 ns, TNS 0; hold +0.035 ns (slow),       |
 |                                   | -0.045 ns, TNS -0.560 ns (fast); 0 slew and 0            |
 |                                   | capacitance pins; FLW-0954 (a class still fails)         |
@@ -115,3 +114,66 @@ hold miss that sign-off, one corner at a time, does not see; the ECO should judg
 loaded. The first
 round took about 110 minutes with the machine shared: each of its three detailed routes (the changed nets and
 two antenna passes) takes 25 to 40 minutes, because the router's first iteration works over the whole die.
+
+Sign-off
+--------
+
+The session that ran make signoff stopped as its sign-off began, after the fill and power-sources steps had
+passed. The steps after power-sources ran again from 06:14 UTC in the same clone (ec102d7), from a copy of the
+make signoff recipe without its first three steps, which is not committed. The sign-off command read the
+final database and the filled GDS that the first start had written. Its verdict (runs/021_signoff.txt)::
+
+    SIGNOFF FAIL ivtc (not signed off): 24 passed; failed: slack, clocks, electrical; open: drc
+
++----------------------------+------------------------------------------------------------------+
+| Check                      | Run 021                                                          |
++============================+==================================================================+
+| Setup, slow corner         | +0.398 ns, TNS 0 (the ECO's own extraction read +0.398 ns)       |
++----------------------------+------------------------------------------------------------------+
+| Hold, every corner         | +0.032 ns (fast), +0.093 ns (typical), +0.138 ns (slow)          |
++----------------------------+------------------------------------------------------------------+
+| Shift mode                 | setup +3.382 ns (slow), hold +0.032 ns (fast)                    |
++----------------------------+------------------------------------------------------------------+
+| Slew, capacitance, fanout  | pass at every corner                                             |
++----------------------------+------------------------------------------------------------------+
+| Clock-pin slew at typical  | 7 of 8,825 pins over 150 ps, worst 328 ps at                     |
+|                            | u_record_store.write_record[28]/CLK                              |
++----------------------------+------------------------------------------------------------------+
+| Density                    | Metal2 29.06%, Metal3 31.21%, Metal4 34.88% against 35%; 12      |
+|                            | Metal2 windows (worst 20.14%) and 3 Metal3 windows (worst        |
+|                            | 22.54%) under 25%                                                |
++----------------------------+------------------------------------------------------------------+
+| Static IR drop             | 0.16% on VDD, 0.13% on VSS                                       |
++----------------------------+------------------------------------------------------------------+
+| LVS, routing, antennas,    | pass                                                             |
+| equivalence, bench,        |                                                                  |
+| gate-level simulation,     |                                                                  |
+| mutants, coverage, power   |                                                                  |
++----------------------------+------------------------------------------------------------------+
+
+The slack and electrical classes fail only because the pending rows for setup, slew and capacitance found
+nothing under them: those three classes pass, and their rows are gone from signoff/pending.
+
+Clock slew. Each of the 7 registers hangs on a net that also drives the next level's clock buffers. On the
+worst one (clknet_8_255__leaf_clk_regs) the level 8 buffer stands at (2,428, 915) um and its two leaf
+buffers and the register at about (2,800, 1,700) um, so the register sees the far end of 1,150 um of wire
+(0.17 ns of wire delay, 328 ps of slew at typical). From ca68732 the tree step moves every register that
+sits on such a net to the nearest leaf of its own tree with room under the fanout limit: 84 registers on
+this run's tree, after which the placement estimate shows no register clock pin over 150 ps.
+
+Density. The fill of this run is not the project's. The platform's config.mk sets FILL_CONFIG after the
+design's own, so density_fill filled with the platform's rules, which also fill TopMetal2 (59,114 shapes,
+and the chip_layer item of check_floorplan.tcl now fails on them), and the kit's generator then found little
+room (71,288 um2 of Metal2). With the project's rules on this run's routed database, density_fill adds
+1.62 mm2 of Metal2 fill against the platform's 0.72 mm2, 1.49 against 0.70 on Metal3 and 2.15 against 1.04 on
+Metal4, about 14, 12 and 17 points of density more, and nothing on TopMetal2 (88 s). From a0126e0 the flow
+gets the project's rules on the command line. No sign-off has judged them yet.
+
+The project's checks on this run: scan-shift, xcheck and their fault cases pass. check-floorplan-final fails
+spare_distance by one cell (hold38324, a delay cell on a spare flop's scan output near the south edge, 170.5
+um from a group), so the spare groups cover the rows without logic from 572b672. scan-shift-fault failed
+before its simulations, because its netlist editor did not find ref_error_flag$_DFF_PN0_, which the netlist
+writer escapes although Verilog would take it plain; the editor now takes both forms. clock-skew fails the
+memory balance at the slow corner: prev_band bank 3 A_CLK -0.312 ns and ref_band bank 1 A_CLK +0.309 ns from
+the registers around them (0.25 ns allowed), while the tree stage's estimate put every memory pin within
+0.16 ns; the fast corner passes.

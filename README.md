@@ -18,34 +18,34 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A is routed to GDS and **not signed off**; revision B's ECO has been built on a final database (run
-019's, run 022) but not signed off. The RTL is frozen at commit 2f60385. The last full sign-off is run 016
-(`make signoff` on commit 46011f7, SIGNOFF OPEN); run 019's sign-off (clean clone of 7cdc04d, brought to
-6fe1017 before its ECO) was stopped part way, and its figures are the sign-off command's for the checks that
-had finished ([runs/019_make_signoff.rst](runs/019_make_signoff.rst)). Run 021 is `make signoff` on a clean
-clone of 4ab30b7, restarted from its routed database at 1af7de0 for the ECO of that commit and brought to
-ec102d7 during its ECO ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)). When this README was
-written, run 021 had finished its ECO stage and was writing its final database: its figures are the ECO's own,
-on sign-off's extraction, and its sign-off had not started.
+Revision A is routed to GDS and **not signed off**; revision B is **not signed off** either. The RTL is frozen
+at commit 2f60385. The latest full sign-off is run 021: `make signoff` on a clean clone of 4ab30b7,
+restarted from its routed database at 1af7de0 for the ECO of that commit, brought to ec102d7 during its ECO,
+and resumed after its fill step, since the session that ran it stopped as its sign-off began
+([runs/021_make_signoff.rst](runs/021_make_signoff.rst)). Its verdict is SIGNOFF FAIL: setup, hold, slew,
+capacitance, IR drop, LVS and the rest pass, and clock-pin slew at typical and metal density fail. Run 023,
+`make signoff` on a clean clone of ca68732 with the fixes that followed, had reached global routing when this
+README was written. The figures below are the sign-off command's unless the row names a project check.
 
-| Target | Specification | Run 016 (sign-off) | Run 019 (sign-off, partial) | Run 021 (ECO, sign-off's extraction) |
-|---|---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints | setup WNS -0.933 ns on 16 endpoints, TNS -3.27 ns | routed -2.991 ns before the ECO; +0.273 ns after its first round, +0.398 ns after its second |
-| Hold, all corners and modes | no violation | worst +0.048 ns | passes at every corner in both modes | +0.03 ns at the fast corner timed alone; -0.045 ns in the ECO's two-corner session |
-| Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup and hold pass | not yet run |
-| Throughput | at most 352 cycles a block | 328 cycles a block | 328 (bench on RTL, CI) | 328 (CI) |
-| Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 77,168 placed instances | not yet counted |
-| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline | same outline |
-| Utilization | 53%, spares included | 53.1% | 53.3%, `make check-floorplan-final` | not yet checked on the final database |
-| Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.16%, but 188.5 um (fails) | groups along long port wires (ce7e51e); CI's placed check passes |
-| Clock tree | fanout at most 8; memory clocks within 0.25 ns of the registers around them | slow corner fails, +0.332 ns | every memory pin within 0.152 ns at the tree stage | `make clock-skew` not yet run |
-| Static IR drop | at most 3% a rail | 0.16% | not finished | not yet run |
-| Slew and capacitance | Liberty limits | 13 slew and 4 capacitance pins over | 7 slew and 10 capacitance pins over | 20 slew and 24 capacitance pins before the ECO; 0 and 3 after its first round; 0 and 0 after its second |
-| DRC | the kit's rules, density included | 15 density violations | not finished | fill stage in make signoff, not yet run |
-| Routing, antennas, LVS | clean | clean | 0 router violations, no antenna violation | 0 antenna violations after each round's antenna passes |
-| Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,814 flops | not yet run |
-| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.6%, 98.7%; 100%, 95% | CI | CI on fc8831d passes |
-| Revision B changes | at most 30 gates each, metal only | tie-break 38 as synthesized | tie-break 44, sticky bit 9 (run 017's routed database) | tie-break 44, sticky bit 9 on run 019's final database (run 022) |
+| Target | Specification | Run 016 (sign-off) | Run 021 (sign-off) |
+|---|---|---|---|
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints | setup WNS +0.398 ns, TNS 0 |
+| Hold, all corners and modes | no violation | worst +0.048 ns | worst +0.032 ns (fast corner) |
+| Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup +3.382 ns, hold +0.032 ns |
+| Throughput | at most 352 cycles a block | 328 cycles a block | 328 cycles a block |
+| Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 110,237 cells in the netlist, 77,121 placed instances (`make check-floorplan-final`) |
+| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
+| Utilization | 53%, spares included | 53.1% | 53.3% (`make check-floorplan-final`) |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.20%, but one hold delay cell 170.5 um from a group (fails) |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them | passes; memory balance +0.332 ns at the slow corner (fails) | fanout passes; slew 328 ps on 7 of 8,825 pins (fails); memory balance -0.312 and +0.309 ns at the slow corner (fails, `make clock-skew`) |
+| Static IR drop | at most 3% a rail | 0.16% | 0.16% VDD, 0.13% VSS |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 13 slew and 4 capacitance pins over | pass at every corner |
+| DRC | the kit's rules, density included | 15 density violations | Metal2 29.06%, Metal3 31.21%, Metal4 34.88% against 35%; 15 windows under 25% (open) |
+| Routing, antennas, LVS | clean | clean | clean |
+| TopMetal2 | left to the chip | not checked | 59,114 fill shapes (fails, `make check-floorplan-final`) |
+| Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,820 flops, `make scan-shift` passes |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.6%, 98.7%; 100%, 95% | pass |
+| Revision B changes | at most 30 gates each, metal only | tie-break 38 as synthesized | tie-break 44 (fails), sticky bit 9 |
 
 ## Test command
 
@@ -94,11 +94,11 @@ on the other clock.
 parasitics that the stage has (global routes made again, or sign-off's extraction). Every stage estimates
 with flow/parasitics.tcl, which scales wire capacitance by corner as sign-off does. `make layer-cap-fit`
 fits the capacitance per micron of each layer to an extraction of a routed database; from commit fc8831d
-flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform gives 0.086), which no full run
-has used yet ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
+flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform gives 0.086), which run 023 is
+the first full run to use ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
 What still fails stands in `signoff/pending`, one row each with its figure and cause. No row is a fault of
-the sign-off command. `runs/signoff.csv` is run 016's; make signoff writes it from run 021 on.
+the sign-off command. `runs/signoff.csv` holds run 021's figures, written by its sign-off run.
 
 ## Revision B
 
@@ -139,39 +139,38 @@ check.
 
 Open:
 
-- Revision A is not signed off. The best sign-off figure is run 019's setup miss of 0.933 ns on 16 endpoints
-  (run 016: 1.768 ns on 39), with 7 slew and 10 capacitance pins over. Run 021's ECO, on sign-off's
-  extraction, ends at setup +0.398 ns with no slew or capacitance miss, and with a fast-corner hold miss of
-  0.045 ns (TNS -0.560 ns) in its two-corner session that the fast corner alone does not show (worst +0.03 ns
-  there); run 021's sign-off had not run when this README was written.
-- Correlation: global route read -0.041 ns and the routed database -2.991 ns in run 021 (2.95 ns on the worst
-  class, against an aim of 0.3 ns). The cause is the platform's Metal5 capacitance, half what the kit's
-  extraction gives over the macros; with the fitted values of fc8831d, global route on the same database reads
-  -1.295 ns on the routed database's worst path, and 1.70 ns remain on single nets above the fit. No full run
-  has used the fit yet.
-- The ECO stage costs about 110 minutes a round (run 021), since each detailed route on the routed database
-  works over the whole die, and the antenna passes after it add a detailed route each. Diodes placed ahead of
-  its route stopped it in run 017 (DRT-1231). It judges hold with both corners loaded, which shows a fast-corner
-  miss (-0.045 ns in run 021) that the fast corner alone does not, and so starts rounds that are not needed.
-- Spare distance: commit ce7e51e covers long port wires with groups and passes the placed check in CI; run
-  021's final database has not been checked yet.
-- Density: the fill stage reaches every metal minimum on a trial GDS of run 017 and has not yet been judged by
-  a sign-off run. TopMetal2 is empty by the specification; the kit's TM2 density rule has not been seen to fail.
-- Revision B: on run 019's final database (run 022) the tie-break maps to 44 gates against the limit of 30
-  (`signoff/pending`, row revb_tie_break) and the sticky bit to 9; the instance list is unchanged (307,260
-  instances), every layer below Metal1 is identical in the XOR, the vector stage keeps +4.044 ns (revision A +4.155 ns), and two nets (lock, best_column[2])
-  break the antenna rule, which a metal-only ECO cannot mend without spare diodes. Its sign-off has not been
-  run on a final database.
-- TopMetal2: the GDS of run 019 (and revision B's of run 022) holds 59,114 TopMetal2 fill shapes (134/22);
-  flow/fill.json names no TopMetal2 and the memories hold none, so another step of the GDS build adds them. The
-  specification leaves TopMetal2 to the chip; the step is not yet traced.
+- Revision A is not signed off. Run 021's sign-off passes setup (+0.398 ns), hold, slew, capacitance and
+  fanout, and fails clock-pin slew at typical (7 registers on trunk nets of the tree, moved to leaves from
+  ca68732) and metal density (the platform's fill rules replaced the project's, given on the command line
+  from a0126e0). Neither fix has been through a sign-off run.
+- Run 023 (`make signoff` on a clean clone of ca68732, started 08:15 UTC from its tree stage on the clone's own
+  placement) had not reached its routed database when this README was written. It is the first full run with
+  the fitted layer values, the project's fill rules, the spare groups over empty rows and the trunk register
+  move.
+- Correlation: in run 021 global route read -0.041 ns and the routed database -2.991 ns (2.95 ns on the worst
+  class, against an aim of 0.3 ns), mostly from the platform's Metal5 capacitance; with the fitted values global
+  route on the same database reads -1.295 ns, so 1.70 ns remain on single nets above the fit. The ECO on
+  sign-off's extraction closes the rest (its extraction and sign-off's agreed exactly, +0.398 ns).
+- The ECO stage costs about 110 minutes a round (run 021): each detailed route on the routed database works
+  over the whole die, and each antenna pass after it adds one. Jumpers on the global routes of the changed nets
+  were tried and find no violation there, so they would not save a pass.
+- Memory clock balance (`make clock-skew`): -0.312 and +0.309 ns at the slow corner in run 021, where the tree
+  stage's estimate gave at most 0.16 ns.
+- Spare distance: one hold delay cell 170.5 um from a group in run 021; the groups cover rows without logic from
+  572b672 (207 groups in run 023's placement), not yet judged on a final database.
+- TopMetal2: run 021's GDS holds 59,114 TopMetal2 fill shapes of the platform's fill rules; the project's
+  rules (a0126e0) put none there, and check_floorplan.tcl's chip_layer item fails on any.
+- Revision B: the tie-break maps to 44 gates against the limit of 30 (`signoff/pending`, row revb_tie_break)
+  and the sticky bit to 9. On run 021's final database its sign-off also failed fanout on two nets with nine
+  loads, fixed in bcf2c9c (the tie-break is then 45 gates), and it shares revision A's clock slew and density
+  misses. Two nets break the antenna rule after its reroute on run 019's database (run 022), which a
+  metal-only ECO cannot mend without spare diodes.
 - Hand-off: `make handoff` has been run only on run 017's routed database before its ECO; the figures in
   doc/integration.rst are run 016's and run 017's.
-- Clock tree: `make clock-skew` has not been run since run 016, whose ref_band memory clocks missed the 0.25 ns
-  balance at the slow corner.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
-  3_3_place_gp.odb beside the final netlist.
+  3_3_place_gp.odb beside the final netlist. Its fault case stopped on run 021's netlist at a name that the
+  netlist writer escapes, and takes both forms from this commit on.
 - Revision B's new bench runs are shown to fail on revision A's RTL, not on revision A's netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
