@@ -41,13 +41,13 @@ lines = open(netlist).read().split("\n")
 clean = list(lines)
 
 
-def escaped(name):
-    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name
-
-
+# The netlist writer escapes some names that Verilog would take plain (ref_error_flag$_DFF_PN0_ in run 021), so
+# the backslash is optional.
 def pin_line(instance, pin):
-    header = re.compile(r"^\s*sg13g2_\w+\s+" + re.escape(escaped(instance)) + r"\s*\(")
-    start = next(index for index, line in enumerate(lines) if header.match(line))
+    header = re.compile(r"^\s*sg13g2_\w+\s+\\?" + re.escape(instance) + r"\s*\(")
+    start = next((index for index, line in enumerate(lines) if header.match(line)), None)
+    if start is None:
+        sys.exit(f"{instance} not found in the netlist")
     for index in range(start, len(lines)):
         if f".{pin}(" in lines[index]:
             return index
