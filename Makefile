@@ -235,9 +235,9 @@ power-sources:
 # Sign-off from a clean checkout
 # Every step runs even after a failure and writes one verdict line to build/signoff-verdicts.txt. The flow
 # runs to GDS with the routed-database ECO, the fill stage adds base-layer and metal fill to the GDS, and the
-# feed points must match the committed ones. Three branches then run side by side: sign-off of revision A with
-# the project's own scripts; revision B's metal-only ECO on revision A's final database, its metal fill, its
-# sign-off and its checks against revision A; and the hand-off views of both revisions once both exist.
+# feed points must match the committed ones. Two branches then run side by side: sign-off of revision A with
+# the project's own scripts; and revision B's metal-only ECO on revision A's final database, its metal fill, its
+# patched RTL, its sign-off and its checks against revision A, then the hand-off views of both revisions.
 VERDICTS = build/signoff-verdicts.txt
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_REVB_CORES ?= 6
@@ -267,6 +267,7 @@ signoff:
 	  step clock-skew-fault $(MAKE) --no-print-directory clock-skew-fault ) & \
 	( step revb-eco $(MAKE) --no-print-directory revb-eco; \
 	  step revb-fill $(MAKE) --no-print-directory fill-metal FILL_RESULTS=$(REVB_FILLED_RESULTS) FILL_BASE_FROM=$(RESULTS)/6_filled.gds; \
+	  step revb-rtl $(MAKE) --no-print-directory revb; \
 	  step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) --record | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt'; \
 	  step revb-timing $(MAKE) --no-print-directory revb-timing; \
 	  step revb-instances $(MAKE) --no-print-directory revb-instances; \

@@ -60,8 +60,7 @@ with spares, followed by the utilization over the core less the keep-out.
 | 020 | 3b402cd + | ECO round | -0.048   | -0.048    | +0.008    | 0          | 0       | as 019           |
 |     |           | 1         |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
-| 021 | 4ab30b7 + | ECO round | +0.398   | 0         | +0.03     | 0          | 0       | not measured     |
-|     |           | 2         |          |           |           |            |         |                  |
+| 021 | 4ab30b7 + | sign-off  | +0.398   | 0         | +0.032    | 0          | 0       | 1.256 mm2, 53.3% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 022 | fc8831d   | revision  | -0.933   | not       | not       | 0          | 0       | as 019           |
 |     |           | B ECO     |          | measured  | measured  |            |         |                  |
@@ -80,9 +79,9 @@ before it was committed. Run 017 rebuilt run 016's layout and stopped in its ECO
 run 017's synthesis (610d011 with the settings of 7cdc04d; its row is trial B, timed again by make stage-timing).
 Run 019 is make signoff on a clean clone of 7cdc04d, brought to 6fe1017 before its ECO; its WNS, TNS and hold
 are sign-off's, whose other checks had not finished when the row was written. Run 020 is the ECO stage alone on run 019's routed database, with estimates for the nets it changes; its
-row is the extraction after the first round (sign-off's extraction, 020_eco_rounds.rst). Run 021 is make signoff on a clean clone of 4ab30b7, restarted from its routed database at 1af7de0 and brought
-to ec102d7 during its ECO; its row is the ECO's second round on sign-off's extraction, hold with the fast corner timed alone
-(021_make_signoff.rst). Run 022 is revision B's
+row is the extraction after the first round (sign-off's extraction, 020_eco_rounds.rst). Run 021 is make signoff on a clean clone of 4ab30b7, restarted from its routed database at 1af7de0, brought
+to ec102d7 during its ECO and resumed after its fill step; its row is its sign-off, whose kit deck finds 18
+density violations and no other (021_make_signoff.rst). Run 022 is revision B's
 ECO on run 019's final database (022_revb_on_final.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
