@@ -1,8 +1,9 @@
 # Timing ECO on the routed database, in rounds
 # Detailed routing detours some long nets far beyond their global routes, so the last repair runs on extracted
 # parasitics. Only new and resized cells move, and only the nets that they touch are routed again. Each round
-# ends with a new extraction of its own result, and another round follows while setup, hold, slew or
-# capacitance still fail on it, up to two rounds: each round costs a detailed route over the whole die.
+# ends with a new extraction of its own result, and another round follows while setup, hold, slew,
+# capacitance or the memory clock balance still fail on it, up to two rounds: each round costs a detailed route
+# over the whole die.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(IVTC_SDC)
@@ -68,6 +69,135 @@ proc fast_hold {odb spef} {
   return [list $worst $total]
 }
 
+# Memory clock balance
+# A memory's clock must arrive within 0.25 ns of the mean of the registers within 150 um of its pin (make
+# clock-skew), and routing moves it by up to 0.15 ns from the tree stage's estimate (run 021: -0.312 and
+# +0.309 ns at the slow corner). A pin that misses by more than 0.15 ns on the extracted figures moves, or its
+# clock gate moves, to the net of the ungated tree within 400 um, with room under the fanout limit, that brings
+# the pin nearest that mean: a leaf by its registers' mean arrival, a level above by its buffer's.
+proc sink_arrival {pin_name} {
+  set latest ""
+  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set value [[$paths next] arrival]
+    if {$latest eq "" || $value > $latest} { set latest $value }
+  }
+  $paths finish
+  return [expr {$latest eq "" ? "" : $latest * 1e9}]
+}
+proc net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+# A net of the ungated tree: buffers alone back to the clock port
+proc register_leaf {net} {
+  while {![llength [$net getBTerms]]} {
+    set source [net_source $net]
+    if {$source eq "NULL" || ![string match sg13g2_buf* [[[$source getInst] getMaster] getName]]} { return 0 }
+    set net [[[$source getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 1
+}
+proc memory_balance {{move 1}} {
+  set block [ord::get_db_block]
+  set radius [ord::microns_to_dbu 150]
+  set reach [ord::microns_to_dbu 400]
+  sta::worst_slack -max
+
+  # Register arrivals, and the leaves that can take one more load
+  set registers {}
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set arrival [sink_arrival "[$inst getName]/CLK"]
+    if {$arrival eq ""} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend registers [list $x $y $arrival]
+    dict lappend leaves [$net getName] $arrival
+  }
+
+  # Nets of the ungated tree that the tree builder made, the leaves and the levels above them, not the chain
+  # that delays the whole tree
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set driver [net_source $net]
+    if {$driver eq "NULL" || ![register_leaf $net]} continue
+    lappend tree_nets $net
+  }
+
+  set worst 0
+  set moved {}
+  foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} continue
+    foreach mterm {A_CLK B_CLK} {
+      set pin [$memory findITerm $mterm]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+      set name "[$memory getName]/$mterm"
+      set arrival [sink_arrival $name]
+      lassign [$pin getAvgXY] ok x y
+      set near {}
+      foreach register $registers {
+        lassign $register rx ry value
+        if {hypot($rx - $x, $ry - $y) <= $radius} { lappend near $value }
+      }
+      if {$arrival eq "" || ![llength $near]} continue
+      set target [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+      set offset [expr {$arrival - $target}]
+      if {abs($offset) > abs($worst)} { set worst $offset }
+      if {!$move || abs($offset) <= 0.15} continue
+
+      # The pin itself, or the clock gate in front of it
+      set element $pin
+      set source [net_source [$pin getNet]]
+      if {$source ne "NULL" && [[[$source getInst] getMaster] findMTerm GATE] ne "NULL"} {
+        set element [[$source getInst] findITerm CLK]
+      }
+      set element_name "[[$element getInst] getName]/[[$element getMTerm] getName]"
+      set through [expr {$arrival - [sink_arrival $element_name]}]
+      set current [[$element getNet] getName]
+      set best ""
+      set best_error [expr {abs($offset) - 0.05}]
+      foreach net $tree_nets {
+        set leaf [$net getName]
+        if {$leaf eq $current || [llength [$net getITerms]] > 7} continue
+        set driver [net_source $net]
+        lassign [[$driver getInst] getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > $reach} continue
+        if {[dict exists $leaves $leaf]} {
+          set values [dict get $leaves $leaf]
+          set predicted [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $through}]
+        } else {
+          set predicted [expr {[sink_arrival "[[$driver getInst] getName]/X"] + 0.02 + $through}]
+        }
+        set error [expr {abs($predicted - $target)}]
+        if {$error < $best_error} {
+          set best $leaf
+          set best_error $error
+        }
+      }
+      if {$best eq ""} {
+        utl::warn FLW 946 [format "%s at %+.3f ns from its registers, no leaf within reach brings it nearer." $name $offset]
+        continue
+      }
+      set old_net [$element getNet]
+      $element disconnect
+      $element connect [$block findNet $best]
+      dict lappend leaves $best $target
+      lappend moved $old_net [$block findNet $best]
+      utl::info FLW 947 [format "%s at %+.3f ns from its registers: %s moves to %s, %.3f ns from them once moved." $name \
+        $offset $element_name $best [expr {$best_error}]]
+    }
+  }
+  return [list $worst $moved]
+}
+
 # Figures on the parasitics loaded; returns 1 while any class fails. With a database and its fast extraction
 # given, fast hold comes from the fast corner timed alone.
 proc routed_figures {label {odb ""} {fast_spef ""}} {
@@ -85,6 +215,11 @@ proc routed_figures {label {odb ""} {fast_spef ""}} {
     if {$setup < 0 || $hold < 0} {
       set failing 1
     }
+  }
+  set balance [lindex [memory_balance 0] 0]
+  puts [format "%s: memory clocks at most %+.3f ns from their registers" $label $balance]
+  if {abs($balance) > 0.25} {
+    set failing 1
   }
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
@@ -217,6 +352,7 @@ proc eco_round {round} {
     remove_fillers
   }
   global_route -start_incremental
+  set balance_nets [lindex [memory_balance] 1]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   for {set pass 1} {$pass <= 3 && [upsize_violators]} {incr pass} {}
   buffer_violators r$round
@@ -250,6 +386,9 @@ proc eco_round {round} {
   # Nets to route again
   # Every net on a new, resized or moved cell loses its wires, so the detailed router takes it from new guides.
   set touched [dict create]
+  foreach net $balance_nets {
+    dict set touched [$net getName] $net
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
