@@ -177,3 +177,35 @@ writer escapes although Verilog would take it plain; the editor now takes both f
 memory balance at the slow corner: prev_band bank 3 A_CLK -0.312 ns and ref_band bank 1 A_CLK +0.309 ns from
 the registers around them (0.25 ns allowed), while the tree stage's estimate put every memory pin within
 0.16 ns; the fast corner passes.
+
+Revision B
+----------
+
+make revb-eco on this run's final database maps the tie-break to 27 spare cells and 17 existing cells with
+new inputs, 44 gates against 30 (FAIL, as in runs 017 and 022), and the sticky bit to 9 gates. It routes 89
+nets again. The rest of the branch ran on its result:
+
++-----------------------------------+----------------------------------------------------------+
+| Check                             | Figure                                                   |
++===================================+==========================================================+
+| Instance list (make               | PASS: 307,253 instances in both, 0 removed, 0 added, 0   |
+| revb-instances)                   | changed                                                  |
++-----------------------------------+----------------------------------------------------------+
+| GDS XOR, filled GDS of both       | PASS: 12 layers below Metal1 identical, base-layer fill  |
+| (make revb-xor)                   | included; 13 routing layers differ                       |
++-----------------------------------+----------------------------------------------------------+
+| Vector stage setup slack, slow    | revision A +5.233 ns, revision B +4.001 ns; design WNS   |
+| corner (make revb-timing)         | +0.398 ns and +0.395 ns                                  |
++-----------------------------------+----------------------------------------------------------+
+| Sign-off of revision B            | equivalence, frozen layers and placement, slack, LVS,    |
+|                                   | routing and antennas pass; fanout fails on two nets with |
+|                                   | nine loads; clock slew and density fail as in revision A |
++-----------------------------------+----------------------------------------------------------+
+
+Revision B's sign-off is incomplete: make signoff ran it before anything had built the patched RTL in
+build/revb, so its design, bench, coverage, mutant, gate-level and RTL checks failed on 23 missing files, and
+the power, IR drop and macro checks failed with them. From d7a9638 make signoff builds the patched RTL first.
+The two nets over the fanout limit are the tie-break's inverted tie (three forced-bit AND2 and every input of
+two AND4) and the status flags' reset buffer, which took both sticky break flops. From bcf2c9c the two AND4
+take a second inverter of the cluster, so the tie-break is 45 gates, and the flops take the net of the core
+reset tree with room that lies nearest to them (run 024).

@@ -65,6 +65,13 @@ with spares, followed by the utilization over the core less the keep-out.
 | 022 | fc8831d   | revision  | -0.933   | not       | not       | 0          | 0       | as 019           |
 |     |           | B ECO     |          | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 023 | ca68732   | routed,   | -0.276   | -0.309    | -0.074    | 0          | 0       | not measured     |
+|     |           | before    |          |           |           |            |         |                  |
+|     |           | ECO       |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 024 | bcf2c9c   | revision  | not      | not       | not       | 0          | not run | as 021           |
+|     |           | B ECO     | measured | measured  | measured  |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -82,7 +89,10 @@ are sign-off's, whose other checks had not finished when the row was written. Ru
 row is the extraction after the first round (sign-off's extraction, 020_eco_rounds.rst). Run 021 is make signoff on a clean clone of 4ab30b7, restarted from its routed database at 1af7de0, brought
 to ec102d7 during its ECO and resumed after its fill step; its row is its sign-off, whose kit deck finds 18
 density violations and no other (021_make_signoff.rst). Run 022 is revision B's
-ECO on run 019's final database (022_revb_on_final.rst).
+ECO on run 019's final database (022_revb_on_final.rst). Run 023 is make signoff on a clean clone of 572b672,
+brought to ca68732 and started again from its tree stage; its row is the routed database on sign-off's
+extraction before the ECO (023_make_signoff.rst). Run 024 is revision B's ECO of bcf2c9c on run 021's final
+database, in a work folder of its own, checked for fanout by the sign-off command (021_make_signoff.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
@@ -119,6 +129,7 @@ Records
 * :doc:`020_eco_rounds`: the ECO's changed nets on wire load models, its estimates, and its rounds.
 * :doc:`021_make_signoff`: the stage table, the layer capacitance fit, and the ECO in two rounds.
 * :doc:`022_revb_on_final`: revision B's ECO on a final database, its gate counts, instance list and timing.
+* :doc:`023_make_signoff`: the fitted layer values bring global route within 0.335 ns of the routed database.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 021 after detailed placement, with the macros in blue, the search engine

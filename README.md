@@ -24,8 +24,9 @@ restarted from its routed database at 1af7de0 for the ECO of that commit, brough
 and resumed after its fill step, since the session that ran it stopped as its sign-off began
 ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)). Its verdict is SIGNOFF FAIL: setup, hold, slew,
 capacitance, IR drop, LVS and the rest pass, and clock-pin slew at typical and metal density fail. Run 023,
-`make signoff` on a clean clone of ca68732 with the fixes that followed, had reached global routing when this
-README was written. The figures below are the sign-off command's unless the row names a project check.
+`make signoff` on a clean clone of ca68732 with the fixes that followed, was in its ECO stage when this README
+was written ([runs/023_make_signoff.rst](runs/023_make_signoff.rst)): global route read +0.059 ns and the
+routed database -0.276 ns on sign-off's extraction, before the ECO. The figures below are the sign-off command's unless the row names a project check.
 
 | Target | Specification | Run 016 (sign-off) | Run 021 (sign-off) |
 |---|---|---|---|
@@ -57,8 +58,8 @@ through global and detailed placement with a check of its logs (`scripts/check_f
 `signoff run --early` on the placed database, the floorplan and scan check (`scripts/check_floorplan.tcl`)
 on the placed database and on a deliberately damaged copy, where it must fail, and the four-state check
 (`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
-last line is `ci: N passed, M failed`. It took 42 minutes on a clean clone of commit fc8831d, with an empty
-HOME, beside a flow run (10 passed, 0 failed).
+last line is `ci: N passed, M failed`. It took 45 minutes on a clean clone of commit a627c9b, with an empty
+HOME, beside two flow runs (10 passed, 0 failed).
 
 ## Sign-off
 
@@ -82,8 +83,10 @@ The routed-database ECO (flow/route_eco.tcl) repairs on sign-off's own extractio
 estimated from placement with the corner values of flow/parasitics.tcl, never by wire load models, which
 had hidden 1.1 ns in run 019 ([runs/020_eco_rounds.rst](runs/020_eco_rounds.rst)). Drivers of the slew and
 capacitance misses that repair_design leaves are upsized, or buffered where no stronger size exists; setup
-keeps 0.3 ns for the reroute. Each round routes the changed nets again, extracts its own result, and a second
-round follows while any class fails.
+keeps 0.3 ns for the reroute. A memory clock pin, or its write clock gate, that misses its registers by more
+than 0.15 ns moves to a clock net of its tree that brings it nearer (from a627c9b, not yet used by a run). Each
+round routes the changed nets again, extracts its own result, and judges it, fast hold with the fast corner
+timed alone; a second round follows while any class fails.
 
 The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
 checks every flop against the position in its chain that the stitching wrote into 3_3_place_gp.odb, and the
@@ -143,19 +146,19 @@ Open:
   fanout, and fails clock-pin slew at typical (7 registers on trunk nets of the tree, moved to leaves from
   ca68732) and metal density (the platform's fill rules replaced the project's, given on the command line
   from a0126e0). Neither fix has been through a sign-off run.
-- Run 023 (`make signoff` on a clean clone of ca68732, started 08:15 UTC from its tree stage on the clone's own
-  placement) had not reached its routed database when this README was written. It is the first full run with
-  the fitted layer values, the project's fill rules, the spare groups over empty rows and the trunk register
-  move.
-- Correlation: in run 021 global route read -0.041 ns and the routed database -2.991 ns (2.95 ns on the worst
-  class, against an aim of 0.3 ns), mostly from the platform's Metal5 capacitance; with the fitted values global
-  route on the same database reads -1.295 ns, so 1.70 ns remain on single nets above the fit. The ECO on
-  sign-off's extraction closes the rest (its extraction and sign-off's agreed exactly, +0.398 ns).
+- Run 023 (`make signoff` on a clean clone of ca68732, started again at 08:15 UTC from its tree stage on the
+  clone's own placement) was in its ECO stage when this README was written. It is the first full run with the
+  fitted layer values, the project's fill rules, the spare groups over empty rows and the trunk register
+  move; none of these has been judged by sign-off yet.
+- Correlation: with the fitted layer values, global route read +0.059 ns and the routed database -0.276 ns in
+  run 023, a gap of 0.335 ns against the aim of 0.3 ns (run 021, platform values: 2.95 ns). The ECO on
+  sign-off's extraction closes the rest; in run 021 its extraction and sign-off's agreed exactly (+0.398 ns).
 - The ECO stage costs about 110 minutes a round (run 021): each detailed route on the routed database works
   over the whole die, and each antenna pass after it adds one. Jumpers on the global routes of the changed nets
   were tried and find no violation there, so they would not save a pass.
 - Memory clock balance (`make clock-skew`): -0.312 and +0.309 ns at the slow corner in run 021, where the tree
-  stage's estimate gave at most 0.16 ns.
+  stage's estimate gave at most 0.16 ns. The ECO moves such pins from a627c9b; on run 021's final database it
+  would move 10 pins or gates and expects each within 0.16 ns, and no ECO run has used it yet.
 - Spare distance: one hold delay cell 170.5 um from a group in run 021; the groups cover rows without logic from
   572b672 (207 groups in run 023's placement), not yet judged on a final database.
 - TopMetal2: run 021's GDS holds 59,114 TopMetal2 fill shapes of the platform's fill rules; the project's
