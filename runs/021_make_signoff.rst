@@ -209,3 +209,13 @@ The two nets over the fanout limit are the tie-break's inverted tie (three force
 two AND4) and the status flags' reset buffer, which took both sticky break flops. From bcf2c9c the two AND4
 take a second inverter of the cluster, so the tie-break is 45 gates, and the flops take the net of the core
 reset tree with room that lies nearest to them (run 024).
+
+Run 024 is make revb-eco of bcf2c9c on this run's final database, in a work folder of its own at 4 threads:
+the tie-break maps to 45 gates (FAIL), the sticky bit to 9, the sticky break flops go on reset net net32351
+58.1 um from its driver, and 90 nets are routed again. ``signoff run signoff/ivtc_revb.toml --only
+parasitics,electrical`` on its final database passes all 19 electrical items, fanout included. Its metal
+fill, its full sign-off and the other comparisons were not run.
+
+The hand-off step of make signoff passes on this run's databases: for both revisions the GDS, abstract LEF,
+Liberty at three corners, netlists, SPEF and SDC were written and checked (worst clock-to-output 4.777 ns
+slow, 2.966 ns typical, 1.959 ns fast), and the check fails on its fault case.

@@ -164,12 +164,13 @@ Open:
 - TopMetal2: run 021's GDS holds 59,114 TopMetal2 fill shapes of the platform's fill rules; the project's
   rules (a0126e0) put none there, and check_floorplan.tcl's chip_layer item fails on any.
 - Revision B: the tie-break maps to 44 gates against the limit of 30 (`signoff/pending`, row revb_tie_break)
-  and the sticky bit to 9. On run 021's final database its sign-off also failed fanout on two nets with nine
-  loads, fixed in bcf2c9c (the tie-break is then 45 gates), and it shares revision A's clock slew and density
-  misses. Two nets break the antenna rule after its reroute on run 019's database (run 022), which a
+  and the sticky bit to 9. On run 021's final database the instance list and the XOR below Metal1 pass, and its
+  sign-off failed fanout on two nets with nine loads, fixed in bcf2c9c (run 024: electrical passes, the
+  tie-break is then 45 gates); it shares revision A's clock slew and density misses, and its sign-off ran
+  before its patched RTL existed, which d7a9638 fixes. Two nets break the antenna rule after its reroute on run 019's database (run 022), which a
   metal-only ECO cannot mend without spare diodes.
-- Hand-off: `make handoff` has been run only on run 017's routed database before its ECO; the figures in
-  doc/integration.rst are run 016's and run 017's.
+- Hand-off: `make handoff` passes on run 021's databases for both revisions; the figures in
+  doc/integration.rst are still run 016's and run 017's.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist. Its fault case stopped on run 021's netlist at a name that the
