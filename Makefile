@@ -139,7 +139,7 @@ clock-skew:
 	  rm -f $(REPORTS)/clock_skew_$$corner.txt; \
 	  SKEW_ODB=$(RESULTS)/6_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef SKEW_CORNER=$$corner \
 	    SKEW_REPORT=$(REPORTS)/clock_skew_$$corner.txt $(OPENROAD) scripts/clock_skew.tcl > $(LOGS)/clock_skew_$$corner.log; \
-	  grep -hE '_(insertion|skew) |FAIL|memory_balance_worst|clock_fanout' $(REPORTS)/clock_skew_$$corner.txt; \
+	  grep -hE '_(insertion|skew|target) |FAIL|memory_balance_worst|clock_fanout' $(REPORTS)/clock_skew_$$corner.txt; \
 	  grep -q '^PASS  clock_skew ' $(REPORTS)/clock_skew_$$corner.txt || failed=1; \
 	done; \
 	test $$failed -eq 0

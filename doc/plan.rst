@@ -711,6 +711,12 @@ gate, which adds about 0.3 ns, so after the tree ``flow/cts.tcl`` moves any
 memory pin, or the gate in front of it, that arrives more than 0.1 ns after
 the registers within 150 um of the pin onto the net that drives its leaf
 buffer, one buffer earlier, while that net stays within the fanout limit.
+The tree builder also leaves a few registers on nets that drive the next
+level's buffers, where the wire to the buffers can run a millimetre, so
+each of them moves to the nearest leaf of its own tree. Routing shifts the
+memory clocks by up to 0.15 ns against their registers, so the ECO on the
+routed database repeats the memory pin move on extracted parasitics,
+towards an earlier or a later net of the tree within 400 um.
 
 The targets, at the slow corner on extracted parasitics, are a mean
 insertion delay of at most 3.5 ns, a spread of at most 0.5 ns between the

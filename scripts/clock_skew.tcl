@@ -117,8 +117,16 @@ foreach clock {clk reg_clk} {
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
   report INFO "${clock}_insertion" [format "%d registers and %d memory pins, insertion %.3f to %.3f ns, register mean %.3f ns" \
     [llength $registers] [llength $memories] $low $high $mean]
+  set spread [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
   report INFO "${clock}_skew" [format "%.3f ns across all sinks (registers alone %.3f ns)" [expr {$high - $low}] \
-    [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+    $spread]
+
+  # The plan's targets for the core clock at the slow corner: mean insertion at most 3.5 ns, register spread at
+  # most 0.5 ns
+  if {$clock eq "clk" && $corner eq "slow"} {
+    report [expr {$mean <= 3.5 ? "PASS" : "FAIL"}] clk_insertion_target [format "register mean %.3f ns (at most 3.5 ns)" $mean]
+    report [expr {$spread <= 0.5 ? "PASS" : "FAIL"}] clk_spread_target [format "registers %.3f ns apart (at most 0.5 ns)" $spread]
+  }
 }
 
 # Memory clocks against the registers around them
