@@ -38,7 +38,7 @@ routed database -0.276 ns on sign-off's extraction, before the ECO. The figures 
 | Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
 | Utilization | 53%, spares included | 53.1% | 53.3% (`make check-floorplan-final`) |
 | Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.20%, but one hold delay cell 170.5 um from a group (fails) |
-| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them | passes; memory balance +0.332 ns at the slow corner (fails) | fanout passes; slew 328 ps on 7 of 8,825 pins (fails); memory balance -0.312 and +0.309 ns at the slow corner (fails, `make clock-skew`) |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | passes; memory balance +0.332 ns at the slow corner (fails) | fanout passes; slew 328 ps on 7 of 8,825 pins (fails); memory balance -0.312 and +0.309 ns, insertion mean 2.863 ns, spread 0.789 ns (fails) at the slow corner (`make clock-skew`) |
 | Static IR drop | at most 3% a rail | 0.16% | 0.16% VDD, 0.13% VSS |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | 13 slew and 4 capacitance pins over | pass at every corner |
 | DRC | the kit's rules, density included | 15 density violations | Metal2 29.06%, Metal3 31.21%, Metal4 34.88% against 35%; 15 windows under 25% (open) |
