@@ -184,26 +184,27 @@ them balances the block with the chip's own registers.
 | Corner  | ``clk`` insertion (ns),      | ``reg_clk`` insertion | Source                    |
 |         | registers min, mean, max     | (ns)                  |                           |
 +=========+==============================+=======================+===========================+
-| slow    | 3.061, 3.378, 3.684          | 0.748, 0.757, 0.785   | run 016, make clock-skew  |
+| slow    | 2.280, 2.581, 3.054          | 0.387, 0.396, 0.416   | run 021, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.474, 1.590, 1.770          | 0.342, 0.347, 0.362   | run 016, make clock-skew  |
+| typical | 1.502, 1.682, 2.050          | 0.258, 0.263, 0.275   | run 021, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| slow    | 2.752, 3.051, 3.358          | 0.558, 0.569, 0.601   | run 017, before the ECO   |
+| fast    | 1.058, 1.185, 1.484          | 0.185, 0.189, 0.197   | run 021, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| typical | 1.812, 1.983, 2.197          | 0.366, 0.374, 0.396   | run 017, before the ECO   |
+| slow    | 2.547, 2.863, 3.336          | 0.556, 0.565, 0.583   | run 021, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.280, 1.399, 1.568          | 0.262, 0.269, 0.285   | run 017, before the ECO   |
+| fast    | 1.227, 1.357, 1.697          | 0.254, 0.259, 0.268   | run 021, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
 
-``make clock-skew`` measures the slow and fast corners only, and has no
-report for run 017 yet. The run 017 figures are printed by the session
-that writes each timing model (``timing_CORNER.log`` in the hand-off's
-work folder), from the same parasitics that the model reads, on run 017's
-routed database before the routed-database ECO. Like the models, they
-leave out the driving cell of the clock port, which ``make clock-skew``
-counts. At the slow corner the driving cell adds 0.200 ns to the mean
-(3.251 against 3.051 ns, run 017). The two clocks are asynchronous to
-each other, and every crossing between them is inside the block.
+The timing model rows are printed by the session that writes each model
+(``timing_CORNER.log`` in the hand-off's work folder), from the same
+parasitics that the model reads, on run 021's final database. Like the
+models, they leave out the driving cell of the clock port, which ``make
+clock-skew`` counts, and which adds 0.282 ns to the mean at the slow
+corner (2.863 against 2.581 ns). ``make clock-skew`` measures the slow and
+fast corners only. The spread of the ``clk`` registers (0.789 ns at the
+slow corner in run 021) is above the plan's 0.5 ns, an open item, so these
+figures can change in a later run. The two clocks are asynchronous to each other,
+and every crossing between them is inside the block.
 
 Both resets are asynchronous at their pins and are asserted and released
 inside the block through its own two-flop synchronizers. Their paths to
@@ -240,10 +241,10 @@ its own crossings.
 
 The drops of the two levels add, so the limit of 3% a rail is shared
 between the chip and the block. The block's own static drop from the
-TopMetal2 crossings to its cells is 0.16% (1.94 mV) in run 016, with the
-workload's power of 105.4 mW (run 016). That takes 5.3% of the 3%
-budget and leaves 2.84% to the chip, from its supply pads to the
-TopMetal2 straps over the block.
+TopMetal2 crossings to its cells is 0.16% (1.89 mV on VDD, 1.61 mV on
+VSS) in run 021, with the workload's power of 104.1 mW. That takes 5.3%
+of the 3% budget and leaves 2.84% to the chip, from its supply pads to
+the TopMetal2 straps over the block.
 
 Test
 ====
@@ -254,18 +255,18 @@ then run at 25 MHz. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``, and ``scan_out`` is driven from the chain's last flop
 through a port buffer.
 
-+-------+---------+------------------------+------------------------+
-| Chain | Clock   | Flops, run 016         | Flops, run 017         |
-+=======+=========+========================+========================+
-| 0 to 7| clk     | 1,091 to 1,092 each    | 1,091 to 1,092 each    |
-+-------+---------+------------------------+------------------------+
-| 8     | reg_clk | 67                     | 67                     |
-+-------+---------+------------------------+------------------------+
-| All   |         | 8,798                  | 8,798                  |
-+-------+---------+------------------------+------------------------+
++-------+---------+--------------------+
+| Chain | Clock   | Flops, run 021     |
++=======+=========+====================+
+| 0 to 7| clk     | 1,094 to 1,095 each|
++-------+---------+--------------------+
+| 8     | reg_clk | 67                 |
++-------+---------+--------------------+
+| All   |         | 8,820              |
++-------+---------+--------------------+
 
-The run 016 lengths are from ``make scan-shift`` and the floorplan check,
-and the run 017 lengths from the floorplan check on the routed database.
+The lengths are from the floorplan check on run 021's final database, and
+``make scan-shift`` passes on its netlist.
 The chain order is fixed by placement and changes with every run, so the
 pattern generator must read it from the final netlist.
 
