@@ -169,8 +169,8 @@ Open:
   tie-break is then 45 gates); it shares revision A's clock slew and density misses, and its sign-off ran
   before its patched RTL existed, which d7a9638 fixes. Two nets break the antenna rule after its reroute on run 019's database (run 022), which a
   metal-only ECO cannot mend without spare diodes.
-- Hand-off: `make handoff` passes on run 021's databases for both revisions; the figures in
-  doc/integration.rst are still run 016's and run 017's.
+- Hand-off: `make handoff` passes on run 021's databases for both revisions, and doc/integration.rst gives
+  run 021's insertion delays, drop and chains; its pin positions are still those placed in run 017.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist. Its fault case stopped on run 021's netlist at a name that the
