@@ -46,10 +46,19 @@ of 0.3 ns. The worst routed path is again a window fetch staging register, as in
 instead of 2.99. The routed database also shows hold at -0.074 ns (slow corner) and -0.056 ns (fast corner,
 timed alone as well), 0 slew and 2 capacitance pins over, all for the ECO to repair.
 
+ECO
+---
+
+The first ECO round (118 new or resized cells, 217 nets routed again, one antenna pass) estimated +0.221 ns
+and extracted -0.515 ns, TNS -12.29 ns, at the slow corner: worse than the routed database it started from
+(-0.276 ns), while hold passes at both corners (+0.008 ns fast, timed alone) and no slew or capacitance pin is
+over. The reroute of the changed nets cost 0.74 ns against the estimate, far beyond the 0.3 ns margin; its
+cause is not yet analysed. The second round (12 cells, 22 nets) was routing when this record was written.
+
 Not yet run
 -----------
 
-The ECO stage (flow/route_eco.tcl of ca68732, without the memory clock balance of a627c9b) had started its
-first round when this record was written, and fill, sign-off and the project's checks had not run. The
+The ECO stage used flow/route_eco.tcl of ca68732, without the memory clock balance of a627c9b. Fill,
+sign-off and the project's checks had not run when this record was written. The
 trunk register move, the project's fill rules and the spare groups over empty rows are therefore not yet
 judged by sign-off.

@@ -147,7 +147,8 @@ Open:
   ca68732) and metal density (the platform's fill rules replaced the project's, given on the command line
   from a0126e0). Neither fix has been through a sign-off run.
 - Run 023 (`make signoff` on a clean clone of ca68732, started again at 08:15 UTC from its tree stage on the
-  clone's own placement) was in its ECO stage when this README was written. It is the first full run with the
+  clone's own placement) was in its second ECO round when this README was written; its first round extracted
+  -0.515 ns (TNS -12.29 ns), worse than its routed -0.276 ns, for a cause not yet analysed. It is the first full run with the
   fitted layer values, the project's fill rules, the spare groups over empty rows and the trunk register
   move; none of these has been judged by sign-off yet.
 - Correlation: with the fitted layer values, global route read +0.059 ns and the routed database -0.276 ns in
