@@ -124,4 +124,4 @@ $(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
 $(IVTC_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl
 $(IVTC_RESULTS)/6_1_fill.odb: $(FLOW_DIR)/fill.json $(FLOW_DIR)/fill_keepout.tcl
-$(IVTC_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route_eco.tcl
+$(IVTC_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/diode_fanout.tcl

@@ -200,11 +200,24 @@ proc memory_balance {{move 1}} {
 
 # Figures on the parasitics loaded; returns 1 while any class fails. With a database and its fast extraction
 # given, fast hold comes from the fast corner timed alone.
+# Worst slack of the timing paths themselves
+# After insert_buffer in a session, sta::worst_slack kept -9.07 ns on a clock gate's SCE pin whose only path
+# has +29.9 ns (run 023's routed database with the diode buffers), so the figures come from the path search that
+# report_checks uses.
+proc path_slack {corner min_max} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -corner $corner -path_delay $min_max -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  # The path search gives seconds
+  return [expr {$worst * 1e9}]
+}
+
 proc routed_figures {label {odb ""} {fast_spef ""}} {
   set failing 0
   foreach corner {slow fast} {
-    set setup [sta::worst_slack -corner $corner -max]
-    set hold [sta::worst_slack -corner $corner -min]
+    set setup [path_slack $corner max]
+    set hold [path_slack $corner min]
     set hold_total [sta::total_negative_slack -corner $corner -min]
     puts [format "%s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $corner \
       $setup [sta::total_negative_slack -corner $corner -max] $hold $hold_total]
@@ -239,6 +252,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # The flow sources this script inside a procedure, so what the rounds share is global
+source [file join $::env(FLOW_DIR) diode_fanout.tcl]
 set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend ::eco_route_args -or_seed $::env(OR_SEED)
@@ -343,7 +357,8 @@ proc eco_round {round} {
   }
 
   # Repair
-  # Slew, capacitance and fanout first, then setup with the vector stage reserve and hold at both corners. Slew
+  # Nets that antenna diodes took over the fanout limit first (flow/diode_fanout.tcl), then slew, capacitance and
+  # fanout, then setup with the vector stage reserve and hold at both corners. Slew
   # and capacitance keep 20% in hand, because the antenna diodes that the router adds after this repair load
   # some of the long nets again. Setup keeps 0.3 ns for the reroute of the changed nets, which the placement
   # estimate does not see: on run 019's routed database the first round's estimate was 0.29 ns above its
@@ -353,6 +368,7 @@ proc eco_round {round} {
   }
   global_route -start_incremental
   set balance_nets [lindex [memory_balance] 1]
+  diode_fanout::repair r$round
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   for {set pass 1} {$pass <= 3 && [upsize_violators]} {incr pass} {}
   buffer_violators r$round
