@@ -26,6 +26,29 @@ proc diode_fanout::sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Nets over the limit with diodes among their loads
+proc diode_fanout::over {} {
+  variable limit
+  variable diode
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $diode} {
+        incr diodes
+      }
+    }
+    if {$loads > $limit && $diodes} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Returns the number of buffers inserted; tag keeps the names of separate calls apart
 proc diode_fanout::repair {tag} {
   variable limit
@@ -61,45 +84,63 @@ proc diode_fanout::repair {tag} {
       lappend ranked [list $iterm $slack]
     }
     set ranked [lsort -real -decreasing -index 1 $ranked]
-    # Loads move with their diodes until the net is down to the limit, the buffer's input counted
-    set moved {}
+    # Loads move with their diodes, in buffers of at most the limit each, until the net is down to the limit
+    # with the buffers' inputs counted
+    set buckets {}
+    set bucket {}
+    set moved 0
     set left $diodes
     foreach entry $ranked {
-      if {$total - [llength $moved] + 1 <= $limit} break
+      set buffers [expr {[llength $buckets] + ([llength $bucket] ? 1 : 0)}]
+      if {$total - $moved + $buffers <= $limit} break
       set iterm [lindex $entry 0]
-      lappend moved $iterm
+      set unit [list $iterm]
       lassign [location $iterm] x y
       set keep {}
       foreach d $left {
         lassign [location $d] dx dy
         if {abs($dx - $x) + abs($dy - $y) <= $near} {
-          lappend moved $d
+          lappend unit $d
         } else {
           lappend keep $d
         }
       }
       set left $keep
+      if {[llength $bucket] + [llength $unit] > $limit && [llength $bucket]} {
+        lappend buckets $bucket
+        set bucket {}
+      }
+      lappend bucket {*}$unit
+      incr moved [llength $unit]
     }
-    if {$total - [llength $moved] + 1 > $limit || [llength $moved] < 2} {
+    if {[llength $bucket]} {
+      lappend buckets $bucket
+    }
+    set buckets [lmap b $buckets {expr {[llength $b] > 1 ? $b : [continue]}}]
+    set moved [tcl::mathop::+ 0 {*}[lmap b $buckets {llength $b}]]
+    if {$total - $moved + [llength $buckets] > $limit || [llength $buckets] == 0} {
       utl::warn FLW 966 "[$net getName]: $total loads with [llength $diodes] diodes, not brought to $limit by\
         moving loads; repair_design splits it."
       continue
     }
-    set sx 0
-    set sy 0
-    foreach iterm $moved {
-      lassign [location $iterm] x y
-      incr sx $x
-      incr sy $y
+    foreach bucket $buckets {
+      set sx 0
+      set sy 0
+      foreach iterm $bucket {
+        lassign [location $iterm] x y
+        incr sx $x
+        incr sy $y
+      }
+      set n [llength $bucket]
+      set pins [lmap iterm $bucket {sta_pin $iterm}]
+      set sta_net [[lindex $pins 0] net]
+      insert_buffer -net $sta_net -load_pins $pins -buffer_cell sg13g2_buf_2 \
+        -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
+        -buffer_name diode_fanout_${tag}_$index -net_name diode_fanout_${tag}_net_$index
+      incr index
     }
-    set n [llength $moved]
-    set pins [lmap iterm $moved {sta_pin $iterm}]
-    set sta_net [[lindex $pins 0] net]
-    insert_buffer -net $sta_net -load_pins $pins -buffer_cell sg13g2_buf_2 \
-      -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
-      -buffer_name diode_fanout_${tag}_$index -net_name diode_fanout_${tag}_net_$index
-    utl::info FLW 967 "[$net getName]: $total loads with [llength $diodes] diodes; $n of them behind a buffer."
-    incr index
+    utl::info FLW 967 "[$net getName]: $total loads with [llength $diodes] diodes; $moved of them behind\
+      [llength $buckets] buffers."
   }
   return $index
 }

@@ -38,7 +38,8 @@ proc read_extracted {odb} {
     exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
     read_spef -corner $corner $spef.$corner
   }
-  file delete $spef $spef.slow
+  # Both corners' files stay for the round, which reads them again after the memory clock moves
+  file delete $spef
   return $spef.fast
 }
 
@@ -247,7 +248,6 @@ proc routed_figures {label {odb ""} {fast_spef ""}} {
 set routed [file join $::env(RESULTS_DIR) 5_2_route.odb]
 set fast_spef [read_extracted $routed]
 set failing [routed_figures "Routed" $routed $fast_spef]
-file delete $fast_spef
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
@@ -368,6 +368,15 @@ proc eco_round {round} {
   }
   global_route -start_incremental
   set balance_nets [lindex [memory_balance] 1]
+  if {[llength $balance_nets]} {
+    # A clock pin moved by odb leaves the parasitics estimator inconsistent with the extracted parasitics, and
+    # repair_design then stops with EST-0104 (run 025). A fresh estimate with the extraction read over it again
+    # sets it right; the moved pins' nets keep their old extracted wiring until the round's own extraction.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner [file join $::env(OBJECTS_DIR) route_eco.spef.$corner]
+    }
+  }
   diode_fanout::repair r$round
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   for {set pass 1} {$pass <= 3 && [upsize_violators]} {incr pass} {}
@@ -451,7 +460,7 @@ proc eco_round {round} {
   write_db $odb
   set fast_spef [read_extracted $odb]
   set failing [routed_figures "Round $round, extracted" $odb $fast_spef]
-  file delete $odb $fast_spef
+  file delete $odb
   report_checks -path_delay max -group_path_count 5 -format end
   return $failing
 }
@@ -465,3 +474,4 @@ if {$failing} {
 if {[check_antennas]} {
   utl::warn FLW 952 "Antenna violations remain after the ECO."
 }
+file delete [file join $::env(OBJECTS_DIR) route_eco.spef.slow] [file join $::env(OBJECTS_DIR) route_eco.spef.fast]
