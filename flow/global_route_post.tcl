@@ -1,0 +1,31 @@
+# Fanout of the antenna diodes, before detailed routing
+# The global route's antenna repair comes after its timing repair, so its diodes can take a net over the
+# fanout limit of 8 (run 023: 25 nets at global route, 32 after detailed routing). They are mended here on the
+# global routes, where a new buffer's nets get routes of their own before the detailed router runs, instead of
+# in the routed-database ECO, where the buffers are timed on Steiner estimates (flow/diode_fanout.tcl). The new
+# nets can need diodes of their own, so a second pass follows the antenna repair that they get.
+source [file join $::env(FLOW_DIR) diode_fanout.tcl]
+# insert_buffer legalizes each new buffer, which needs the detailed placer's grid (a floating-point exception in
+# Opendp::pointOffMacro without it)
+detailed_placement
+for {set pass 1} {$pass <= 2} {incr pass} {
+  global_route -start_incremental
+  set added [diode_fanout::repair grt$pass]
+  if {$added} {
+    detailed_placement
+    global_connect
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_diode_fanout.rpt
+  utl::info FLW 969 "Antenna diode fanout, pass $pass: $added nets buffered."
+  if {!$added} {
+    break
+  }
+  repair_antennas
+  check_placement -verbose
+  global_connect
+}
+set left [diode_fanout::over]
+if {$left} {
+  utl::warn FLW 968 "$left nets still over the fanout limit by their antenna diodes; the ECO mends them."
+}
+estimate_parasitics -global_routing
