@@ -235,6 +235,12 @@ proc routed_figures {label {odb ""} {fast_spef ""}} {
   if {abs($balance) > 0.25} {
     set failing 1
   }
+  # Antenna diodes that the round's own antenna passes add can take a net over the fanout limit again
+  set fanouts [diode_fanout::over]
+  puts [format "%s: %d nets over the fanout limit with antenna diodes among their loads" $label $fanouts]
+  if {$fanouts} {
+    set failing 1
+  }
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts [format "%s: %d slew and %d capacitance violations" $label $slews $caps]
@@ -245,6 +251,7 @@ proc routed_figures {label {odb ""} {fast_spef ""}} {
   return $failing
 }
 
+source [file join $::env(FLOW_DIR) diode_fanout.tcl]
 set routed [file join $::env(RESULTS_DIR) 5_2_route.odb]
 set fast_spef [read_extracted $routed]
 set failing [routed_figures "Routed" $routed $fast_spef]
@@ -252,7 +259,6 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # The flow sources this script inside a procedure, so what the rounds share is global
-source [file join $::env(FLOW_DIR) diode_fanout.tcl]
 set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend ::eco_route_args -or_seed $::env(OR_SEED)
