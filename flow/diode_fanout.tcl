@@ -1,12 +1,13 @@
 # Fanout added by antenna diodes
-# An antenna diode's pin is an input with the library's default fanout load of 1, so every diode that antenna
-# repair adds counts against the fanout limit of 8. In run 023 the global route's and the detailed router's
-# antenna repairs left 32 nets over the limit, each by its diodes alone, and the ECO's repair_design split them:
+# An antenna diode's pin is an input with the library's default fanout load of 1, so the resizer counts every
+# diode that antenna repair adds against the fanout limit of 8; sign-off counts diodes as capacitance and not
+# as fanout (its electrical class says so, run 023). In run 023 the global route's and the detailed router's
+# antenna repairs left 32 nets over the limit by their diodes alone, and the ECO's repair_design split them:
 # on u_window_fetch's staging_shift tree it put a buffer behind a 0.2 pF detoured wire, whose Steiner estimate
 # was short, and the staging registers lost 0.2 ns (run 023, routed -0.276 ns, after two rounds -0.232 ns with
 # 185 endpoints failing after the first). Here such a net keeps its driver's wire: the loads with the most setup
-# slack, with the diodes within 10 um of them, move behind one buffer at their centroid until the net has
-# 8 loads.
+# slack, with the diodes within 10 um of them, move behind buffers of at most 8 loads each until the net has 8
+# loads, so that repair_design leaves it alone.
 namespace eval diode_fanout {
   variable limit 8
   variable diode sg13g2_antennanp

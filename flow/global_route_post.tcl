@@ -1,9 +1,10 @@
 # Fanout of the antenna diodes, before detailed routing
 # The global route's antenna repair comes after its timing repair, so its diodes can take a net over the
-# fanout limit of 8 (run 023: 25 nets at global route, 32 after detailed routing). They are mended here on the
-# global routes, where a new buffer's nets get routes of their own before the detailed router runs, instead of
-# in the routed-database ECO, where the buffers are timed on Steiner estimates (flow/diode_fanout.tcl). The new
-# nets can need diodes of their own, so a second pass follows the antenna repair that they get.
+# resizer's fanout limit of 8 (run 023: 25 nets at global route, 32 after detailed routing), though not over
+# sign-off's, which does not count diodes. They are mended here on the global routes, where a new buffer's nets
+# get routes of their own before the detailed router runs, so that the routed-database ECO's repair_design does
+# not split them on Steiner estimates (flow/diode_fanout.tcl). The new nets can need diodes of their own, so a
+# second pass follows the antenna repair that they get.
 source [file join $::env(FLOW_DIR) diode_fanout.tcl]
 # insert_buffer legalizes each new buffer, which needs the detailed placer's grid (a floating-point exception in
 # Opendp::pointOffMacro without it)

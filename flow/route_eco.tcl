@@ -235,12 +235,11 @@ proc routed_figures {label {odb ""} {fast_spef ""}} {
   if {abs($balance) > 0.25} {
     set failing 1
   }
-  # Antenna diodes that the round's own antenna passes add can take a net over the fanout limit again
-  set fanouts [diode_fanout::over]
-  puts [format "%s: %d nets over the fanout limit with antenna diodes among their loads" $label $fanouts]
-  if {$fanouts} {
-    set failing 1
-  }
+  # The round's own antenna passes can take a net over the fanout limit again by its diodes. Sign-off does not
+  # count diodes as fanout (run 023's electrical class says so), so this is shown and calls for no round; the
+  # next round's repair mends it first, so that repair_design does not split the net.
+  puts [format "%s: %d nets over the fanout limit with antenna diodes among their loads" $label \
+    [diode_fanout::over]]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts [format "%s: %d slew and %d capacitance violations" $label $slews $caps]
