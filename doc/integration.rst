@@ -239,6 +239,13 @@ IR-drop analysis feeds each rail at exactly these crossings (538 VDD and
 a wider pitch or narrower straps than these must be analyzed again with
 its own crossings.
 
+The block carries no TopMetal2 at all, fill included, since TopMetal2
+belongs to the chip (requirements, section 6). The kit's global TopMetal2
+density rule (TM2.c, at least 25%) therefore fails on the block's own GDS
+(run 023) and is the chip's to meet: its straps above (20 um of every
+150 um, 13.3%) and its TopMetal2 fill over the block must reach 25%
+together.
+
 The drops of the two levels add, so the limit of 3% a rail is shared
 between the chip and the block. The block's own static drop from the
 TopMetal2 crossings to its cells is 0.16% (1.89 mV on VDD, 1.61 mV on

@@ -49,11 +49,40 @@ timed alone as well), 0 slew and 2 capacitance pins over, all for the ECO to rep
 ECO
 ---
 
-The first ECO round (118 new or resized cells, 217 nets routed again, one antenna pass) estimated +0.221 ns
-and extracted -0.515 ns, TNS -12.29 ns, at the slow corner: worse than the routed database it started from
-(-0.276 ns), while hold passes at both corners (+0.008 ns fast, timed alone) and no slew or capacitance pin is
-over. The reroute of the changed nets cost 0.74 ns against the estimate, far beyond the 0.3 ns margin; its
-cause is not yet analysed. The second round (12 cells, 22 nets) was routing when this record was written.
+The ECO stage (flow/route_eco.tcl of ca68732) ran two rounds in 2 h 34 min and ended with setup still failing:
+
++-------------------------------+---------------------------+---------------------------+
+| Slow corner, setup            | Round 1                   | Round 2                   |
++===============================+===========================+===========================+
+| Estimated after repair        | +0.221 ns                 | +0.355 ns                 |
++-------------------------------+---------------------------+---------------------------+
+| Extracted                     | -0.515 ns, TNS -12.29 ns, | -0.232 ns, TNS -1.92 ns,  |
+|                               | 185 endpoints             | 22 endpoints              |
++-------------------------------+---------------------------+---------------------------+
+| Cells changed, nets rerouted  | 118, 217                  | 12, 22                    |
++-------------------------------+---------------------------+---------------------------+
+
+Hold passes after both rounds (+0.008 ns fast, timed alone), with no slew or capacitance pin over.
+
+Cause. The worst endpoints after the ECO are the window fetch staging registers behind the barrel shifter's
+select bit staging_shift[0][0]. An extraction of the routed database and of the ECO's result, timed the same
+way, shows the path to staging[0][341] at -0.033 ns before the ECO and -0.232 ns after it, and the whole
+difference sits in one new buffer: fanout38934 (sg13g2_buf_2) now follows place33765, which still drives its
+detoured 0.200 pF wire (1.045 ns) and then adds 0.819 ns of its own. repair_design put it there because
+place33765 drove 9 loads. Every one of the 32 nets over the fanout limit of 8 on the routed database is over
+it by antenna diodes alone: the placement and tree stages leave no net over the limit, global route's antenna
+repair leaves 25 (net34128 has 7 loads and 16 diodes) and the detailed router's 32. A diode's pin is an input
+with the library's default fanout load of 1. repair_design times the new buffer on a Steiner estimate that
+does not see the detour, so its estimate was 0.59 to 0.74 ns better than the extraction in both rounds.
+The select bit itself reaches its 668 loads through a chain of 13 buffers that placement's repair_design
+built, 6.3 ns of the 9.26 ns period; this is why these registers are the worst paths of every run.
+
+Fixes. flow/diode_fanout.tcl (454df19, 7feb338) mends a net that its diodes take over the limit by moving the
+loads with most setup slack, each with the diodes within 10 um of it, behind buffers of at most 8 loads,
+and leaves the driver's wire as it is. On this routed database it buffers the 32 nets with 41 buffers, and
+repair_design then finds no fanout violation and adds 10 buffers where it added 67. The ECO also reads its
+figures from the path search, since ``sta::worst_slack`` kept a stale -9.07 ns on a clock gate's SCE pin
+after insert_buffer. Run 025 repeats the ECO on this run's routed database with these fixes.
 
 Not yet run
 -----------
