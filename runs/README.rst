@@ -65,12 +65,16 @@ with spares, followed by the utilization over the core less the keep-out.
 | 022 | fc8831d   | revision  | -0.933   | not       | not       | 0          | 0       | as 019           |
 |     |           | B ECO     |          | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
-| 023 | ca68732   | routed,   | -0.276   | -0.309    | -0.074    | 0          | 0       | not measured     |
-|     |           | before    |          |           |           |            |         |                  |
-|     |           | ECO       |          |           |           |            |         |                  |
+| 023 | ca68732 + | sign-off  | -0.232   | -1.92     | +0.035    | 0          | 0       | 1.269 mm2, 53.5% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 024 | bcf2c9c   | revision  | not      | not       | not       | 0          | not run | as 021           |
 |     |           | B ECO     | measured | measured  | measured  |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 025 | 7feb338   | ECO round | +0.200   | 0         | -0.056    | 0          | 0       | not measured     |
+|     |           | 1         |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 026 | 0e1f2c2   | placement | -0.275   | -1.06     | not       | not routed | not run | not measured     |
+|     |           | trial     |          |           | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
@@ -90,9 +94,13 @@ row is the extraction after the first round (sign-off's extraction, 020_eco_roun
 to ec102d7 during its ECO and resumed after its fill step; its row is its sign-off, whose kit deck finds 18
 density violations and no other (021_make_signoff.rst). Run 022 is revision B's
 ECO on run 019's final database (022_revb_on_final.rst). Run 023 is make signoff on a clean clone of 572b672,
-brought to ca68732 and started again from its tree stage; its row is the routed database on sign-off's
-extraction before the ECO (023_make_signoff.rst). Run 024 is revision B's ECO of bcf2c9c on run 021's final
-database, in a work folder of its own, checked for fanout by the sign-off command (021_make_signoff.rst).
+brought to ca68732 and started again from its tree stage, and resumed at 91a96c9 after its ECO; its row is
+its sign-off, whose kit deck finds one violation, TopMetal2 density (023_make_signoff.rst). Run 024 is revision B's ECO of bcf2c9c on run 021's final
+database, in a work folder of its own, checked for fanout by the sign-off command (021_make_signoff.rst). Run 025
+is the ECO stage of 7feb338 on run 023's routed database; its row is its first round's extraction, and its
+second round was running when the row was written (025_eco_diode_fanout.rst). Run 026 is a placement trial of
+buffer trees on run 023's global placement, timed on placement estimates before detailed placement
+(026_fanout_trees.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
@@ -129,7 +137,11 @@ Records
 * :doc:`020_eco_rounds`: the ECO's changed nets on wire load models, its estimates, and its rounds.
 * :doc:`021_make_signoff`: the stage table, the layer capacitance fit, and the ECO in two rounds.
 * :doc:`022_revb_on_final`: revision B's ECO on a final database, its gate counts, instance list and timing.
-* :doc:`023_make_signoff`: the fitted layer values bring global route within 0.335 ns of the routed database.
+* :doc:`023_make_signoff`: the fitted layer values bring global route within 0.335 ns of the routed database;
+  the ECO loses setup to antenna diode fanout; sign-off passes density and clock slew and fails setup and
+  TopMetal2 density.
+* :doc:`025_eco_diode_fanout`: the ECO with the diode fanout repair extracts +0.200 ns after one round.
+* :doc:`026_fanout_trees`: balanced buffer trees for the resizer's fanout chains, not adopted.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 021 after detailed placement, with the macros in blue, the search engine

@@ -19,34 +19,37 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Revision A is routed to GDS and **not signed off**; revision B is **not signed off** either. The RTL is frozen
-at commit 2f60385. The latest full sign-off is run 021: `make signoff` on a clean clone of 4ab30b7,
-restarted from its routed database at 1af7de0 for the ECO of that commit, brought to ec102d7 during its ECO,
-and resumed after its fill step, since the session that ran it stopped as its sign-off began
-([runs/021_make_signoff.rst](runs/021_make_signoff.rst)). Its verdict is SIGNOFF FAIL: setup, hold, slew,
-capacitance, IR drop, LVS and the rest pass, and clock-pin slew at typical and metal density fail. Run 023,
-`make signoff` on a clean clone of ca68732 with the fixes that followed, was in its ECO stage when this README
-was written ([runs/023_make_signoff.rst](runs/023_make_signoff.rst)): global route read +0.059 ns and the
-routed database -0.276 ns on sign-off's extraction, before the ECO. The figures below are the sign-off command's unless the row names a project check.
+at commit 2f60385. The latest full sign-off is run 023: `make signoff` on a clean clone of 572b672, brought to
+ca68732 and started again from its tree stage, and resumed at 91a96c9 after its ECO stage, since the session
+that ran it stopped in its fill step ([runs/023_make_signoff.rst](runs/023_make_signoff.rst)). Its verdict is
+SIGNOFF FAIL: hold, shift mode, clock-pin slew, metal density, slew, capacitance, fanout, IR drop, LVS and the
+rest pass, setup misses by 0.232 ns, and TopMetal2 density fails because the block leaves TopMetal2 to the chip.
+The column of run 021 gives the sign-off before it ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
+Run 025, the ECO stage of 7feb338 again on run 023's routed database, extracted +0.200 ns of setup after its
+first round, which fast hold then missed by 0.056 ns; its second round was running when this README was
+written ([runs/025_eco_diode_fanout.rst](runs/025_eco_diode_fanout.rst)). The figures below are the sign-off
+command's unless the row names a project check.
 
-| Target | Specification | Run 016 (sign-off) | Run 021 (sign-off) |
+| Target | Specification | Run 021 (sign-off) | Run 023 (sign-off) |
 |---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -1.768 ns on 39 endpoints | setup WNS +0.398 ns, TNS 0 |
-| Hold, all corners and modes | no violation | worst +0.048 ns | worst +0.032 ns (fast corner) |
-| Shift mode | both clocks at 25 MHz | setup +2.619 ns | setup +3.382 ns, hold +0.032 ns |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.398 ns, TNS 0 | setup WNS -0.232 ns on 22 endpoints, TNS -1.92 ns (fails) |
+| Hold, all corners and modes | no violation | worst +0.032 ns (fast corner) | worst +0.035 ns (fast corner) |
+| Shift mode | both clocks at 25 MHz | setup +3.382 ns, hold +0.032 ns | setup +3.254 ns, hold +0.035 ns |
 | Throughput | at most 352 cycles a block | 328 cycles a block | 328 cycles a block |
-| Size | about 31,000 placed cells | 51,152 logic cells, 76,374 placed | 110,237 cells in the netlist, 77,121 placed instances (`make check-floorplan-final`) |
+| Size | about 31,000 placed cells | 110,237 cells in the netlist, 77,121 placed instances | 110,237 cells in the netlist, 77,864 instances (`make check-floorplan-final`) |
 | Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
-| Utilization | 53%, spares included | 53.1% | 53.3% (`make check-floorplan-final`) |
-| Spares | 2 to 3%, at most 150 um from any logic | 2.09%, 141.2 um | 2.20%, but one hold delay cell 170.5 um from a group (fails) |
-| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | passes; memory balance +0.332 ns at the slow corner (fails) | fanout passes; slew 328 ps on 7 of 8,825 pins (fails); memory balance -0.312 and +0.309 ns, insertion mean 2.863 ns, spread 0.789 ns (fails) at the slow corner (`make clock-skew`) |
-| Static IR drop | at most 3% a rail | 0.16% | 0.16% VDD, 0.13% VSS |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 13 slew and 4 capacitance pins over | pass at every corner |
-| DRC | the kit's rules, density included | 15 density violations | Metal2 29.06%, Metal3 31.21%, Metal4 34.88% against 35%; 15 windows under 25% (open) |
+| Utilization | 53%, spares included | 53.3% | 53.5% (`make check-floorplan-final`) |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.20%, but one hold delay cell 170.5 um from a group (fails) | 2.70% in 208 groups, farthest logic 118.4 um |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 328 ps on 7 of 8,825 pins (fails); memory balance -0.312 and +0.309 ns, spread 0.789 ns (fail) | fanout and slew pass (43.2 ps); port skew 0.482 ns against 0.5 ns; memory balance -0.299 to +0.394 ns on 5 pins, insertion mean 2.893 ns, spread 0.714 ns (fail) at the slow corner (`make clock-skew`) |
+| Static IR drop | at most 3% a rail | 0.16% VDD, 0.13% VSS | 0.198% VDD, 0.145% VSS |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | pass at every corner | pass at every corner |
+| DRC | the kit's rules, density included | Metal2 29.06%, Metal3 31.21%, Metal4 34.88% against 35%; 15 windows under 25% (fail) | metal density passes; TopMetal2 density under 25% (TM2.c, fails: TopMetal2 is the chip's) |
 | Routing, antennas, LVS | clean | clean | clean |
-| TopMetal2 | left to the chip | not checked | 59,114 fill shapes (fails, `make check-floorplan-final`) |
-| Scan | 9 chains, shift through every chain | 8,798 flops, passes | 9 chains through 8,820 flops, `make scan-shift` passes |
-| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.6%, 98.7%; 100%, 95% | pass |
-| Revision B changes | at most 30 gates each, metal only | tie-break 38 as synthesized | tie-break 44 (fails), sticky bit 9 |
+| TopMetal2 | left to the chip | 59,114 fill shapes (fails, `make check-floorplan-final`) | none (`make check-floorplan-final`) |
+| Scan | 9 chains, shift through every chain | 9 chains through 8,820 flops, `make scan-shift` passes | 9 chains through 8,900 flops, `make scan-shift` passes |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | pass | pass |
+| Power | reported | 104.1 mW (workload, typical) | 105.3 mW (workload, typical) |
+| Revision B changes | at most 30 gates each, metal only | tie-break 44 (fails), sticky bit 9 | tie-break 45 (fails), sticky bit 9 |
 
 ## Test command
 
@@ -84,9 +87,13 @@ estimated from placement with the corner values of flow/parasitics.tcl, never by
 had hidden 1.1 ns in run 019 ([runs/020_eco_rounds.rst](runs/020_eco_rounds.rst)). Drivers of the slew and
 capacitance misses that repair_design leaves are upsized, or buffered where no stronger size exists; setup
 keeps 0.3 ns for the reroute. A memory clock pin, or its write clock gate, that misses its registers by more
-than 0.15 ns moves to a clock net of its tree that brings it nearer (from a627c9b, not yet used by a run). Each
-round routes the changed nets again, extracts its own result, and judges it, fast hold with the fast corner
-timed alone; a second round follows while any class fails.
+than 0.15 ns moves to a clock net of its tree that brings it nearer (first used in run 025). The resizer counts
+antenna diodes as fanout, and sign-off does not: a net that its diodes take over the limit of 8 moves its
+loads with the most setup slack behind buffers of its own (flow/diode_fanout.tcl), at global route
+(flow/global_route_post.tcl, from 83e3778, not yet in a full run) and again in each ECO round, so that
+repair_design does not split it on a Steiner estimate, which cost run 023 its setup. Each round routes the
+changed nets again, extracts its own result, and judges it, fast hold with the fast corner timed alone; a
+second round follows while any class fails.
 
 The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
 checks every flop against the position in its chain that the stitching wrote into 3_3_place_gp.odb, and the
@@ -101,7 +108,7 @@ flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform give
 the first full run to use ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
 What still fails stands in `signoff/pending`, one row each with its figure and cause. No row is a fault of
-the sign-off command. `runs/signoff.csv` holds run 021's figures, written by its sign-off run.
+the sign-off command. `runs/signoff.csv` holds run 023's figures, written by its sign-off run.
 
 ## Revision B
 
@@ -142,40 +149,42 @@ check.
 
 Open:
 
-- Revision A is not signed off. Run 021's sign-off passes setup (+0.398 ns), hold, slew, capacitance and
-  fanout, and fails clock-pin slew at typical (7 registers on trunk nets of the tree, moved to leaves from
-  ca68732) and metal density (the platform's fill rules replaced the project's, given on the command line
-  from a0126e0). Neither fix has been through a sign-off run.
-- Run 023 (`make signoff` on a clean clone of ca68732, started again at 08:15 UTC from its tree stage on the
-  clone's own placement) was in its second ECO round when this README was written; its first round extracted
-  -0.515 ns (TNS -12.29 ns), worse than its routed -0.276 ns, for a cause not yet analysed. It is the first full run with the
-  fitted layer values, the project's fill rules, the spare groups over empty rows and the trunk register
-  move; none of these has been judged by sign-off yet.
+- Revision A is not signed off. Run 023's sign-off fails setup at the slow corner (-0.232 ns, TNS -1.92 ns, 22
+  window fetch staging registers) and TopMetal2 density; clock-pin slew, metal density, the spare distance
+  and TopMetal2 in the block, which failed in run 021, now pass. Setup fails because the ECO's repair_design
+  split the nets that antenna diodes took over the resizer's fanout limit, with a buffer behind a detoured
+  wire that its Steiner estimate did not see. The diode fanout repair (454df19, 7feb338) took run 025's first
+  ECO round on the same routed database to +0.200 ns, TNS 0, where run 023's first round extracted -0.515 ns;
+  no sign-off run has judged it.
+- Run 025's memory clock moves (11 pins or gates) left fast hold at -0.056 ns on the moved memories' inputs and
+  the worst memory clock at +0.287 ns; its second round was running when this README was written, so it has no
+  final database.
+- TopMetal2 density (TM2.c, at least 25%): the block holds no TopMetal2, which belongs to the chip
+  (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
+  (`signoff/pending`, doc/integration.rst).
+- Clock tree (`make clock-skew`, run 023): five memory clock pins 0.264 to 0.394 ns from their registers
+  against 0.25 ns, and a register spread of 0.714 ns against the plan's 0.5 ns; sign-off's port skew is 0.482 ns
+  against 0.5 ns.
+- The window fetch staging registers are the worst paths of every run: their select bit reaches 668 loads
+  through 13 buffers in series. Balanced trees in their place (flow/fanout_trees.tcl) did not pay at placement
+  (run 026) and are not in the flow.
 - Correlation: with the fitted layer values, global route read +0.059 ns and the routed database -0.276 ns in
-  run 023, a gap of 0.335 ns against the aim of 0.3 ns (run 021, platform values: 2.95 ns). The ECO on
-  sign-off's extraction closes the rest; in run 021 its extraction and sign-off's agreed exactly (+0.398 ns).
-- The ECO stage costs about 110 minutes a round (run 021): each detailed route on the routed database works
-  over the whole die, and each antenna pass after it adds one. Jumpers on the global routes of the changed nets
-  were tried and find no violation there, so they would not save a pass.
-- Memory clock balance (`make clock-skew`): -0.312 and +0.309 ns at the slow corner in run 021, where the tree
-  stage's estimate gave at most 0.16 ns. The ECO moves such pins from a627c9b; on run 021's final database it
-  would move 10 pins or gates and expects each within 0.16 ns, and no ECO run has used it yet.
-- Spare distance: one hold delay cell 170.5 um from a group in run 021; the groups cover rows without logic from
-  572b672 (207 groups in run 023's placement), not yet judged on a final database.
-- TopMetal2: run 021's GDS holds 59,114 TopMetal2 fill shapes of the platform's fill rules; the project's
-  rules (a0126e0) put none there, and check_floorplan.tcl's chip_layer item fails on any.
-- Revision B: the tie-break maps to 44 gates against the limit of 30 (`signoff/pending`, row revb_tie_break)
-  and the sticky bit to 9. On run 021's final database the instance list and the XOR below Metal1 pass, and its
-  sign-off failed fanout on two nets with nine loads, fixed in bcf2c9c (run 024: electrical passes, the
-  tie-break is then 45 gates); it shares revision A's clock slew and density misses, and its sign-off ran
-  before its patched RTL existed, which d7a9638 fixes. Two nets break the antenna rule after its reroute on run 019's database (run 022), which a
-  metal-only ECO cannot mend without spare diodes.
+  run 023, a gap of 0.335 ns against the aim of 0.3 ns (run 021, platform values: 2.95 ns). In run 025 the
+  ECO's estimate and its extraction agreed within 0.021 ns.
+- The ECO stage costs about 2 hours a round with the machine shared (runs 021, 023 and 025): each detailed
+  route on the routed database works over the whole die, and each antenna pass after it adds one.
+- The global-route diode fanout repair (83e3778) and the ECO changes after 7feb338 have not been through a
+  full run.
+- Revision B: the tie-break maps to 45 gates against the limit of 30 (`signoff/pending`, row revb_tie_break)
+  and the sticky bit to 9 (run 023). Run 023's revision B sign-off, comparisons, bench runs and hand-off had not
+  ended when this README was written; in run 021 the instance list and the XOR below Metal1 passed. Two nets
+  break the antenna rule after its reroute on run 019's database (run 022), which a metal-only ECO cannot mend
+  without spare diodes.
 - Hand-off: `make handoff` passes on run 021's databases for both revisions, and doc/integration.rst gives
   run 021's insertion delays, drop and chains; its pin positions are still those placed in run 017.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
-  3_3_place_gp.odb beside the final netlist. Its fault case stopped on run 021's netlist at a name that the
-  netlist writer escapes, and takes both forms from this commit on.
+  3_3_place_gp.odb beside the final netlist.
 - Revision B's new bench runs are shown to fail on revision A's RTL, not on revision A's netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
