@@ -149,4 +149,4 @@ in orange, the residual unit in green, the record store in purple, statistics an
 in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
 records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates
 take the colour of the named cells on their nets. It is made by make place-image. ivtc_routed.png shows run
-021 after its ECO and the flow's fill, as the flow's final report draws it (make route-image).
+023 after its ECO and the flow's fill, as the flow's final report draws it (make route-image).

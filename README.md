@@ -10,7 +10,7 @@ with a 108 MHz core clock, a 50 MHz register clock and twelve kit SRAMs.
 
 ![Floorplan of run 021 after placement: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
 
-The picture shows run 021 after detailed placement (`make place-image`); the routed layout of run 021 (after its ECO) is
+The picture shows run 021 after detailed placement (`make place-image`); the routed layout of run 023 (after its ECO) is
 [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
