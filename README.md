@@ -61,8 +61,9 @@ through global and detailed placement with a check of its logs (`scripts/check_f
 `signoff run --early` on the placed database, the floorplan and scan check (`scripts/check_floorplan.tcl`)
 on the placed database and on a deliberately damaged copy, where it must fail, and the four-state check
 (`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
-last line is `ci: N passed, M failed`. It took 45 minutes on a clean clone of commit a627c9b, with an empty
-HOME, beside two flow runs (10 passed, 0 failed).
+last line is `ci: N passed, M failed`. It took 51 minutes on a clean clone of commit 5d41ded, with an empty
+HOME, beside a flow run and a sign-off run (10 passed, 0 failed); the later commits change documents, records,
+pending rows and the routed picture only.
 
 ## Sign-off
 
