@@ -76,6 +76,9 @@ proc fast_hold {odb spef} {
 # +0.309 ns at the slow corner). A pin that misses by more than 0.15 ns on the extracted figures moves, or its
 # clock gate moves, to the net of the ungated tree within 400 um, with room under the fanout limit, that brings
 # the pin nearest that mean: a leaf by its registers' mean arrival, a level above by its buffer's.
+# The tree builder's delay chains whose sinks left for register leaves (flow/cts.tcl) drive nothing, and their
+# nets are taps 0.1 ns apart, so they are candidates too. A write clock gate can need one (run 027: ref_band
+# bank 1 at +0.284 ns, with no leaf or level within reach early enough for the gate's own 0.18 ns).
 proc sink_arrival {pin_name} {
   set latest ""
   set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
@@ -102,6 +105,16 @@ proc register_leaf {net} {
   }
   return 1
 }
+proc open_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return 0 }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && ![open_chain $output]} { return 0 }
+  }
+  return 1
+}
 proc memory_balance {{move 1}} {
   set block [ord::get_db_block]
   set radius [ord::microns_to_dbu 150]
@@ -123,11 +136,12 @@ proc memory_balance {{move 1}} {
     dict lappend leaves [$net getName] $arrival
   }
 
-  # Nets of the ungated tree that the tree builder made, the leaves and the levels above them, not the chain
-  # that delays the whole tree
+  # Nets of the ungated tree that the tree builder made, the leaves, the levels above them and the open delay
+  # chains, not the chain that delays the whole tree
   set tree_nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![string match clknet_* [$net getName]] && !([string match delaynet_* [$net getName]] && [open_chain $net])} continue
     set driver [net_source $net]
     if {$driver eq "NULL" || ![register_leaf $net]} continue
     lappend tree_nets $net
