@@ -184,25 +184,25 @@ them balances the block with the chip's own registers.
 | Corner  | ``clk`` insertion (ns),      | ``reg_clk`` insertion | Source                    |
 |         | registers min, mean, max     | (ns)                  |                           |
 +=========+==============================+=======================+===========================+
-| slow    | 2.280, 2.581, 3.054          | 0.387, 0.396, 0.416   | run 021, timing model     |
+| slow    | 2.443, 2.610, 3.184          | 0.384, 0.398, 0.420   | run 027, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| typical | 1.502, 1.682, 2.050          | 0.258, 0.263, 0.275   | run 021, timing model     |
+| typical | 1.616, 1.706, 2.137          | 0.256, 0.266, 0.281   | run 027, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.058, 1.185, 1.484          | 0.185, 0.189, 0.197   | run 021, timing model     |
+| fast    | 1.139, 1.204, 1.553          | 0.183, 0.192, 0.202   | run 027, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| slow    | 2.547, 2.863, 3.336          | 0.556, 0.565, 0.583   | run 021, make clock-skew  |
+| slow    | 2.714, 2.891, 3.451          | 0.551, 0.565, 0.586   | run 027, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.227, 1.357, 1.697          | 0.254, 0.259, 0.268   | run 021, make clock-skew  |
+| fast    | 1.295, 1.380, 1.773          | 0.251, 0.261, 0.273   | run 027, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
 
 The timing model rows are printed by the session that writes each model
 (``timing_CORNER.log`` in the hand-off's work folder), from the same
-parasitics that the model reads, on run 021's final database. Like the
+parasitics that the model reads, on run 027's revision A database. Like the
 models, they leave out the driving cell of the clock port, which ``make
-clock-skew`` counts, and which adds 0.282 ns to the mean at the slow
-corner (2.863 against 2.581 ns). ``make clock-skew`` measures the slow and
-fast corners only. The spread of the ``clk`` registers (0.789 ns at the
-slow corner in run 021) is above the plan's 0.5 ns, an open item, so these
+clock-skew`` counts, and which adds 0.281 ns to the mean at the slow
+corner (2.891 against 2.610 ns). ``make clock-skew`` measures the slow and
+fast corners only. The spread of the ``clk`` registers (0.738 ns at the
+slow corner in run 027) is above the plan's 0.5 ns, an open item, so these
 figures can change in a later run. The two clocks are asynchronous to each other,
 and every crossing between them is inside the block.
 
@@ -248,9 +248,9 @@ together.
 
 The drops of the two levels add, so the limit of 3% a rail is shared
 between the chip and the block. The block's own static drop from the
-TopMetal2 crossings to its cells is 0.16% (1.89 mV on VDD, 1.61 mV on
-VSS) in run 021, with the workload's power of 104.1 mW. That takes 5.3%
-of the 3% budget and leaves 2.84% to the chip, from its supply pads to
+TopMetal2 crossings to its cells is 0.198% (2.37 mV on VDD, 1.73 mV on
+VSS) in run 027, with the workload's power of 105.3 mW. That takes 6.6%
+of the 3% budget and leaves 2.80% to the chip, from its supply pads to
 the TopMetal2 straps over the block.
 
 Test
@@ -263,16 +263,16 @@ then run at 25 MHz. Each chain runs from ``scan_in[i]`` to
 through a port buffer.
 
 +-------+---------+--------------------+
-| Chain | Clock   | Flops, run 021     |
+| Chain | Clock   | Flops, run 027     |
 +=======+=========+====================+
-| 0 to 7| clk     | 1,094 to 1,095 each|
+| 0 to 7| clk     | 1,104 to 1,105 each|
 +-------+---------+--------------------+
 | 8     | reg_clk | 67                 |
 +-------+---------+--------------------+
-| All   |         | 8,820              |
+| All   |         | 8,900              |
 +-------+---------+--------------------+
 
-The lengths are from the floorplan check on run 021's final database, and
+The lengths are from the floorplan check on run 027's final database, and
 ``make scan-shift`` passes on its netlist.
 The chain order is fixed by placement and changes with every run, so the
 pattern generator must read it from the final netlist.

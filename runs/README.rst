@@ -76,6 +76,8 @@ with spares, followed by the utilization over the core less the keep-out.
 | 026 | 0e1f2c2   | placement | -0.275   | -1.06     | not       | not routed | not run | not measured     |
 |     |           | trial     |          |           | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 027 | 3ebf347   | sign-off  | +0.313   | 0         | +0.041    | 0          | 0       | 1.269 mm2, 53.5% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -142,6 +144,9 @@ Records
   TopMetal2 density.
 * :doc:`025_eco_diode_fanout`: the ECO with the diode fanout repair extracts +0.200 ns after one round.
 * :doc:`026_fanout_trees`: balanced buffer trees for the resizer's fanout chains, not adopted.
+* :doc:`027_make_signoff`: make signoff from a clean clone with the diode fanout repair at global route and
+  in the ECO: setup passes at sign-off (+0.313 ns); TopMetal2 density, the clock tree's spread and one memory
+  clock stay open, and revision B's rtl class fails.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 021 after detailed placement, with the macros in blue, the search engine
@@ -149,4 +154,4 @@ in orange, the residual unit in green, the record store in purple, statistics an
 in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
 records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates
 take the colour of the named cells on their nets. It is made by make place-image. ivtc_routed.png shows run
-023 after its ECO and the flow's fill, as the flow's final report draws it (make route-image).
+027 after its ECO and the flow's fill, as the flow's final report draws it (make route-image).

@@ -1,15 +1,29 @@
 name,figure,value
 ivtc,bench_cycles_per_block,328
-ivtc,cell_area_um2,1.26932e+06
+ivtc,cell_area_um2,1.26903e+06
 ivtc,core_area_um2,6.25589e+06
 ivtc,die_area_um2,6.36609e+06
 ivtc,excepted_endpoints,506
 ivtc,exceptions,16
-ivtc,hold_slack_ns,0.035244
+ivtc,hold_slack_ns,0.040859
 ivtc,max_delays_ns,9
 ivtc,period_ns,9.259
-ivtc,power_mw,105.276
-ivtc,setup_slack_ns,-0.23236
+ivtc,power_mw,105.263
+ivtc,setup_slack_ns,0.313227
 ivtc,synth_cells,110237
 ivtc,timed_endpoints,38414
-ivtc,wire_length_um,4.58913e+06
+ivtc,wire_length_um,4.58599e+06
+ivtc-revb,bench_cycles_per_block,328
+ivtc-revb,cell_area_um2,1.26903e+06
+ivtc-revb,core_area_um2,6.25589e+06
+ivtc-revb,die_area_um2,6.36609e+06
+ivtc-revb,excepted_endpoints,510
+ivtc-revb,exceptions,16
+ivtc-revb,hold_slack_ns,0.041103
+ivtc-revb,max_delays_ns,9
+ivtc-revb,period_ns,9.259
+ivtc-revb,power_mw,105.202
+ivtc-revb,setup_slack_ns,0.282363
+ivtc-revb,synth_cells,77842
+ivtc-revb,timed_endpoints,38420
+ivtc-revb,wire_length_um,4.60136e+06

@@ -10,7 +10,7 @@ with a 108 MHz core clock, a 50 MHz register clock and twelve kit SRAMs.
 
 ![Floorplan of run 021 after placement: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
 
-The picture shows run 021 after detailed placement (`make place-image`); the routed layout of run 023 (after its ECO) is
+The picture shows run 021 after detailed placement (`make place-image`); the routed layout of run 027 (after its ECO) is
 [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
@@ -19,37 +19,39 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Revision A is routed to GDS and **not signed off**; revision B is **not signed off** either. The RTL is frozen
-at commit 2f60385. The latest full sign-off is run 023: `make signoff` on a clean clone of 572b672, brought to
-ca68732 and started again from its tree stage, and resumed at 91a96c9 after its ECO stage, since the session
-that ran it stopped in its fill step ([runs/023_make_signoff.rst](runs/023_make_signoff.rst)). Its verdict is
-SIGNOFF FAIL: hold, shift mode, clock-pin slew, metal density, slew, capacitance, fanout, IR drop, LVS and the
-rest pass, setup misses by 0.232 ns, and TopMetal2 density fails because the block leaves TopMetal2 to the chip.
-The column of run 021 gives the sign-off before it ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
-Run 025, the ECO stage of 7feb338 again on run 023's routed database, extracted +0.200 ns of setup after its
-first round, which fast hold then missed by 0.056 ns; its second round was running when this README was
-written ([runs/025_eco_diode_fanout.rst](runs/025_eco_diode_fanout.rst)). The figures below are the sign-off
-command's unless the row names a project check.
+at commit 2f60385. The latest full sign-off is run 027: `make signoff` on a clean clone of 3ebf347, in 4 h 34
+min ([runs/027_make_signoff.rst](runs/027_make_signoff.rst)). Its sign-off of revision A passes every class
+but one: setup now passes at the slow corner (+0.313 ns), and TopMetal2 density fails because the block
+leaves TopMetal2 to the chip, which stands as a pending row. The verdict of that run is SIGNOFF FAIL, because
+the setup row of `signoff/pending` was still in place with nothing failing under it. The row is removed from
+1ca9720, and `signoff run signoff/ivtc.toml` again on the same databases gives SIGNOFF OPEN: 27 classes pass
+and drc stays open on TM2.c alone. The project's clock-skew check fails (register spread 0.738 ns against 0.5
+ns and one memory clock at +0.284 ns), and revision B fails the tie-break's gate count (45 against 30) and
+sign-off's rtl class. The figures below are
+the sign-off command's unless the row names a project check. The column of run 023 gives the sign-off before
+it ([runs/023_make_signoff.rst](runs/023_make_signoff.rst)).
 
-| Target | Specification | Run 021 (sign-off) | Run 023 (sign-off) |
+| Target | Specification | Run 023 (sign-off) | Run 027 (sign-off) |
 |---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.398 ns, TNS 0 | setup WNS -0.232 ns on 22 endpoints, TNS -1.92 ns (fails) |
-| Hold, all corners and modes | no violation | worst +0.032 ns (fast corner) | worst +0.035 ns (fast corner) |
-| Shift mode | both clocks at 25 MHz | setup +3.382 ns, hold +0.032 ns | setup +3.254 ns, hold +0.035 ns |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -0.232 ns on 22 endpoints, TNS -1.92 ns (fails) | setup WNS +0.313 ns, TNS 0 |
+| Hold, all corners and modes | no violation | worst +0.035 ns (fast corner) | worst +0.041 ns (fast corner) |
+| Shift mode | both clocks at 25 MHz | setup +3.254 ns, hold +0.035 ns | setup +3.283 ns, hold +0.041 ns |
 | Throughput | at most 352 cycles a block | 328 cycles a block | 328 cycles a block |
-| Size | about 31,000 placed cells | 110,237 cells in the netlist, 77,121 placed instances | 110,237 cells in the netlist, 77,864 instances (`make check-floorplan-final`) |
+| Size | about 31,000 placed cells | 110,237 cells in the netlist, 77,864 instances (`make check-floorplan-final`) | 110,237 cells in the netlist, 77,842 instances (`make check-floorplan-final`) |
 | Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
-| Utilization | 53%, spares included | 53.3% | 53.5% (`make check-floorplan-final`) |
-| Spares | 2 to 3%, at most 150 um from any logic | 2.20%, but one hold delay cell 170.5 um from a group (fails) | 2.70% in 208 groups, farthest logic 118.4 um |
-| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 328 ps on 7 of 8,825 pins (fails); memory balance -0.312 and +0.309 ns, spread 0.789 ns (fail) | fanout and slew pass (43.2 ps); port skew 0.482 ns against 0.5 ns; memory balance -0.299 to +0.394 ns on 5 pins, insertion mean 2.893 ns, spread 0.714 ns (fail) at the slow corner (`make clock-skew`) |
-| Static IR drop | at most 3% a rail | 0.16% VDD, 0.13% VSS | 0.198% VDD, 0.145% VSS |
+| Utilization | 53%, spares included | 53.5% (`make check-floorplan-final`) | 53.5% (`make check-floorplan-final`) |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.70% in 208 groups, farthest logic 118.4 um | 2.70% in 208 groups, farthest logic 118.4 um |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 43.2 ps; port skew 0.482 ns against 0.5 ns; memory balance -0.299 to +0.394 ns on 5 pins, mean 2.893 ns, spread 0.714 ns (fail, `make clock-skew`) | slew 43.5 ps; port skew 0.487 ns against 0.5 ns; one memory pin at +0.284 ns, mean 2.891 ns, spread 0.738 ns (fail, `make clock-skew`); fast corner passes |
+| Static IR drop | at most 3% a rail | 0.198% VDD, 0.145% VSS | 0.198% VDD, 0.145% VSS |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | pass at every corner | pass at every corner |
-| DRC | the kit's rules, density included | Metal2 29.06%, Metal3 31.21%, Metal4 34.88% against 35%; 15 windows under 25% (fail) | metal density passes; TopMetal2 density under 25% (TM2.c, fails: TopMetal2 is the chip's) |
+| DRC | the kit's rules, density included | metal density passes; TopMetal2 density under 25% (TM2.c, fails: TopMetal2 is the chip's) | the same |
 | Routing, antennas, LVS | clean | clean | clean |
-| TopMetal2 | left to the chip | 59,114 fill shapes (fails, `make check-floorplan-final`) | none (`make check-floorplan-final`) |
-| Scan | 9 chains, shift through every chain | 9 chains through 8,820 flops, `make scan-shift` passes | 9 chains through 8,900 flops, `make scan-shift` passes |
+| TopMetal2 | left to the chip | none (`make check-floorplan-final`) | none (`make check-floorplan-final`) |
+| Scan | 9 chains, shift through every chain | 9 chains through 8,900 flops, `make scan-shift` passes | 9 chains through 8,900 flops, `make scan-shift` passes |
 | Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | pass | pass |
-| Power | reported | 104.1 mW (workload, typical) | 105.3 mW (workload, typical) |
-| Revision B changes | at most 30 gates each, metal only | tie-break 44 (fails), sticky bit 9 | tie-break 45 (fails), sticky bit 9 |
+| Power | reported | 105.3 mW (workload, typical) | 105.3 mW (workload, typical) |
+| Revision B changes | at most 30 gates each, metal only | tie-break 45 (fails), sticky bit 9 | tie-break 45 (fails), sticky bit 9 |
+| Revision B sign-off | same limits, proved against the changed RTL | not finished | setup +0.282 ns, hold +0.041 ns, instance goals pass; rtl class fails (4,980 registers' next states); TopMetal2 density as revision A |
 
 ## Test command
 
@@ -63,7 +65,7 @@ on the placed database and on a deliberately damaged copy, where it must fail, a
 (`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
 last line is `ci: N passed, M failed`. It took 51 minutes on a clean clone of commit 5d41ded, with an empty
 HOME, beside a flow run and a sign-off run (10 passed, 0 failed); the later commits change documents, records,
-pending rows and the routed picture only.
+pending rows, the routed picture and the routed-database ECO script, which CI does not run.
 
 ## Sign-off
 
@@ -91,7 +93,7 @@ keeps 0.3 ns for the reroute. A memory clock pin, or its write clock gate, that 
 than 0.15 ns moves to a clock net of its tree that brings it nearer (first used in run 025). The resizer counts
 antenna diodes as fanout, and sign-off does not: a net that its diodes take over the limit of 8 moves its
 loads with the most setup slack behind buffers of its own (flow/diode_fanout.tcl), at global route
-(flow/global_route_post.tcl, from 83e3778, not yet in a full run) and again in each ECO round, so that
+(flow/global_route_post.tcl, from 83e3778, first used in run 027) and again in each ECO round, so that
 repair_design does not split it on a Steiner estimate, which cost run 023 its setup. Each round routes the
 changed nets again, extracts its own result, and judges it, fast hold with the fast corner timed alone; a
 second round follows while any class fails.
@@ -109,7 +111,8 @@ flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform give
 the first full run to use ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
 What still fails stands in `signoff/pending`, one row each with its figure and cause. No row is a fault of
-the sign-off command. `runs/signoff.csv` holds run 023's figures, written by its sign-off run.
+the sign-off command. `runs/signoff.csv` holds run 027's figures of both revisions, written by the sign-off
+runs of its `make signoff`.
 
 ## Revision B
 
@@ -150,39 +153,31 @@ check.
 
 Open:
 
-- Revision A is not signed off. Run 023's sign-off fails setup at the slow corner (-0.232 ns, TNS -1.92 ns, 22
-  window fetch staging registers) and TopMetal2 density; clock-pin slew, metal density, the spare distance
-  and TopMetal2 in the block, which failed in run 021, now pass. Setup fails because the ECO's repair_design
-  split the nets that antenna diodes took over the resizer's fanout limit, with a buffer behind a detoured
-  wire that its Steiner estimate did not see. The diode fanout repair (454df19, 7feb338) took run 025's first
-  ECO round on the same routed database to +0.200 ns, TNS 0, where run 023's first round extracted -0.515 ns;
-  no sign-off run has judged it.
-- Run 025's memory clock moves (11 pins or gates) left fast hold at -0.056 ns on the moved memories' inputs and
-  the worst memory clock at +0.287 ns; its second round was running when this README was written, so it has no
-  final database.
-- TopMetal2 density (TM2.c, at least 25%): the block holds no TopMetal2, which belongs to the chip
-  (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
-  (`signoff/pending`, doc/integration.rst).
-- Clock tree (`make clock-skew`, run 023): five memory clock pins 0.264 to 0.394 ns from their registers
-  against 0.25 ns, and a register spread of 0.714 ns against the plan's 0.5 ns; sign-off's port skew is 0.482 ns
-  against 0.5 ns.
-- The window fetch staging registers are the worst paths of every run: their select bit reaches 668 loads
-  through 13 buffers in series. Balanced trees in their place (flow/fanout_trees.tcl) did not pay at placement
-  (run 026) and are not in the flow.
-- Correlation: with the fitted layer values, global route read +0.059 ns and the routed database -0.276 ns in
-  run 023, a gap of 0.335 ns against the aim of 0.3 ns (run 021, platform values: 2.95 ns). In run 025 the
-  ECO's estimate and its extraction agreed within 0.021 ns.
-- The ECO stage costs about 2 hours a round with the machine shared (runs 021, 023 and 025): each detailed
-  route on the routed database works over the whole die, and each antenna pass after it adds one.
-- The global-route diode fanout repair (83e3778) and the ECO changes after 7feb338 have not been through a
-  full run.
-- Revision B: the tie-break maps to 45 gates against the limit of 30 (`signoff/pending`, row revb_tie_break)
-  and the sticky bit to 9 (run 023). Run 023's revision B sign-off, comparisons, bench runs and hand-off had not
-  ended when this README was written; in run 021 the instance list and the XOR below Metal1 passed. Two nets
-  break the antenna rule after its reroute on run 019's database (run 022), which a metal-only ECO cannot mend
-  without spare diodes.
-- Hand-off: `make handoff` passes on run 021's databases for both revisions, and doc/integration.rst gives
-  run 021's insertion delays, drop and chains; its pin positions are still those placed in run 017.
+- Revision A is not signed off. Run 027's sign-off fails TopMetal2 density alone (pending row): the block holds
+  no TopMetal2, which belongs to the chip (requirements, section 6), so the rule is the chip's to meet with its
+  straps and fill over the block (doc/integration.rst). Setup, which failed in run 023 (-0.232 ns), passes at
+  +0.313 ns since the diode fanout repair runs at global route and in each ECO round.
+- Clock tree (`make clock-skew`, run 027): the register spread is 0.738 ns against the plan's 0.5 ns, from the
+  search array's gated leaves, the earliest, to east leaves of the ungated tree, whose lower levels run up to
+  435 um from their sinks; the fix belongs in the tree stage and is not tried. One memory clock, ref_band bank 1's
+  write clock, is +0.284 ns from its registers against 0.25 ns; from d74773b the ECO may move its gate onto an
+  open delay chain of the tree, which predicts 0.033 ns on run 027's final database but has not been in a full
+  run. Sign-off's port skew is 0.487 ns against 0.5 ns.
+- Fourteen delay buffers of the tree drive nothing, left by the memory clock pins that flow/cts.tcl moves to
+  register leaves after the tree is built.
+- Correlation: global route read +0.094 ns and the routed database -0.336 ns in run 027, a gap of 0.43 ns
+  against the aim of 0.3 ns (run 023: 0.335 ns). The ECO's estimate and its extraction agreed within 0.018 ns.
+- The window fetch staging registers are the worst routed paths of every run: their select bit reaches 668
+  loads through 13 buffers in series. Balanced trees in their place (flow/fanout_trees.tcl) did not pay at
+  placement (run 026) and are not in the flow.
+- Revision B: the tie-break maps to 45 gates against the limit of 30 and the sticky bit to 9 (run 027,
+  `signoff/pending` row revb_tie_break, with the three mappings tried). Its sign-off in run 027 fails the rtl
+  class: the pairing of registers between the patched RTL and the ECO's netlist fails (197 and 165 registers
+  without a partner, in units that neither patch touches), and 4,980 of 8,313 registers' next states are then
+  reported different; the cause is not found. Its bench runs on the netlist (gatesim, ties and sticky among
+  them) pass, but revision B is not proved against the patched RTL.
+- Hand-off: `make handoff` and its fault case pass in run 027's `make signoff` for both revisions, and
+  doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the open items above.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist.
