@@ -163,4 +163,8 @@ registers reported as differing are argmin, vector and window fetch registers be
 A's rtl class passes on the same netlist names. The equiv class holds the ECO's netlist only to its own
 database, so revision B is not proved against the patched RTL; the cause is not found. The stale rows were
 removed and rows for TM2.c and the rtl items added from 90683f7, and the sign-off run again on the same
-databases from a clone of that commit gave RERUN_B_VERDICT.
+databases from a clone of that commit, without --record, gave SIGNOFF FAIL with 27 classes passed and drc open
+on TM2.c. Its rtl class came out differently on the same inputs: 5,008 of 8,348 registers differ, 141 and 111
+registers find no partner, and the memory inputs pass, so the pending row for them had nothing under it. Its
+record class failed only because that clone's runs/signoff.csv had no revision B rows yet. The pending rtl row
+now gives both results.

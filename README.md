@@ -174,7 +174,8 @@ Open:
   `signoff/pending` row revb_tie_break, with the three mappings tried). Its sign-off in run 027 fails the rtl
   class: the pairing of registers between the patched RTL and the ECO's netlist fails (197 and 165 registers
   without a partner, in units that neither patch touches), and 4,980 of 8,313 registers' next states are then
-  reported different; the cause is not found. Its bench runs on the netlist (gatesim, ties and sticky among
+  reported different; run again on the same databases it reports 5,008 of 8,348, so its pairing changes from
+  run to run, and the cause is not found. Its bench runs on the netlist (gatesim, ties and sticky among
   them) pass, but revision B is not proved against the patched RTL.
 - Hand-off: `make handoff` and its fault case pass in run 027's `make signoff` for both revisions, and
   doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the open items above.
