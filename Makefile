@@ -268,6 +268,7 @@ signoff:
 	( step revb-eco $(MAKE) --no-print-directory revb-eco; \
 	  step revb-fill $(MAKE) --no-print-directory fill-metal FILL_RESULTS=$(REVB_FILLED_RESULTS) FILL_BASE_FROM=$(RESULTS)/6_filled.gds; \
 	  step revb-rtl $(MAKE) --no-print-directory revb; \
+	  step revb-synth $(MAKE) --no-print-directory revb-synth; \
 	  step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) --record | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt'; \
 	  step revb-timing $(MAKE) --no-print-directory revb-timing; \
 	  step revb-instances $(MAKE) --no-print-directory revb-instances; \

@@ -501,6 +501,14 @@ foreach flop [list $break_flop $flag_flop] {
   }
 }
 utl::info FLW 991 "cadence_break in [$break_flop getName], the sticky flag in [$flag_flop getName]."
+
+# The flops' outputs take the names of the patched RTL's signals, so that equivalence pairs the spare flops with
+# its registers
+foreach {flop name} [list $break_flop cadence_break $flag_flop u_register_file.cadence_break_flag] {
+  if {[$block findNet $name] ne "NULL" || ![[pin_net $flop Q] rename $name]} {
+    utl::error FLW 994 "Net $name exists already."
+  }
+}
 set cadence_break [pin_net $break_flop Q]
 set flag [pin_net $flag_flop Q]
 

@@ -17,7 +17,7 @@ REVB_FILL ?= do-6_1_fill do-6_1_fill.sdc
 # Layout that the XOR compares in both results folders, for a GDS that is filled after the flow
 REVB_GDS ?= 6_final.gds
 
-.PHONY: revb-eco revb-timing revb-xor revb-xor-fault revb-instances revb-instances-fault
+.PHONY: revb-eco revb-synth revb-timing revb-xor revb-xor-fault revb-instances revb-instances-fault
 
 # The ECO script writes 5_route.odb of the variant, and the flow's fill, report and GDS steps follow. Over the
 # gate limit the script fails after writing its database, and the stage finishes and then fails.
@@ -32,6 +32,15 @@ revb-eco:
 	$(REVB_ORFS) $(REVB_FILL) || exit 1; \
 	$(REVB_ORFS) do-6_final.sdc do-6_report do-gds || exit 1; \
 	exit $$status
+
+# Synthesis of the patched RTL, which equivalence holds revision B's layout to. The floorplan step writes it with
+# the scan pins connected (flow/scan_pins.tcl), as for revision A.
+REVB_SYNTH_FILES = $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + name for name in json.load(open("design_revb.json"))["files"]))')
+
+revb-synth: revb
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FILL_CONFIG=$(FILL_RULES) \
+	  WORK_HOME=$(abspath $(REVB_WORK_HOME)) FLOW_VARIANT=revb_synth NUM_CORES=$(REVB_THREADS) \
+	  VERILOG_FILES="$(REVB_SYNTH_FILES)" floorplan
 
 # Vector stage slack before and after
 revb-timing:

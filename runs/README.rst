@@ -78,6 +78,9 @@ with spares, followed by the utilization over the core less the keep-out.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 027 | 3ebf347   | sign-off  | +0.313   | 0         | +0.041    | 0          | 0       | 1.269 mm2, 53.5% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 029 | 90683f7 + | revision  | not      | not       | not       | as 027     | not run | as 027           |
+|     |           | B equiv   | measured | measured  | measured  |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -102,7 +105,8 @@ database, in a work folder of its own, checked for fanout by the sign-off comman
 is the ECO stage of 7feb338 on run 023's routed database; its row is its first round's extraction, and its
 second round was running when the row was written (025_eco_diode_fanout.rst). Run 026 is a placement trial of
 buffer trees on run 023's global placement, timed on placement estimates before detailed placement
-(026_fanout_trees.rst).
+(026_fanout_trees.rst). Run 029 is single sign-off classes on run 027's databases, with trial copies of the
+revision B configuration and the ECO's new flop names before they were committed (029_revb_equivalence.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
@@ -147,6 +151,9 @@ Records
 * :doc:`027_make_signoff`: make signoff from a clean clone with the diode fanout repair at global route and
   in the ECO: setup passes at sign-off (+0.313 ns); TopMetal2 density, the clock tree's spread and one memory
   clock stay open, and revision B's rtl class fails.
+* :doc:`029_revb_equivalence`: revision B's rtl and equiv classes on run 027's databases; the rtl class's
+  pairing breaks at any difference, and equiv against a synthesis of the patched RTL proves every register
+  but cadence_break.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 021 after detailed placement, with the macros in blue, the search engine

@@ -9,11 +9,12 @@ patience = 3
 design = "design_revb.json"
 base = "build/flow/results/ihp-sg13g2/ivtc/base"
 results = "build/flow/results/ihp-sg13g2/ivtc/revb"
+synth = "build/flow/results/ihp-sg13g2/ivtc/revb_synth"
 
-# The ECO edits revision A's routed database by hand-mapped spares, so no synthesis of revision B exists.
-# equiv holds the ECO's netlist to its database, and rtl proves that database against the patched RTL.
+# The ECO edits revision A's routed database by hand-mapped spares. equiv holds its layout to a synthesis of the
+# patched RTL (make revb-synth), and rtl to the patched RTL itself.
 [files]
-synth = "$results/6_final.v"
+synth = "$synth/1_3_scan_pins.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_filled.gds"
 
@@ -144,11 +145,10 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode holds every reset synchronizer output released in shift"
 
-# The ECO's netlist carries the stitched chains, so equiv compares them too
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
+stage = "layout"
 reason = "synthesis maps flops to scan flops and flow/scan_chains.tcl stitches nine chains after global placement; the RTL ties scan_out low, and the stitch drives each scan_out from its chain's last flop through a port buffer"
 
 [[allow]]
