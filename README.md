@@ -127,7 +127,8 @@ the gate count of each change and fails over 30. `make revb-instances` and `make
 databases' instance lists and the two GDS files layer by layer (no difference allowed below Metal1), each
 with a fault case (`-fault`), and `make revb-timing` gives the vector stage's slack before and after.
 Revision B's full sign-off is `signoff run signoff/ivtc_revb.toml`, with a `[frozen]` table against revision
-A's final database.
+A's final database. Its equiv class holds the layout to a synthesis of the patched RTL (`make revb-synth`, the
+flow's own synthesis with the scan pins connected), and its rtl class to the patched RTL itself.
 
 ## Hand-off
 
@@ -172,11 +173,16 @@ Open:
   placement (run 026) and are not in the flow.
 - Revision B: the tie-break maps to 45 gates against the limit of 30 and the sticky bit to 9 (run 027,
   `signoff/pending` row revb_tie_break, with the three mappings tried). Its sign-off in run 027 fails the rtl
-  class: the pairing of registers between the patched RTL and the ECO's netlist fails (197 and 165 registers
-  without a partner, in units that neither patch touches), and 4,980 of 8,313 registers' next states are then
-  reported different; run again on the same databases it reports 5,008 of 8,348, so its pairing changes from
-  run to run, and the cause is not found. Its bench runs on the netlist (gatesim, ties and sticky among
-  them) pass, but revision B is not proved against the patched RTL.
+  class: 197 and 165 registers find no partner, in units that neither patch touches, and 4,980 of 8,313
+  registers' next states are then reported different. Run 029 shows that this class pairs renamed registers
+  by their behaviour, so that any difference between the two designs breaks the pairing across the block
+  (revision A's netlist against the patched RTL fails the same way), and that one seed gives one result. From
+  fba8a48 equiv holds the layout to a synthesis of the patched RTL: on run 027's databases it proves every
+  register but cadence_break (8,502 of 8,503, the tie-break's vector registers among them). The ECO takes
+  cadence_break as lock and not the next state of lock, the same function as the RTL's for every value of its
+  binary state; both syntheses recode the detector's state one-hot, and a state with more than one of those
+  bits set is the likely cause, not shown. Both classes stay open under pending rows, so revision B is not
+  proved against the patched RTL. Its bench runs on the netlist (gatesim, ties and sticky among them) pass.
 - Hand-off: `make handoff` and its fault case pass in run 027's `make signoff` for both revisions, and
   doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the open items above.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
