@@ -716,7 +716,11 @@ level's buffers, where the wire to the buffers can run a millimetre, so
 each of them moves to the nearest leaf of its own tree. Routing shifts the
 memory clocks by up to 0.15 ns against their registers, so the ECO on the
 routed database repeats the memory pin move on extracted parasitics,
-towards an earlier or a later net of the tree within 400 um.
+towards an earlier or a later net of the tree within 400 um. Routing
+also makes the east branches late, where the tree's level buffers stand
+far from their sinks beside the macros, so in its first round the ECO
+moves a buffer whose registers arrive more than 0.43 ns after the
+earliest to an earlier net of the same tree within 400 um.
 
 The targets, at the slow corner on extracted parasitics, are a mean
 insertion delay of at most 3.5 ns, a spread of at most 0.5 ns between the

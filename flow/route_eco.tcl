@@ -213,6 +213,167 @@ proc memory_balance {{move 1}} {
   return [list $worst $moved]
 }
 
+# Register clock spread
+# The plan allows 0.5 ns between the earliest and the latest register of the core clock at the slow corner. The
+# tree builder places its level buffers on the H-tree's branch points, and where a macro covers a point the
+# buffer lands up to 600 um away, so some east branches arrive 0.2 to 0.3 ns late once routed (run 027: 0.738 ns,
+# the latest behind a 563 um and a 434 um wire). A buffer of the tree whose latest register is more than 0.43 ns
+# after the earliest moves to a net of the same tree within 400 um, one that drives no register and has room
+# under the fanout limit, that brings that register nearest 0.3 ns after the earliest and none of its registers
+# ahead of the earliest. Buffers nearest the root go first, so that one move takes a whole late branch, and a
+# branch behind a clock gate stays behind that gate. From run 027's routed tree at the slow corner, the new wire
+# is taken as 6 ps per 100 um, and 25 ps per 100 um more beyond 250 um, and the moved buffer's own delay as
+# 0.122 ns, 20 ps more per 100 um beyond 100 um, because the slew at its input grows with the wire. The moves
+# are made once, in the first round, and the spread calls for no round of its own: in run 030 a second round
+# that moved three more buffers stopped in its hold repair with GRT-0232, and in run 031 a second pass on
+# predicted arrivals moved a level 5 buffer and left the spread wider than before (0.884 ns).
+proc tree_top {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set source [net_source $net]
+    if {$source eq "NULL"} { return "" }
+    set inst [$source getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+proc clock_port {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set source [net_source $net]
+    if {$source eq "NULL"} { return "" }
+    set inst [$source getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc buffer_source {source} {
+  return [expr {$source ne "NULL" && [string match sg13g2_buf* [[[$source getInst] getMaster] getName]]}]
+}
+# Buffers between a buffer and the first cell of its tree that is not a buffer
+proc ancestors {buffer} {
+  set lineage {}
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set source [net_source $net]
+    if {![buffer_source $source]} break
+    lappend lineage [[$source getInst] getName]
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return $lineage
+}
+proc leaf_balance {{move 1}} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 400]
+  sta::worst_slack -max
+
+  # Registers of the core clock
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [clock_port $net] ne "clk"} continue
+    set arrival [sink_arrival "[$inst getName]/CLK"]
+    if {$arrival ne ""} { lappend registers [list $net $arrival] }
+  }
+  set values [lmap register $registers {lindex $register 1}]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set spread [expr {[tcl::mathfunc::max {*}$values] - $earliest}]
+  if {!$move} { return [list $spread {}] }
+
+  # Earliest and latest register behind every buffer of the tree, and the buffer's depth
+  set behind [dict create]
+  foreach register $registers {
+    lassign $register net arrival
+    for {set source [net_source $net]} {[buffer_source $source]} {set source [net_source $net]} {
+      set name [[$source getInst] getName]
+      if {[dict exists $behind $name]} {
+        lassign [dict get $behind $name] low high
+        dict set behind $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+      } else {
+        dict set behind $name [list $arrival $arrival]
+      }
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+  }
+  set movers {}
+  dict for {name range} $behind {
+    lassign $range low high
+    if {$high - $earliest <= 0.43} continue
+    lappend movers [list $name [llength [ancestors [$block findInst $name]]] $low $high]
+  }
+
+  # Taps: buffered nets of the core clock that drive no register
+  set register_nets [dict create]
+  foreach register $registers {
+    dict set register_nets [[lindex $register 0] getName] 1
+  }
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $register_nets [$net getName]]} continue
+    set source [net_source $net]
+    if {![buffer_source $source] || [clock_port $net] ne "clk"} continue
+    lappend taps [list $net [tree_top $net] [sink_arrival "[[$source getInst] getName]/X"]]
+  }
+
+  # Nearest the root first, so that one move takes a whole late branch
+  set moved {}
+  set moved_buffers [dict create]
+  foreach mover [lsort -integer -index 1 $movers] {
+    lassign $mover name depth low high
+    set buffer [$block findInst $name]
+    set lineage [ancestors $buffer]
+    if {[llength [lmap ancestor $lineage {expr {[dict exists $moved_buffers $ancestor] ? 1 : [continue]}}]]} continue
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    set top [tree_top $parent]
+    set output_arrival [sink_arrival "$name/X"]
+    lassign [$buffer getLocation] x y
+    set best ""
+    set best_error 1e30
+    foreach tap $taps {
+      lassign $tap candidate candidate_top arrival
+      if {$candidate eq $parent || $candidate_top ne $top || $arrival eq ""} continue
+      if {[llength [$candidate getITerms]] > 8} continue
+      set driver [[net_source $candidate] getInst]
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance > $reach || $driver eq $buffer || [lsearch -exact [ancestors $driver] $name] >= 0} continue
+      set length [ord::dbu_to_microns $distance]
+      set wire [expr {0.005 + 6e-5 * $length + 2.5e-4 * max(0, $length - 250)}]
+      set delay [expr {0.122 + 2e-4 * max(0, $length - 100)}]
+      set shift [expr {$arrival + $wire + $delay - $output_arrival}]
+      if {$high + $shift - $earliest > 0.44 || $low + $shift < $earliest + 0.02} continue
+      set error [expr {abs($high + $shift - $earliest - 0.30)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_error $error
+        set best_shift $shift
+      }
+    }
+    if {$best eq ""} {
+      set output [[$buffer findITerm X] getNet]
+      if {$output ne "NULL" && [dict exists $register_nets [$output getName]]} {
+        utl::warn FLW 948 [format "Leaf buffer %s at %.3f ns after the earliest register, no tap within reach brings it nearer." \
+          $name [expr {$high - $earliest}]]
+      }
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    dict set moved_buffers $name 1
+    lappend moved $parent $best
+    utl::info FLW 949 [format "%s, registers %.3f to %.3f ns after the earliest, moves to %s, %+.3f ns." $name \
+      [expr {$low - $earliest}] [expr {$high - $earliest}] [$best getName] $best_shift]
+  }
+  return [list $spread $moved]
+}
+
 # Figures on the parasitics loaded; returns 1 while any class fails. With a database and its fast extraction
 # given, fast hold comes from the fast corner timed alone.
 # Worst slack of the timing paths themselves
@@ -244,6 +405,7 @@ proc routed_figures {label {odb ""} {fast_spef ""}} {
       set failing 1
     }
   }
+  puts [format "%s: core clock registers %.3f ns apart" $label [lindex [leaf_balance 0] 0]]
   set balance [lindex [memory_balance 0] 0]
   puts [format "%s: memory clocks at most %+.3f ns from their registers" $label $balance]
   if {abs($balance) > 0.25} {
@@ -386,14 +548,18 @@ proc eco_round {round} {
     remove_fillers
   }
   global_route -start_incremental
-  set balance_nets [lindex [memory_balance] 1]
-  if {[llength $balance_nets]} {
-    # A clock pin moved by odb leaves the parasitics estimator inconsistent with the extracted parasitics, and
-    # repair_design then stops with EST-0104 (run 025). A fresh estimate with the extraction read over it again
-    # sets it right; the moved pins' nets keep their old extracted wiring until the round's own extraction.
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-      read_spef -corner $corner [file join $::env(OBJECTS_DIR) route_eco.spef.$corner]
+  set balance_nets {}
+  foreach balance [expr {$round == 1 ? {leaf_balance memory_balance} : {memory_balance}}] {
+    set nets [lindex [$balance] 1]
+    if {[llength $nets]} {
+      # A clock pin moved by odb leaves the parasitics estimator inconsistent with the extracted parasitics, and
+      # repair_design then stops with EST-0104 (run 025). A fresh estimate with the extraction read over it again
+      # sets it right; the moved pins' nets keep their old extracted wiring until the round's own extraction.
+      estimate_parasitics -placement
+      foreach corner {slow fast} {
+        read_spef -corner $corner [file join $::env(OBJECTS_DIR) route_eco.spef.$corner]
+      }
+      lappend balance_nets {*}$nets
     }
   }
   diode_fanout::repair r$round

@@ -81,6 +81,12 @@ with spares, followed by the utilization over the core less the keep-out.
 | 029 | 90683f7 + | revision  | not      | not       | not       | as 027     | not run | as 027           |
 |     |           | B equiv   | measured | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 030 | 8be1f90 + | ECO round | +0.310   | 0         | +0.031    | 0          | stopped | not measured     |
+|     |           | 1         |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 031 | 8be1f90 + | ECO round | +0.175   | 0         | -0.030    | 0          | not run | not measured     |
+|     |           | 1         |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -107,6 +113,10 @@ second round was running when the row was written (025_eco_diode_fanout.rst). Ru
 buffer trees on run 023's global placement, timed on placement estimates before detailed placement
 (026_fanout_trees.rst). Run 029 is single sign-off classes on run 027's databases, with trial copies of the
 revision B configuration and the ECO's new flop names before they were committed (029_revb_equivalence.rst).
+Runs 030 and 031 are the ECO stage alone on run 027's routed database with two versions of the register clock
+balance before it was committed; their rows are the first round's extraction, run 030's second round stopped
+in global routing, and run 031's second round was running when the rows were written
+(030_eco_clock_spread.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst).
@@ -154,6 +164,8 @@ Records
 * :doc:`029_revb_equivalence`: revision B's rtl and equiv classes on run 027's databases; the rtl class's
   pairing breaks at any difference, and equiv against a synthesis of the patched RTL proves every register
   but cadence_break.
+* :doc:`030_eco_clock_spread`: the ECO moves late branches of the clock tree to earlier nets; one pass brings
+  the register spread from 0.796 to 0.615 ns (scaled extraction), a second pass makes it worse.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 021 after detailed placement, with the macros in blue, the search engine

@@ -90,7 +90,11 @@ estimated from placement with the corner values of flow/parasitics.tcl, never by
 had hidden 1.1 ns in run 019 ([runs/020_eco_rounds.rst](runs/020_eco_rounds.rst)). Drivers of the slew and
 capacitance misses that repair_design leaves are upsized, or buffered where no stronger size exists; setup
 keeps 0.3 ns for the reroute. A memory clock pin, or its write clock gate, that misses its registers by more
-than 0.15 ns moves to a clock net of its tree that brings it nearer (first used in run 025). The resizer counts
+than 0.15 ns moves to a clock net of its tree that brings it nearer (first used in run 025). In the first round
+a buffer of the tree whose registers arrive more than 0.43 ns after the earliest moves to an earlier net of
+its own tree within 400 um; on run 027's routed database that took the register spread from 0.796 to 0.615
+ns on the ECO's scaled extraction (runs 030 and 031,
+[runs/030_eco_clock_spread.rst](runs/030_eco_clock_spread.rst)), and it has not been in a full run. The resizer counts
 antenna diodes as fanout, and sign-off does not: a net that its diodes take over the limit of 8 moves its
 loads with the most setup slack behind buffers of its own (flow/diode_fanout.tcl), at global route
 (flow/global_route_post.tcl, from 83e3778, first used in run 027) and again in each ECO round, so that
