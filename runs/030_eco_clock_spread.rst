@@ -56,7 +56,8 @@ arrivals that the earlier moves predict, and the spread reported but no cause fo
 the same 29 moves; its second moved the level 5 buffer of the east branch (clkbuf_5_31_0_clk_regs, registers
 predicted 0.429 to 0.580 ns after the earliest) 0.291 ns earlier. The first round's extraction then read a
 spread of 0.884 ns, setup +0.175 ns and fast hold -0.030 ns, so the prediction failed for a branch of that size.
-Its second round, without moves of the tree, repaired hold and did not stop.
+Its second round, without moves of the tree, repaired hold (estimated +0.089 ns slow, +0.051 ns fast) and went
+on through its detailed route and an antenna pass without the stop of run 030.
 
 +------------------------------------+---------------------------+---------------------------+
 | Round 1, extracted                 | Run 030 (one pass)        | Run 031 (second pass)     |

@@ -78,6 +78,8 @@ with spares, followed by the utilization over the core less the keep-out.
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 027 | 3ebf347   | sign-off  | +0.313   | 0         | +0.041    | 0          | 0       | 1.269 mm2, 53.5% |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 028 | 8be1f90   | sign-off  | +0.313   | 0         | +0.039    | 0          | 0       | 1.269 mm2, 53.5% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 029 | 90683f7 + | revision  | not      | not       | not       | as 027     | not run | as 027           |
 |     |           | B equiv   | measured | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
@@ -111,7 +113,8 @@ database, in a work folder of its own, checked for fanout by the sign-off comman
 is the ECO stage of 7feb338 on run 023's routed database; its row is its first round's extraction, and its
 second round was running when the row was written (025_eco_diode_fanout.rst). Run 026 is a placement trial of
 buffer trees on run 023's global placement, timed on placement estimates before detailed placement
-(026_fanout_trees.rst). Run 029 is single sign-off classes on run 027's databases, with trial copies of the
+(026_fanout_trees.rst). Run 028 is make signoff on a clean clone of 8be1f90, on a machine shared with runs 029
+to 031; its row is its sign-off (028_make_signoff.rst). Run 029 is single sign-off classes on run 027's databases, with trial copies of the
 revision B configuration and the ECO's new flop names before they were committed (029_revb_equivalence.rst).
 Runs 030 and 031 are the ECO stage alone on run 027's routed database with two versions of the register clock
 balance before it was committed; their rows are the first round's extraction, run 030's second round stopped
@@ -161,6 +164,8 @@ Records
 * :doc:`027_make_signoff`: make signoff from a clean clone with the diode fanout repair at global route and
   in the ECO: setup passes at sign-off (+0.313 ns); TopMetal2 density, the clock tree's spread and one memory
   clock stay open, and revision B's rtl class fails.
+* :doc:`028_make_signoff`: make signoff of 8be1f90 repeats run 027 up to the ECO; the ECO's open delay chains
+  bring every memory clock within 0.25 ns, and both revisions end SIGNOFF OPEN.
 * :doc:`029_revb_equivalence`: revision B's rtl and equiv classes on run 027's databases; the rtl class's
   pairing breaks at any difference, and equiv against a synthesis of the patched RTL proves every register
   but cadence_break.

@@ -5,25 +5,25 @@ ivtc,core_area_um2,6.25589e+06
 ivtc,die_area_um2,6.36609e+06
 ivtc,excepted_endpoints,506
 ivtc,exceptions,16
-ivtc,hold_slack_ns,0.040859
+ivtc,hold_slack_ns,0.038538
 ivtc,max_delays_ns,9
 ivtc,period_ns,9.259
-ivtc,power_mw,105.263
-ivtc,setup_slack_ns,0.313227
+ivtc,power_mw,105.264
+ivtc,setup_slack_ns,0.313078
 ivtc,synth_cells,110237
 ivtc,timed_endpoints,38414
-ivtc,wire_length_um,4.58599e+06
+ivtc,wire_length_um,4.58571e+06
 ivtc-revb,bench_cycles_per_block,328
 ivtc-revb,cell_area_um2,1.26903e+06
 ivtc-revb,core_area_um2,6.25589e+06
 ivtc-revb,die_area_um2,6.36609e+06
 ivtc-revb,excepted_endpoints,510
 ivtc-revb,exceptions,16
-ivtc-revb,hold_slack_ns,0.041103
+ivtc-revb,hold_slack_ns,0.038801
 ivtc-revb,max_delays_ns,9
 ivtc-revb,period_ns,9.259
-ivtc-revb,power_mw,105.202
-ivtc-revb,setup_slack_ns,0.282363
+ivtc-revb,power_mw,105.203
+ivtc-revb,setup_slack_ns,0.273292
 ivtc-revb,synth_cells,77842
 ivtc-revb,timed_endpoints,38420
-ivtc-revb,wire_length_um,4.60136e+06
+ivtc-revb,wire_length_um,4.60109e+06

@@ -19,39 +19,38 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Revision A is routed to GDS and **not signed off**; revision B is **not signed off** either. The RTL is frozen
-at commit 2f60385. The latest full sign-off is run 027: `make signoff` on a clean clone of 3ebf347, in 4 h 34
-min ([runs/027_make_signoff.rst](runs/027_make_signoff.rst)). Its sign-off of revision A passes every class
-but one: setup now passes at the slow corner (+0.313 ns), and TopMetal2 density fails because the block
-leaves TopMetal2 to the chip, which stands as a pending row. The verdict of that run is SIGNOFF FAIL, because
-the setup row of `signoff/pending` was still in place with nothing failing under it. The row is removed from
-1ca9720, and `signoff run signoff/ivtc.toml` again on the same databases gives SIGNOFF OPEN: 27 classes pass
-and drc stays open on TM2.c alone. The project's clock-skew check fails (register spread 0.738 ns against 0.5
-ns and one memory clock at +0.284 ns), and revision B fails the tie-break's gate count (45 against 30) and
-sign-off's rtl class. The figures below are
-the sign-off command's unless the row names a project check. The column of run 023 gives the sign-off before
-it ([runs/023_make_signoff.rst](runs/023_make_signoff.rst)).
+at commit 2f60385. The latest full sign-off is run 028: `make signoff` on a clean clone of 8be1f90, in 4 h 49
+min on a machine shared with trials ([runs/028_make_signoff.rst](runs/028_make_signoff.rst)). Its sign-off of
+revision A ends SIGNOFF OPEN: 27 classes pass, and drc stays open on TopMetal2 density alone, because the block
+leaves TopMetal2 to the chip (pending row). The project's clock-skew check fails on the register spread (0.737
+ns against the plan's 0.5 ns); every memory clock now lies within 0.25 ns of its registers. Revision B fails
+the tie-break's gate count (45 against 30) and stays open in its equivalence classes. The figures below are the
+sign-off command's unless the row names a project check. The column of run 027 gives the sign-off before it
+([runs/027_make_signoff.rst](runs/027_make_signoff.rst)); the flow of the two runs is the same up to the ECO.
+Commits after 8be1f90 change revision B's equivalence setup and the ECO's clock balance, which no full run has
+used yet.
 
-| Target | Specification | Run 023 (sign-off) | Run 027 (sign-off) |
+| Target | Specification | Run 027 (sign-off) | Run 028 (sign-off) |
 |---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS -0.232 ns on 22 endpoints, TNS -1.92 ns (fails) | setup WNS +0.313 ns, TNS 0 |
-| Hold, all corners and modes | no violation | worst +0.035 ns (fast corner) | worst +0.041 ns (fast corner) |
-| Shift mode | both clocks at 25 MHz | setup +3.254 ns, hold +0.035 ns | setup +3.283 ns, hold +0.041 ns |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.313 ns, TNS 0 | setup WNS +0.313 ns, TNS 0 |
+| Hold, all corners and modes | no violation | worst +0.041 ns (fast corner) | worst +0.039 ns (fast corner) |
+| Shift mode | both clocks at 25 MHz | setup +3.283 ns, hold +0.041 ns | setup +3.283 ns, hold +0.039 ns |
 | Throughput | at most 352 cycles a block | 328 cycles a block | 328 cycles a block |
-| Size | about 31,000 placed cells | 110,237 cells in the netlist, 77,864 instances (`make check-floorplan-final`) | 110,237 cells in the netlist, 77,842 instances (`make check-floorplan-final`) |
+| Size | about 31,000 placed cells | 110,237 cells in the netlist, 77,842 instances (`make check-floorplan-final`) | 110,237 cells in the netlist, 77,842 instances (`make check-floorplan-final`) |
 | Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.80 x 2,135.70 um = 6,366,094.56 um2 | same outline |
 | Utilization | 53%, spares included | 53.5% (`make check-floorplan-final`) | 53.5% (`make check-floorplan-final`) |
 | Spares | 2 to 3%, at most 150 um from any logic | 2.70% in 208 groups, farthest logic 118.4 um | 2.70% in 208 groups, farthest logic 118.4 um |
-| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 43.2 ps; port skew 0.482 ns against 0.5 ns; memory balance -0.299 to +0.394 ns on 5 pins, mean 2.893 ns, spread 0.714 ns (fail, `make clock-skew`) | slew 43.5 ps; port skew 0.487 ns against 0.5 ns; one memory pin at +0.284 ns, mean 2.891 ns, spread 0.738 ns (fail, `make clock-skew`); fast corner passes |
-| Static IR drop | at most 3% a rail | 0.198% VDD, 0.145% VSS | 0.198% VDD, 0.145% VSS |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 43.5 ps; port skew 0.487 ns against 0.5 ns; one memory pin at +0.284 ns, mean 2.891 ns, spread 0.738 ns (fail, `make clock-skew`) | slew 41.7 ps; port skew 0.486 ns against 0.5 ns; memory pins -0.147 to +0.096 ns, mean 2.890 ns, spread 0.737 ns (fail, `make clock-skew`); fast corner passes |
+| Static IR drop | at most 3% a rail | 0.198% VDD, 0.145% VSS | 0.198% VDD, 0.14% VSS |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | pass at every corner | pass at every corner |
-| DRC | the kit's rules, density included | metal density passes; TopMetal2 density under 25% (TM2.c, fails: TopMetal2 is the chip's) | the same |
+| DRC | the kit's rules, density included | TopMetal2 density under 25% (TM2.c, pending: TopMetal2 is the chip's) | the same |
 | Routing, antennas, LVS | clean | clean | clean |
 | TopMetal2 | left to the chip | none (`make check-floorplan-final`) | none (`make check-floorplan-final`) |
 | Scan | 9 chains, shift through every chain | 9 chains through 8,900 flops, `make scan-shift` passes | 9 chains through 8,900 flops, `make scan-shift` passes |
-| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | pass | pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | pass | pass (99.6% lines, 98.7% branches) |
 | Power | reported | 105.3 mW (workload, typical) | 105.3 mW (workload, typical) |
 | Revision B changes | at most 30 gates each, metal only | tie-break 45 (fails), sticky bit 9 | tie-break 45 (fails), sticky bit 9 |
-| Revision B sign-off | same limits, proved against the changed RTL | not finished | setup +0.282 ns, hold +0.041 ns, instance goals pass; rtl class fails (4,980 registers' next states); TopMetal2 density as revision A |
+| Revision B sign-off | same limits, proved against the changed RTL | setup +0.282 ns, hold +0.041 ns, instance goals pass; rtl class fails (4,980 registers' next states); TopMetal2 density as revision A | SIGNOFF OPEN: setup +0.273 ns, hold +0.039 ns, vector stage 4.986 ns in revision A and 4.129 ns in B, instance goals pass; rtl open (4,992 of 8,332 registers' next states), equiv of 8be1f90 holding the netlist to itself; TopMetal2 density as revision A |
 
 ## Test command
 
@@ -115,7 +114,7 @@ flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform give
 the first full run to use ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
 What still fails stands in `signoff/pending`, one row each with its figure and cause. No row is a fault of
-the sign-off command. `runs/signoff.csv` holds run 027's figures of both revisions, written by the sign-off
+the sign-off command. `runs/signoff.csv` holds run 028's figures of both revisions, written by the sign-off
 runs of its `make signoff`.
 
 ## Revision B
@@ -158,18 +157,19 @@ check.
 
 Open:
 
-- Revision A is not signed off. Run 027's sign-off fails TopMetal2 density alone (pending row): the block holds
-  no TopMetal2, which belongs to the chip (requirements, section 6), so the rule is the chip's to meet with its
-  straps and fill over the block (doc/integration.rst). Setup, which failed in run 023 (-0.232 ns), passes at
-  +0.313 ns since the diode fanout repair runs at global route and in each ECO round.
-- Clock tree (`make clock-skew`, run 027): the register spread is 0.738 ns against the plan's 0.5 ns, from the
-  search array's gated leaves, the earliest, to east leaves of the ungated tree, whose lower levels run up to
-  435 um from their sinks; the fix belongs in the tree stage and is not tried. One memory clock, ref_band bank 1's
-  write clock, is +0.284 ns from its registers against 0.25 ns; from d74773b the ECO may move its gate onto an
-  open delay chain of the tree, which predicts 0.033 ns on run 027's final database but has not been in a full
-  run. Sign-off's port skew is 0.487 ns against 0.5 ns.
-- Fourteen delay buffers of the tree drive nothing, left by the memory clock pins that flow/cts.tcl moves to
-  register leaves after the tree is built.
+- Revision A is not signed off. Run 028's sign-off is open on TopMetal2 density alone (pending row): the block
+  holds no TopMetal2, which belongs to the chip (requirements, section 6), so the rule is the chip's to meet
+  with its straps and fill over the block (doc/integration.rst).
+- Clock tree (`make clock-skew`, run 028): the register spread is 0.737 ns against the plan's 0.5 ns, from the
+  search array's gated leaves, the earliest, to east branches of the ungated tree and of the line clock tree,
+  whose level buffers stand up to 600 um from their sinks beside the macros. From 23adb6f the ECO's first
+  round moves late branches to earlier nets of their tree; on run 027's routed database that took the spread
+  from 0.796 to 0.615 ns on its scaled extraction (run 030), two leaves of the line clock tree found no tap, and
+  no full run has used it. Every memory clock is within 0.25 ns of its registers since the ECO may use the
+  tree's open delay chains (d74773b, run 028). Sign-off's port skew is 0.486 ns against 0.5 ns.
+- Ten clock buffers drive nothing in run 028 (nine delay buffers and one leaf buffer; fifteen in run 027): the
+  tree builder made them for the memory clock pins that flow/cts.tcl then moves to register leaves, and the
+  ECO now hangs write clock gates on some of their nets.
 - Correlation: global route read +0.094 ns and the routed database -0.336 ns in run 027, a gap of 0.43 ns
   against the aim of 0.3 ns (run 023: 0.335 ns). The ECO's estimate and its extraction agreed within 0.018 ns.
 - The window fetch staging registers are the worst routed paths of every run: their select bit reaches 668
@@ -187,8 +187,9 @@ Open:
   binary state; both syntheses recode the detector's state one-hot, and a state with more than one of those
   bits set is the likely cause, not shown. Both classes stay open under pending rows, so revision B is not
   proved against the patched RTL. Its bench runs on the netlist (gatesim, ties and sticky among them) pass.
-- Hand-off: `make handoff` and its fault case pass in run 027's `make signoff` for both revisions, and
-  doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the open items above.
+- Hand-off: `make handoff` and its fault case pass in the `make signoff` of runs 027 and 028 for both
+  revisions, and doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the
+  open items above.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist.
