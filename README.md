@@ -24,7 +24,8 @@ min on a machine shared with trials ([runs/028_make_signoff.rst](runs/028_make_s
 revision A ends SIGNOFF OPEN: 27 classes pass, and drc stays open on TopMetal2 density alone, because the block
 leaves TopMetal2 to the chip (pending row). The project's clock-skew check fails on the register spread (0.737
 ns against the plan's 0.5 ns); every memory clock now lies within 0.25 ns of its registers. Revision B fails
-the tie-break's gate count (45 against 30) and stays open in its equivalence classes. The figures below are the
+the tie-break's gate count (45 against 30) and stays open in its rtl class; from fba8a48 its equiv class holds
+the layout to a synthesis of the patched RTL and stays open on one register (run 029). The figures below are the
 sign-off command's unless the row names a project check. The column of run 027 gives the sign-off before it
 ([runs/027_make_signoff.rst](runs/027_make_signoff.rst)); the flow of the two runs is the same up to the ECO.
 Commits after 8be1f90 change revision B's equivalence setup and the ECO's clock balance, which no full run has
@@ -63,8 +64,9 @@ through global and detailed placement with a check of its logs (`scripts/check_f
 on the placed database and on a deliberately damaged copy, where it must fail, and the four-state check
 (`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
 last line is `ci: N passed, M failed`. It took 51 minutes on a clean clone of commit 5d41ded, with an empty
-HOME, beside a flow run and a sign-off run (10 passed, 0 failed); the later commits change documents, records,
-pending rows, the routed picture and the routed-database ECO script, which CI does not run.
+HOME, beside a flow run and a sign-off run (10 passed, 0 failed). The later commits change documents, records,
+pending rows, the routed picture, the routed-database ECO script, revision B's scripts and configuration and
+the recipe of `make signoff`, none of which `make ci` runs.
 
 ## Sign-off
 
@@ -78,8 +80,8 @@ checks, each beside its fault case: the scan shift simulation (`make scan-shift`
 the four-state reset check (`make xcheck`, `make xcheck-fault`), utilization, spares, pin sides, keep-out and
 macro orientation (`make check-floorplan-final`, `make check-floorplan-fault`), and clock skew and insertion
 delay at each corner (`make clock-skew`, `make clock-skew-fault`). The second builds revision B on revision
-A's final database (`make revb-eco`), fills its metals again over revision A's base-layer fill, runs
-`signoff run signoff/ivtc_revb.toml --record`, the vector stage timing of both revisions, the instance list
+A's final database (`make revb-eco`), fills its metals again over revision A's base-layer fill, synthesizes
+the patched RTL (`make revb-synth`), runs `signoff run signoff/ivtc_revb.toml --record`, the vector stage timing of both revisions, the instance list
 and GDS comparisons with their fault cases, revision B's bench runs and their fault case, and then
 `make handoff` and `make handoff-fault` for both revisions. Every step writes one verdict line to
 `build/signoff-verdicts.txt`, and the last lines give each revision's verdict and the count of failed steps.
