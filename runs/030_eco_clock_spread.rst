@@ -56,8 +56,9 @@ arrivals that the earlier moves predict, and the spread reported but no cause fo
 the same 29 moves; its second moved the level 5 buffer of the east branch (clkbuf_5_31_0_clk_regs, registers
 predicted 0.429 to 0.580 ns after the earliest) 0.291 ns earlier. The first round's extraction then read a
 spread of 0.884 ns, setup +0.175 ns and fast hold -0.030 ns, so the prediction failed for a branch of that size.
-Its second round, without moves of the tree, repaired hold (estimated +0.089 ns slow, +0.051 ns fast) and went
-on through its detailed route and an antenna pass without the stop of run 030.
+Its second round, without moves of the tree, ran to the end without the stop of run 030: setup +0.311 ns,
+hold -0.015 ns at the fast corner timed alone (the ECO warns that it remains, FLW-0954), memory clocks at most
+-0.195 ns and the spread still 0.884 ns. The stage took 2 h 48 min on the shared machine.
 
 +------------------------------------+---------------------------+---------------------------+
 | Round 1, extracted                 | Run 030 (one pass)        | Run 031 (second pass)     |

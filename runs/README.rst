@@ -118,7 +118,7 @@ to 031; its row is its sign-off (028_make_signoff.rst). Run 029 is single sign-o
 revision B configuration and the ECO's new flop names before they were committed (029_revb_equivalence.rst).
 Runs 030 and 031 are the ECO stage alone on run 027's routed database with two versions of the register clock
 balance before it was committed; their rows are the first round's extraction, run 030's second round stopped
-in global routing, and run 031's second round was running when the rows were written
+in global routing, and run 031's second round ended with setup +0.311 ns and fast hold -0.015 ns
 (030_eco_clock_spread.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
