@@ -237,7 +237,8 @@ power-sources:
 # runs to GDS with the routed-database ECO, the fill stage adds base-layer and metal fill to the GDS, and the
 # feed points must match the committed ones. Two branches then run side by side: sign-off of revision A with
 # the project's own scripts; and revision B's metal-only ECO on revision A's final database, its metal fill, its
-# patched RTL, its sign-off and its checks against revision A, then the hand-off views of both revisions.
+# patched RTL, its sign-off and its checks against revision A, then the hand-off views of both revisions. The
+# patched RTL copy is made before the branches, since both read it.
 VERDICTS = build/signoff-verdicts.txt
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_REVB_CORES ?= 6
@@ -256,6 +257,7 @@ signoff:
 	step flow-to-gds $(MAKE) --no-print-directory gds; \
 	step fill $(MAKE) --no-print-directory fill; \
 	step power-sources sh -c '$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/ivtc.sources.toml'; \
+	step revb-rtl $(MAKE) --no-print-directory revb; \
 	( step signoff sh -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --record | tee build/signoff-logs/signoff-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-run.txt'; \
 	  step scan-shift $(MAKE) --no-print-directory scan-shift; \
 	  step scan-shift-fault $(MAKE) --no-print-directory scan-shift-fault; \
@@ -264,10 +266,10 @@ signoff:
 	  step floorplan-final $(MAKE) --no-print-directory check-floorplan-final; \
 	  step floorplan-fault $(MAKE) --no-print-directory check-floorplan-fault; \
 	  step clock-skew $(MAKE) --no-print-directory clock-skew; \
-	  step clock-skew-fault $(MAKE) --no-print-directory clock-skew-fault ) & \
+	  step clock-skew-fault $(MAKE) --no-print-directory clock-skew-fault; \
+	  step revb-gatesim-fault $(MAKE) --no-print-directory revb-gatesim-fault ) & \
 	( step revb-eco $(MAKE) --no-print-directory revb-eco; \
 	  step revb-fill $(MAKE) --no-print-directory fill-metal FILL_RESULTS=$(REVB_FILLED_RESULTS) FILL_BASE_FROM=$(RESULTS)/6_filled.gds; \
-	  step revb-rtl $(MAKE) --no-print-directory revb; \
 	  step revb-synth $(MAKE) --no-print-directory revb-synth; \
 	  step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) --record | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt'; \
 	  step revb-timing $(MAKE) --no-print-directory revb-timing; \

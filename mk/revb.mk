@@ -8,8 +8,9 @@ REVB_RTL_ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 REVB_RTL_BENCH_PATCHES = $(sort $(wildcard eco/bench/*.patch))
 REVB_RTL_SOURCES = $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*)
 REVB_RTL_FAULT = build/revb-rtl/fault
+REVB_GATESIM_FAULT = build/revb-rtl/gatesim-fault
 
-.PHONY: revb revb-bench revb-bench-fault
+.PHONY: revb revb-bench revb-bench-fault revb-gatesim-fault
 
 $(REVB_RTL_COPY)/patched: $(REVB_RTL_SOURCES) $(REVB_RTL_ECO_PATCHES) $(REVB_RTL_BENCH_PATCHES)
 	rm -rf $(REVB_RTL_COPY)
@@ -49,6 +50,31 @@ revb-bench-fault: revb
 	grep -q 'register 0x02 after the lock dropped: read' '$(REVB_RTL_FAULT)/revision_a/bench/run.test=sticky,revision=B.log'
 	grep -q 'a lock drop that met a STATUS read was never reported' '$(REVB_RTL_FAULT)/read_wins/bench/run.test=sticky,revision=B.log'
 	! grep -q 'scenario not reached' $(REVB_RTL_FAULT)/*/bench/run.*.log
+
+# The runs ties and sticky must also fail on revision A's netlists: the gatesim class simulates revision B's
+# bench, model at revision B, on revision A's synthesis (files.synth) and on its final netlist (from
+# 6_final.odb), from each of its four starts, and every one of those sixteen runs must fail with the message
+# of the missed change
+revb-gatesim-fault: revb
+	rm -rf $(REVB_GATESIM_FAULT)
+	mkdir -p $(REVB_GATESIM_FAULT)
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design_revb.json")); \
+	  design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if "ties" in run or "sticky" in run]; \
+	  design["files"] = [name.replace(sys.argv[1], "") for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[2] + "/revision_a.json", "w"), indent=2)' $(REVB_RTL_COPY)/ $(REVB_GATESIM_FAULT)
+	! signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_CORES) -D design=$(REVB_GATESIM_FAULT)/revision_a.json \
+	  -D synth=$(RESULTS) -D results=$(RESULTS) --only gatesim --out $(REVB_GATESIM_FAULT)/run > $(REVB_GATESIM_FAULT)/run.txt
+	for netlist in synth final; do \
+	  for start in seed1 seed2 seed3 ones; do \
+	    log=$(REVB_GATESIM_FAULT)/run/gatesim/$$netlist/run.test=ties,revision=B.$$start.log; \
+	    grep -q 'record .*, expected' "$$log" || { echo "$$log: ties did not fail on the record"; exit 1; }; \
+	    log=$(REVB_GATESIM_FAULT)/run/gatesim/$$netlist/run.test=sticky,revision=B.$$start.log; \
+	    grep -q 'register 0x02 after the lock dropped: read' "$$log" || { echo "$$log: sticky did not fail on STATUS"; exit 1; }; \
+	  done; \
+	done
+	! grep -q 'scenario not reached' $(REVB_GATESIM_FAULT)/run/gatesim/*/run.*.log
+	@echo "revb-gatesim-fault: ties and sticky fail on both of revision A's netlists from every start"
 
 # The top Makefile's default target stays the default
 ifeq ($(REVB_RTL_DEFAULT_GOAL),)

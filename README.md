@@ -77,7 +77,8 @@ equal the committed `signoff/ivtc.sources.toml`. Two branches then run side by s
 checks, each beside its fault case: the scan shift simulation (`make scan-shift`, `make scan-shift-fault`),
 the four-state reset check (`make xcheck`, `make xcheck-fault`), utilization, spares, pin sides, keep-out and
 macro orientation (`make check-floorplan-final`, `make check-floorplan-fault`), and clock skew and insertion
-delay at each corner (`make clock-skew`, `make clock-skew-fault`). The second builds revision B on revision
+delay at each corner (`make clock-skew`, `make clock-skew-fault`), and revision B's new bench runs on revision
+A's netlists, where they must fail (`make revb-gatesim-fault`). The second builds revision B on revision
 A's final database (`make revb-eco`), fills its metals again over revision A's base-layer fill, synthesizes
 the patched RTL (`make revb-synth`), runs `signoff run signoff/ivtc_revb.toml --record`, the vector stage timing of both revisions, the instance list
 and GDS comparisons with their fault cases, revision B's bench runs and their fault case, and then
@@ -124,7 +125,10 @@ applies the RTL changes in `eco/` and the model and bench changes in `eco/bench/
 switches the model. `make revb-bench` runs the twelve bench runs of `design_revb.json` (the ten of revision A
 and `ties` and `sticky`) through `signoff run signoff/ivtc_revb.toml --only lock,design,bench`, and
 `make revb-bench-fault` checks that `ties` and `sticky` fail on revision A's RTL and that `sticky` fails on a
-copy whose STATUS read wins over a lock drop. `make revb-eco` is the metal-only ECO (flow/revb_eco.tcl) on
+copy whose STATUS read wins over a lock drop. `make revb-gatesim-fault` runs `ties` and `sticky` through the
+gatesim class (`signoff run signoff/ivtc_revb.toml --only gatesim`, revision B's bench and model) on revision
+A's synthesis and final netlist, and checks that all sixteen runs (two runs, two netlists, four starts) fail
+with the missed change's message. `make revb-eco` is the metal-only ECO (flow/revb_eco.tcl) on
 revision A's final database: it rewires spares and existing cells, routes the changed nets again, prints
 the gate count of each change and fails over 30. `make revb-instances` and `make revb-xor` compare the two
 databases' instance lists and the two GDS files layer by layer (no difference allowed below Metal1), each
@@ -183,7 +187,6 @@ Open:
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist.
-- Revision B's new bench runs are shown to fail on revision A's RTL, not on revision A's netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
 - Release 1.0 is not marked.
