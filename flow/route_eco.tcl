@@ -324,6 +324,8 @@ proc leaf_balance {{move 1}} {
   # Nearest the root first, so that one move takes a whole late branch
   set moved {}
   set moved_buffers [dict create]
+  set shifts [dict create]
+  set stranded {}
   foreach mover [lsort -integer -index 1 $movers] {
     lassign $mover name depth low high
     set buffer [$block findInst $name]
@@ -361,15 +363,75 @@ proc leaf_balance {{move 1}} {
       if {$output ne "NULL" && [dict exists $register_nets [$output getName]]} {
         utl::warn FLW 948 [format "Leaf buffer %s at %.3f ns after the earliest register, no tap within reach brings it nearer." \
           $name [expr {$high - $earliest}]]
+        lappend stranded $output
       }
       continue
     }
     $input disconnect
     $input connect $best
     dict set moved_buffers $name 1
+    dict set shifts $name $best_shift
     lappend moved $parent $best
     utl::info FLW 949 [format "%s, registers %.3f to %.3f ns after the earliest, moves to %s, %+.3f ns." $name \
       [expr {$low - $earliest}] [expr {$high - $earliest}] [$best getName] $best_shift]
+  }
+
+  # Registers of a leaf that no tap brings nearer
+  # Each goes to the nearest register net of the same tree, within 200 um, with a load to spare and with its
+  # registers 0.02 to 0.40 ns after the earliest once the moves above are counted. The new wire is taken as 6 ps
+  # per 100 um. In run 032 the six registers of two line clock leaves stood 0.15 ns behind all others. On run
+  # 032's routed database (run 035) 28 registers moved, 4 found no net, and the spread on the ECO's
+  # extraction fell from 0.615 to 0.448 ns.
+  set latest [dict create]
+  foreach register $registers {
+    lassign $register net arrival
+    set key [$net getName]
+    if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} {
+      dict set latest $key $arrival
+    }
+  }
+  set sink_reach [ord::microns_to_dbu 200]
+  foreach output $stranded {
+    set top [tree_top $output]
+    foreach iterm [$output getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} continue
+      lassign [$sink getLocation] x y
+      set best ""
+      set best_distance ""
+      dict for {key arrival} $latest {
+        set candidate [$block findNet $key]
+        if {$candidate eq $output || [llength [$candidate getITerms]] > 8} continue
+        set source [net_source $candidate]
+        if {![buffer_source $source] || [tree_top $candidate] ne $top} continue
+        set driver [$source getInst]
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance > $sink_reach} continue
+        set shift 0.0
+        foreach buffer [list [$driver getName] {*}[ancestors $driver]] {
+          if {[dict exists $shifts $buffer]} {
+            set shift [expr {$shift + [dict get $shifts $buffer]}]
+          }
+        }
+        set predicted [expr {$arrival + $shift + 6e-5 * [ord::dbu_to_microns $distance] - $earliest}]
+        if {$predicted > 0.40 || $predicted < 0.02} continue
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+          set best_predicted $predicted
+        }
+      }
+      if {$best eq ""} {
+        utl::warn FLW 959 "[$sink getName] finds no register net within reach."
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      lappend moved $output $best
+      utl::info FLW 950 [format "%s moves to %s, %.1f um from its driver, %.3f ns after the earliest." [$sink getName] \
+        [$best getName] [ord::dbu_to_microns $best_distance] $best_predicted]
+    }
   }
   return [list $spread $moved]
 }

@@ -94,6 +94,9 @@ with spares, followed by the utilization over the core less the keep-out.
 | 033 | d596396 + | revision  | not      | not       | not       | as 028     | 0       | as 028           |
 |     |           | B ECO     | measured | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 035 | d596396 + | ECO round | +0.317   | 0         | +0.031    | 0          | 0       | as 032           |
+|     |           | 1         |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 036 | d596396 + | revision  | not      | not       | not       | as 032     | as 032  | as 032           |
 |     |           | B gatesim | measured | measured  | measured  |            |         |                  |
 |     |           | fault     |          |           |           |            |         |                  |
@@ -128,7 +131,8 @@ revision B configuration and the ECO's new flop names before they were committed
 Runs 030 and 031 are the ECO stage alone on run 027's routed database with two versions of the register clock
 balance before it was committed; their rows are the first round's extraction, run 030's second round stopped
 in global routing, and run 031's second round ended with setup +0.311 ns and fast hold -0.015 ns
-(030_eco_clock_spread.rst). Run 036 is make revb-gatesim-fault on run 032's databases before the target was
+(030_eco_clock_spread.rst). Run 035 is the ECO stage alone on run 032's routed database with the register moves of stranded clock leaves
+before they were committed; its row is the first round's extraction (035_eco_sink_moves.rst). Run 036 is make revb-gatesim-fault on run 032's databases before the target was
 committed (036_revb_gatesim_fault.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
@@ -186,6 +190,8 @@ Records
 * :doc:`033_revb_cadence_break`: cadence_break differs only in states with two one-hot bits set; with the
   ECO's new function equiv and rtl prove every register, and the pulse moves beside the lock register for
   the antenna rule.
+* :doc:`035_eco_sink_moves`: the registers of clock leaves that no tap brings nearer move to earlier leaves
+  of their tree; on run 032's routed database the ECO's register spread falls from 0.615 to 0.448 ns.
 * :doc:`036_revb_gatesim_fault`: revision B's runs ties and sticky fail on revision A's synthesis and final
   netlist of run 032 from every start, and the check fails on revision B's netlists.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.

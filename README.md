@@ -94,7 +94,11 @@ than 0.15 ns moves to a clock net of its tree that brings it nearer (first used 
 a buffer of the tree whose registers arrive more than 0.43 ns after the earliest moves to an earlier net of
 its own tree within 400 um; on run 027's routed database that took the register spread from 0.796 to 0.615
 ns on the ECO's scaled extraction (runs 030 and 031,
-[runs/030_eco_clock_spread.rst](runs/030_eco_clock_spread.rst)), and it has not been in a full run. The resizer counts
+[runs/030_eco_clock_spread.rst](runs/030_eco_clock_spread.rst)), and run 032 was its first full run. The
+registers of a leaf that no tap brings nearer then move one by one to the nearest register net of the same
+tree within 200 um that arrives early enough; on run 032's routed database that took the ECO's spread from
+0.615 to 0.448 ns (run 035, [runs/035_eco_sink_moves.rst](runs/035_eco_sink_moves.rst)), and no full run
+has used it yet. The resizer counts
 antenna diodes as fanout, and sign-off does not: a net that its diodes take over the limit of 8 moves its
 loads with the most setup slack behind buffers of its own (flow/diode_fanout.tcl), at global route
 (flow/global_route_post.tcl, from 83e3778, first used in run 027) and again in each ECO round, so that
