@@ -53,3 +53,44 @@ capacitance scaled for the slow corner.
 One round was enough: every class passed on the first round's extraction. The memory clocks stand 0.005 ns
 inside their limit of 0.25 ns on this extraction (make clock-skew read +0.212 ns where the ECO read +0.242
 ns in run 032).
+
+Final database and sign-off
+---------------------------
+
+The scratch folder then ran the flow's final report and GDS (``do-5_route do-finish do-gds``, 4 threads), and
+a clone of 1d04a03 ran ``make fill``, ``make clock-skew`` and ``signoff run signoff/ivtc.toml -j 3`` on the
+result, beside run 034.
+
++------------------------------------+---------------------------+---------------------------+
+| Slow corner unless named           | Run 034 (= run 032)       | Run 035                   |
++====================================+===========================+===========================+
+| make clock-skew: register spread   | 0.602 ns (fails)          | 0.450 ns (passes)         |
++------------------------------------+---------------------------+---------------------------+
+| Insertion, registers               | 2.716 to 3.318 ns, mean   | 2.716 to 3.166 ns, mean   |
+|                                    | 2.862 ns                  | 2.862 ns                  |
++------------------------------------+---------------------------+---------------------------+
+| Memory clocks, worst               | +0.212 ns                 | +0.215 ns                 |
++------------------------------------+---------------------------+---------------------------+
+| Fast corner spread                 | 0.385 ns                  | 0.327 ns                  |
++------------------------------------+---------------------------+---------------------------+
+| Sign-off verdict                   | OPEN: 27 passed, drc open | OPEN: 28 passed (record   |
+|                                    | on TM2.c                  | compared), drc open on    |
+|                                    |                           | TM2.c                     |
++------------------------------------+---------------------------+---------------------------+
+| Setup, hold (worst corner)         | +0.328 ns, +0.029 ns      | +0.332 ns, +0.030 ns      |
++------------------------------------+---------------------------+---------------------------+
+| Port skew clk, clock slew          | 0.192 ns, 49.3 ps         | 0.192 ns, 49.3 ps         |
++------------------------------------+---------------------------+---------------------------+
+| Placed cells, power                | 78,272, 105.29 mW         | 78,261, 105.30 mW         |
++------------------------------------+---------------------------+---------------------------+
+
+Every other class of the sign-off passed as in run 034, the electrical, routing, antenna and LVS classes
+included. Revision B, the scan shift simulation and the hand-off were not run on this database.
+
+Correlation
+-----------
+
+``make stage-timing`` on run 032's databases, which run 034 repeats figure for figure, gives the worst setup
+path at the slow corner as +0.119 ns at placement, +0.094 ns at global route (argmin stage_sad) and -0.336
+ns on the routed database before the ECO, the same as run 027: the gap from global route to the routed
+database stays 0.43 ns against the aim of 0.3 ns.
