@@ -94,6 +94,8 @@ with spares, followed by the utilization over the core less the keep-out.
 | 033 | d596396 + | revision  | not      | not       | not       | as 028     | 0       | as 028           |
 |     |           | B ECO     | measured | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 034 | 3fff8d4   | sign-off  | +0.328   | 0         | +0.029    | 0          | 0       | 1.270 mm2, 53.5% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 | 035 | d596396 + | ECO round | +0.317   | 0         | +0.031    | 0          | 0       | as 032           |
 |     |           | 1         |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
@@ -190,6 +192,8 @@ Records
 * :doc:`033_revb_cadence_break`: cadence_break differs only in states with two one-hot bits set; with the
   ECO's new function equiv and rtl prove every register, and the pulse moves beside the lock register for
   the antenna rule.
+* :doc:`034_make_signoff`: make signoff of 3fff8d4 repeats run 032's revision A; revision B's sign-off, with
+  the new cadence_break, is open on TopMetal2 density alone.
 * :doc:`035_eco_sink_moves`: the registers of clock leaves that no tap brings nearer move to earlier leaves
   of their tree; on run 032's routed database the ECO's register spread falls from 0.615 to 0.448 ns.
 * :doc:`036_revb_gatesim_fault`: revision B's runs ties and sticky fail on revision A's synthesis and final

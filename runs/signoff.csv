@@ -19,11 +19,11 @@ ivtc-revb,core_area_um2,6.25589e+06
 ivtc-revb,die_area_um2,6.36609e+06
 ivtc-revb,excepted_endpoints,510
 ivtc-revb,exceptions,16
-ivtc-revb,hold_slack_ns,0.029226
+ivtc-revb,hold_slack_ns,0.02933
 ivtc-revb,max_delays_ns,9
 ivtc-revb,period_ns,9.259
-ivtc-revb,power_mw,105.226
-ivtc-revb,setup_slack_ns,0.272876
+ivtc-revb,power_mw,105.227
+ivtc-revb,setup_slack_ns,0.274562
 ivtc-revb,synth_cells,109629
 ivtc-revb,timed_endpoints,38420
-ivtc-revb,wire_length_um,4.60386e+06
+ivtc-revb,wire_length_um,4.60372e+06

@@ -19,37 +19,46 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Revision A is routed to GDS and **not signed off**; revision B is **not signed off** either. The RTL is frozen
-at commit 2f60385. The latest full sign-off is run 032: `make signoff` on a clean clone of d596396, in 256
-min ([runs/032_make_signoff.rst](runs/032_make_signoff.rst)). Its sign-off of revision A ends SIGNOFF OPEN: 27
-classes pass, and drc stays open on TopMetal2 density alone under a 'tool:' row, because the command runs the
-kit's density rules on every layer of the block while TopMetal2 belongs to the chip; `make check-floorplan-final`
-stands in (no TopMetal2 shape in the block). The project's clock-skew check fails on the register spread (0.602
-ns against the plan's 0.5 ns). Revision B fails the tie-break's gate count (45 against 30). From the commit
-after d596396 the ECO builds cadence_break as the patched RTL does, and on run 028's database equiv and rtl
-then prove every register (run 033); run 032's revision B still held the older ECO. The figures below are the
-sign-off command's unless the row names a project check. The column of run 028 gives the sign-off before it.
+at commit 2f60385. The latest full sign-off is run 034: `make signoff` on a clean clone of 3fff8d4
+in 285 min ([runs/034_make_signoff.rst](runs/034_make_signoff.rst)). Its revision A repeats run 032 (d596396) figure for
+figure, since the commits between them change nothing up to revision A's GDS. Its sign-off of revision A ends
+SIGNOFF OPEN: 27 classes pass, and drc stays open on TopMetal2 density alone under a 'tool:' row, because the
+command runs the kit's density rules on every layer of the block while TopMetal2 belongs to the chip; `make
+check-floorplan-final` stands in (no TopMetal2 shape in the block). The project's clock-skew check fails on
+the register spread (0.602 ns against the plan's 0.5 ns). Its sign-off of revision B, the first
+with the ECO that builds cadence_break as the patched RTL does, also ends SIGNOFF OPEN with 28 classes passed,
+equiv and rtl proving every register, and drc open on the same TopMetal2 'tool:' row. Revision B keeps
+revision A's clock tree and so its register spread, and it fails the project's gate count of the tie-break
+(45 against the limit of 30), which the sign-off command does not judge.
 
-| Target | Specification | Run 028 (sign-off) | Run 032 (sign-off) |
+From commit 1d04a03 the routed-database ECO also moves the registers of clock leaves that no tap brings
+nearer. Run 035 took run 032's routed database (equal to run 034's) through that ECO, the final report, GDS
+and fill in a scratch folder, and then `make clock-skew` and `signoff run signoff/ivtc.toml` on the result:
+the register spread is 0.450 ns and `make clock-skew` passes, and its sign-off of revision A ends SIGNOFF OPEN with 28 classes passed (its figures within the record of runs/signoff.csv) and drc open on TopMetal2 density alone. No `make signoff` has run from
+that commit yet, so its figures stand in the last column as a trial. The figures below are the sign-off
+command's unless the row names a project check.
+
+| Target | Specification | Run 034 (`make signoff` of 3fff8d4) | Run 035 (ECO of 1d04a03 on run 032's routed database) |
 |---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.313 ns, TNS 0 | setup WNS +0.328 ns, TNS 0 |
-| Hold, all corners and modes | no violation | worst +0.039 ns (fast corner) | worst +0.029 ns |
-| Shift mode | both clocks at 25 MHz | setup +3.283 ns, hold +0.039 ns | class passes; figure in runs/signoff.csv (run 032), not copied here |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.328 ns, TNS 0 | setup WNS +0.332 ns, TNS 0 |
+| Hold, all corners and modes | no violation | worst +0.029 ns (fast corner) | worst +0.030 ns (fast corner) |
+| Shift mode | both clocks at 25 MHz | setup +3.283 ns, hold +0.029 ns | setup +3.283 ns, hold +0.030 ns |
 | Throughput | at most 352 cycles a block | 328 cycles a block | 328 cycles a block |
-| Size | about 31,000 placed cells | 110,237 cells in the netlist, 77,842 instances (`make check-floorplan-final`) | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | same outline | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| Utilization | 53%, spares included | 53.5% (`make check-floorplan-final`) | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| Spares | 2 to 3%, at most 150 um from any logic | 2.70% in 208 groups, farthest logic 118.4 um | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 41.7 ps; port skew 0.486 ns against 0.5 ns; memory pins -0.147 to +0.096 ns, mean 2.890 ns, spread 0.737 ns (fail, `make clock-skew`); fast corner passes | spread 0.602 ns (fail, `make clock-skew`), mean 2.862 ns, memory pins within +0.212 ns; fast corner passes; sign-off clocks class passes |
-| Static IR drop | at most 3% a rail | 0.198% VDD, 0.14% VSS | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | pass at every corner | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| DRC | the kit's rules, density included | TopMetal2 density under 25% (TM2.c, pending) | the same (pending row now starts with tool:) |
-| Routing, antennas, LVS | clean | clean | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| TopMetal2 | left to the chip | none (`make check-floorplan-final`) | none (`make check-floorplan-final` passes) |
-| Scan | 9 chains, shift through every chain | 9 chains through 8,900 flops, `make scan-shift` passes | `make scan-shift` and its fault case pass |
-| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | pass (99.6% lines, 98.7% branches) | class passes; figure in runs/signoff.csv (run 032), not copied here |
-| Power | reported | 105.3 mW (workload, typical) | 105.29 mW (workload, typical) |
-| Revision B changes | at most 30 gates each, metal only | tie-break 45 (fails), sticky bit 9 | tie-break 45 (fails), sticky bit 9 (ECO of d596396; 12 from the next commit, run 033) |
-| Revision B sign-off | same limits, proved against the changed RTL | SIGNOFF OPEN: setup +0.273 ns, hold +0.039 ns, vector stage 4.986 ns in revision A and 4.129 ns in B, instance goals pass; rtl open (4,992 of 8,332 registers' next states), equiv of 8be1f90 holding the netlist to itself; TopMetal2 density as revision A | SIGNOFF OPEN: setup +0.273 ns, hold +0.029 ns, vector stage 4.062 ns; equiv, rtl and drc open with the ECO of d596396; with the next commit equiv and rtl pass on run 028's database (run 033) |
+| Size | about 31,000 placed cells | 110,237 cells in the netlist, 51,152 logic cells without buffers and ties, 78,272 placed cells | 110,237 cells in the netlist, 51,152 logic cells, 78,261 placed cells |
+| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.8 x 2,135.7 um, 6,366,095 um2 | the same outline |
+| Utilization | 53%, spares included | 53.5% of the core less the keep-out (`make check-floorplan-final`), 52.8% of the whole core | 52.8% of the whole core |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.70% in 208 groups, farthest logic 118.4 um (`make check-floorplan-final`) | not measured (the ECO moves no spare) |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 49.3 ps; port skew 0.192 ns against 0.5 ns; `make clock-skew`: spread 0.602 ns (fail), mean 2.862 ns, memory clocks within +0.212 ns; fast corner passes | slew 49.3 ps; port skew 0.192 ns; `make clock-skew`: spread 0.450 ns (passes), mean 2.862 ns, memory clocks within +0.215 ns; fast corner passes |
+| Static IR drop | at most 3% a rail | 0.198% VDD, 0.145% VSS | 0.198% VDD, 0.145% VSS |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 0 pins over at every corner; worst slew 0.523 ns against 0.595 ns (SRAM A_DIN) | 0 pins over at every corner; worst slew 0.523 ns against 0.595 ns |
+| DRC | the kit's rules, density included | TopMetal2 density 0% against 25% (TM2.c, 'tool:' pending row); every other rule passes | as run 034: TM2.c alone |
+| Routing, antennas, LVS | clean | 0 violations, 0 opens, 0 shorts, 0 antenna nets, LVS passes | 0 violations, 0 opens, 0 shorts, 0 antenna nets, LVS passes |
+| TopMetal2 | left to the chip | none (`make check-floorplan-final` passes) | not measured |
+| Scan | 9 chains, shift through every chain | `make scan-shift` and its fault case pass | not run |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.57% lines, 98.71% branches; 30 of 30 mutants, 19 of 20 in control | 99.57% lines, 98.71% branches; 30 of 30 mutants, 19 of 20 in control |
+| Power | reported | 105.29 mW (workload, typical) | 105.30 mW (workload, typical) |
+| Revision B changes | at most 30 gates each, metal only | tie-break 45 (fails), sticky bit 12 (`make revb-eco`) | not run |
+| Revision B sign-off | same limits, proved against the changed RTL | SIGNOFF OPEN, drc alone (TM2.c): setup +0.275 ns, hold +0.029 ns; equiv 8,503 of 8,503 and rtl 8,519 of 8,519 registers proved; frozen and instance goals pass; vector stage 4.998 ns in revision A and 4.105 ns in B (`make revb-timing`); 105.23 mW | not run |
 
 ## Test command
 
@@ -118,9 +127,11 @@ fits the capacitance per micron of each layer to an extraction of a routed datab
 flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform gives 0.086), which run 023 is
 the first full run to use ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
-What still fails stands in `signoff/pending`, one row each with its figure and cause. No row is a fault of
-the sign-off command. `runs/signoff.csv` holds run 028's figures of both revisions, written by the sign-off
-runs of its `make signoff`.
+What still fails stands in `signoff/pending`, one row each with its figure and cause. The two TopMetal2
+density rows start with 'tool:': the sign-off command runs the kit's density rules on every layer of the
+block and offers no way to leave TopMetal2 to the chip, so `make check-floorplan-final` stands in for them
+(no TopMetal2 shape, fill included, with its fault case). `runs/signoff.csv` holds run 034's figures of
+both revisions, written by the sign-off runs of its `make signoff`.
 
 ## Revision B
 
@@ -165,32 +176,36 @@ check.
 
 Open:
 
-- Revision A is not signed off. Run 032's sign-off is open on TopMetal2 density alone (a 'tool:' pending row): the block
+- Revision A is not signed off. Run 034's sign-off (as run 032's) is open on TopMetal2 density alone (a 'tool:' pending row): the block
   holds no TopMetal2, which belongs to the chip (requirements, section 6), so the rule is the chip's to meet
   with its straps and fill over the block (doc/integration.rst).
-- Clock tree (`make clock-skew`, run 032): the register spread is 0.602 ns against the plan's 0.5 ns, after
-  the ECO's leaf balance (0.737 ns in run 028). Six registers of two line clock leaves stand 0.15 ns behind all
-  others, and without them the spread would be 0.450 ns; moving them to an earlier leaf of their tree is not
-  yet tried. Every memory clock is within +0.212 ns of its registers.
+- Clock tree (`make clock-skew`, run 034 as run 032): the register spread is 0.602 ns against the plan's 0.5
+  ns, after the ECO's leaf balance (0.737 ns in run 028), because six registers of two line clock leaves stand
+  0.15 ns behind all others. From 1d04a03 the ECO moves the registers of such leaves to earlier leaves of
+  their tree; on run 032's routed database `make clock-skew` then passes at 0.450 ns, memory clocks within
+  +0.215 ns (run 035), but no `make signoff` has run from that commit yet, so the `clock_skew` pending row
+  stays.
 - Ten clock buffers drive nothing in run 028 (nine delay buffers and one leaf buffer; fifteen in run 027): the
   tree builder made them for the memory clock pins that flow/cts.tcl then moves to register leaves, and the
   ECO now hangs write clock gates on some of their nets.
-- Correlation: global route read +0.094 ns and the routed database -0.336 ns in run 027, a gap of 0.43 ns
+- Correlation: global route read +0.094 ns and the routed database -0.336 ns in run 027, and the same on run
+  032's databases, which run 034 repeats (`make stage-timing`, run 035 record), a gap of 0.43 ns
   against the aim of 0.3 ns (run 023: 0.335 ns). The ECO's estimate and its extraction agreed within 0.018 ns.
 - The window fetch staging registers are the worst routed paths of every run: their select bit reaches 668
   loads through 13 buffers in series. Balanced trees in their place (flow/fanout_trees.tcl) did not pay at
   placement (run 026) and are not in the flow.
 - Revision B: the tie-break maps to 45 gates against the limit of 30 (`signoff/pending` row revb_tie_break,
-  with the three mappings tried). The sticky bit takes 12 gates from the commit after d596396, which builds
-  cadence_break as the patched RTL does; on run 028's database equiv and rtl then pass with every register
-  proved and the ECO's antenna check is clean (run 033). No full run, timing run or revision B bench run has
-  used that ECO yet, and run 032's revision B sign-off (equiv and rtl open) still held the older one.
-- Hand-off: `make handoff` and its fault case pass in the `make signoff` of runs 027 and 028 for both
-  revisions, and doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the
+  with the three mappings tried). The sticky bit takes 12 gates. Run 034 is the first full run with the ECO
+  that builds cadence_break as the patched RTL does: its revision B sign-off is open on TopMetal2 density
+  alone, and its bench, bench fault case, timing, instance list and XOR steps pass.
+- Hand-off: `make handoff` and its fault case pass in the `make signoff` of runs 027, 028, 032 and 034 for
+  both revisions, and doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the
   open items above.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
-- Release 1.0 is not marked.
+- Release 1.0 is not marked. Run 034's commit lacks the register moves of the ECO and the step
+  `make revb-gatesim-fault`, so the next `make signoff`, of the commit that holds both, is the candidate for
+  the release run.
