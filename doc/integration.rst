@@ -184,26 +184,28 @@ them balances the block with the chip's own registers.
 | Corner  | ``clk`` insertion (ns),      | ``reg_clk`` insertion | Source                    |
 |         | registers min, mean, max     | (ns)                  |                           |
 +=========+==============================+=======================+===========================+
-| slow    | 2.443, 2.610, 3.184          | 0.384, 0.398, 0.420   | run 027, timing model     |
+| slow    | 2.446, 2.583, 3.031          | 0.384, 0.398, 0.420   | run 034, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| typical | 1.616, 1.706, 2.137          | 0.256, 0.266, 0.281   | run 027, timing model     |
+| typical | 1.591, 1.690, 2.022          | 0.256, 0.266, 0.281   | run 034, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.139, 1.204, 1.553          | 0.183, 0.192, 0.202   | run 027, timing model     |
+| fast    | 1.110, 1.194, 1.446          | 0.183, 0.192, 0.202   | run 034, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| slow    | 2.714, 2.891, 3.451          | 0.551, 0.565, 0.586   | run 027, make clock-skew  |
+| slow    | 2.716, 2.862, 3.318          | 0.551, 0.565, 0.586   | run 034, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.295, 1.380, 1.773          | 0.251, 0.261, 0.273   | run 027, make clock-skew  |
+| fast    | 1.272, 1.368, 1.657          | 0.251, 0.261, 0.273   | run 034, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
 
 The timing model rows are printed by the session that writes each model
 (``timing_CORNER.log`` in the hand-off's work folder), from the same
-parasitics that the model reads, on run 027's revision A database. Like the
+parasitics that the model reads, on run 034's revision A database. Like the
 models, they leave out the driving cell of the clock port, which ``make
-clock-skew`` counts, and which adds 0.281 ns to the mean at the slow
-corner (2.891 against 2.610 ns). ``make clock-skew`` measures the slow and
-fast corners only. The spread of the ``clk`` registers (0.738 ns at the
-slow corner in run 027) is above the plan's 0.5 ns, an open item, so these
-figures can change in a later run. The two clocks are asynchronous to each other,
+clock-skew`` counts, and which adds 0.279 ns to the mean at the slow
+corner (2.862 against 2.583 ns). ``make clock-skew`` measures the slow and
+fast corners only. The spread of the ``clk`` registers (0.602 ns at the
+slow corner in run 034) is above the plan's 0.5 ns, an open item; the
+ECO's register moves brought it to 0.450 ns on the same routed database
+(run 035, mean 2.862 ns, latest register 3.166 ns), so these figures
+change with the next full run. The two clocks are asynchronous to each other,
 and every crossing between them is inside the block.
 
 Both resets are asynchronous at their pins and are asserted and released

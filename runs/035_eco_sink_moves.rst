@@ -1,5 +1,5 @@
 Run 035: registers of stranded clock leaves move to earlier leaves
-=================================================================
+==================================================================
 
 Run 032's register spread (make clock-skew, slow corner) was 0.602 ns against the plan's 0.5 ns. Six registers
 of the search engine's line clock, u_search_engine.u_window_fetch.line[0][265] to [290] on leaves 83 and 84,
