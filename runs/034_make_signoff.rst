@@ -46,3 +46,6 @@ the final netlist, and all pass.
 
 The TopMetal2 rows, retried as 'tool:' rows with signoff 1.6d, still fail: the command still runs TM2.c
 on the block. runs/signoff.csv comes from this run.
+
+The verdict lines of both sign-off runs, the verdicts of every step, make clock-skew and the revision B
+gate counts are in 034_signoff.txt.
