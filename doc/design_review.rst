@@ -92,21 +92,21 @@ test or run that covers the fix. Bench runs are named by their plusargs
      - Floorplan change (search region and clock tree). The tree's center falls over cur1 and prev3, so with buffers kept off the macros a span of about 550 um over cur1 runs on Metal5 without a buffer, and the two halves come out unequal.
      - High
      - No change to the settings. The tree builder places its own branch points, and the figure that matters is the arrival spread, which ``make clock-skew`` measures at both corners. The trial of run 018 gave 3.23 to 3.72 ns across the functional registers at the tree stage, within the 0.5 ns target.
-     - ``make clock-skew`` on run 019, and on run 027, where the spread is 0.738 ns and fails (``signoff/pending``, row clock_skew)
+     - ``make clock-skew`` on run 019; on run 027 the spread was 0.738 ns and failed; on run 037, after the ECO's moves of tree buffers and registers to earlier nets, it is 0.450 ns and passes at both corners
    * - 16
      - Floorplan change. Gated branches are balanced by level count, not by delay, so a clock gate of about 0.3 ns against a buffer level of about 0.11 ns leaves up to 0.3 ns between the gated SAD-band registers and the free ones, and costs hold margin on paths from free to gated registers.
      - Medium
      - No change yet. The spread between all functional registers is the target (0.5 ns) and is measured, and hold is repaired at both corners and signed off.
-     - ``make clock-skew`` (registers alone) and sign-off hold on run 019, and on run 027 (spread 0.738 ns, fails; hold +0.041 ns, passes)
+     - ``make clock-skew`` (registers alone) and sign-off hold on run 019, on run 027 (spread 0.738 ns, fails; hold +0.041 ns, passes), and on run 037 (spread 0.450 ns, passes; hold +0.030 ns, passes)
    * - 17
      - Floorplan change. Moving a late memory pin one buffer up gains about 0.11 ns, so a write port 0.30 ns late can still end over 0.25 ns, and the flow does not check the result.
      - Medium
      - The step moves a pin up to three levels while it stays more than 0.1 ns late, and logs each pin's final offset (FLW-0944). The 0.25 ns check itself is ``make clock-skew`` on the final database. A failing flow step on a miss is not added.
-     - FLW-0944 lines of the tree step, ``make clock-skew`` on run 019, and on run 027, where one memory pin is +0.284 ns off and fails (run 023: five pins)
+     - FLW-0944 lines of the tree step, ``make clock-skew`` on run 019, and on run 027, where one memory pin is +0.284 ns off and fails (run 023: five pins); FLW-0947 lines of the ECO from run 028, and ``make clock-skew`` on run 037, where every memory clock is within +0.215 ns and passes
    * - 18
      - Revision B's tie-break comes to 30 or 31 gates once the nine forced offset bits and their loads are counted, over the limit of 30.
      - High
-     - Confirmed. Mapped by the ECO script onto the tie-break cluster, it is 27 spares and 17 existing adder gates whose inputs change, 44 in all, and 45 from bcf2c9c (runs 023 and 027). It stands open in ``signoff/pending``. (The review also supposed that the center row is not the last pass; the plan scans it last, so the center's SAD is in its pass-result register when the minimum is final.)
+     - Confirmed. Mapped by the ECO script onto the tie-break cluster, it is 27 spares and 17 existing adder gates whose inputs change, 44 in all, and 45 from bcf2c9c (runs 023, 027 and 037). It stands open in ``signoff/pending``. (The review also supposed that the center row is not the last pass; the plan scans it last, so the center's SAD is in its pass-result register when the minimum is final.)
      - ``make revb-eco`` (prints the count and fails over 30)
    * - 19
      - The spare share may count the tie cells of the spare inputs, which would hide a share under 2%.

@@ -184,28 +184,26 @@ them balances the block with the chip's own registers.
 | Corner  | ``clk`` insertion (ns),      | ``reg_clk`` insertion | Source                    |
 |         | registers min, mean, max     | (ns)                  |                           |
 +=========+==============================+=======================+===========================+
-| slow    | 2.446, 2.583, 3.031          | 0.384, 0.398, 0.420   | run 034, timing model     |
+| slow    | 2.445, 2.583, 2.871          | 0.384, 0.398, 0.420   | run 037, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| typical | 1.591, 1.690, 2.022          | 0.256, 0.266, 0.281   | run 034, timing model     |
+| typical | 1.592, 1.690, 1.920          | 0.256, 0.266, 0.281   | run 037, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.110, 1.194, 1.446          | 0.183, 0.192, 0.202   | run 034, timing model     |
+| fast    | 1.110, 1.194, 1.393          | 0.183, 0.192, 0.202   | run 037, timing model     |
 +---------+------------------------------+-----------------------+---------------------------+
-| slow    | 2.716, 2.862, 3.318          | 0.551, 0.565, 0.586   | run 034, make clock-skew  |
+| slow    | 2.716, 2.862, 3.166          | 0.551, 0.565, 0.586   | run 037, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
-| fast    | 1.272, 1.368, 1.657          | 0.251, 0.261, 0.273   | run 034, make clock-skew  |
+| fast    | 1.273, 1.368, 1.600          | 0.251, 0.261, 0.273   | run 037, make clock-skew  |
 +---------+------------------------------+-----------------------+---------------------------+
 
 The timing model rows are printed by the session that writes each model
 (``timing_CORNER.log`` in the hand-off's work folder), from the same
-parasitics that the model reads, on run 034's revision A database. Like the
+parasitics that the model reads, on run 037's revision A database. Like the
 models, they leave out the driving cell of the clock port, which ``make
 clock-skew`` counts, and which adds 0.279 ns to the mean at the slow
 corner (2.862 against 2.583 ns). ``make clock-skew`` measures the slow and
-fast corners only. The spread of the ``clk`` registers (0.602 ns at the
-slow corner in run 034) is above the plan's 0.5 ns, an open item; the
-ECO's register moves brought it to 0.450 ns on the same routed database
-(run 035, mean 2.862 ns, latest register 3.166 ns), so these figures
-change with the next full run. The two clocks are asynchronous to each other,
+fast corners only. The spread of the ``clk`` registers is 0.450 ns at the
+slow corner in run 037, within the plan's 0.5 ns, and 0.327 ns at the fast
+corner. Revision B keeps revision A's clock tree. The two clocks are asynchronous to each other,
 and every crossing between them is inside the block.
 
 Both resets are asynchronous at their pins and are asserted and released
@@ -251,7 +249,7 @@ together.
 The drops of the two levels add, so the limit of 3% a rail is shared
 between the chip and the block. The block's own static drop from the
 TopMetal2 crossings to its cells is 0.198% (2.37 mV on VDD, 1.73 mV on
-VSS) in run 027, with the workload's power of 105.3 mW. That takes 6.6%
+VSS) in run 037, as in run 027, with the workload's power of 105.3 mW. That takes 6.6%
 of the 3% budget and leaves 2.80% to the chip, from its supply pads to
 the TopMetal2 straps over the block.
 
@@ -265,7 +263,7 @@ then run at 25 MHz. Each chain runs from ``scan_in[i]`` to
 through a port buffer.
 
 +-------+---------+--------------------+
-| Chain | Clock   | Flops, run 027     |
+| Chain | Clock   | Flops, run 037     |
 +=======+=========+====================+
 | 0 to 7| clk     | 1,104 to 1,105 each|
 +-------+---------+--------------------+
@@ -274,8 +272,8 @@ through a port buffer.
 | All   |         | 8,900              |
 +-------+---------+--------------------+
 
-The lengths are from the floorplan check on run 027's final database, and
-``make scan-shift`` passes on its netlist.
+The lengths are from the floorplan check on run 037's final database, and
+``make scan-shift`` and its fault case pass on its netlist.
 The chain order is fixed by placement and changes with every run, so the
 pattern generator must read it from the final netlist.
 

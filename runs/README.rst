@@ -103,6 +103,8 @@ with spares, followed by the utilization over the core less the keep-out.
 |     |           | B gatesim | measured | measured  | measured  |            |         |                  |
 |     |           | fault     |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 037 | e7e0ea2   | sign-off  | +0.332   | 0         | +0.030    | 0          | 0       | 1.270 mm2, 53.5% |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -198,6 +200,9 @@ Records
   of their tree; on run 032's routed database the ECO's register spread falls from 0.615 to 0.448 ns.
 * :doc:`036_revb_gatesim_fault`: revision B's runs ties and sticky fail on revision A's synthesis and final
   netlist of run 032 from every start, and the check fails on revision B's netlists.
+* :doc:`037_make_signoff`: make signoff of e7e0ea2, the release run: with the ECO's register moves make
+  clock-skew passes (0.450 ns), both sign-offs are open on TopMetal2 density alone, and the tie-break takes
+  45 gates against 30.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 021 after detailed placement, with the macros in blue, the search engine
@@ -205,4 +210,4 @@ in orange, the residual unit in green, the record store in purple, statistics an
 in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
 records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates
 take the colour of the named cells on their nets. It is made by make place-image. ivtc_routed.png shows run
-027 after its ECO and the flow's fill, as the flow's final report draws it (make route-image).
+037 after its ECO and the flow's fill, as the flow's final report draws it (make route-image).

@@ -10,7 +10,7 @@ with a 108 MHz core clock, a 50 MHz register clock and twelve kit SRAMs.
 
 ![Floorplan of run 021 after placement: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
 
-The picture shows run 021 after detailed placement (`make place-image`); the routed layout of run 027 (after its ECO) is
+The picture shows run 021 after detailed placement (`make place-image`); the routed layout of run 037 (after its ECO) is
 [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
@@ -18,47 +18,47 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A is routed to GDS and **not signed off**; revision B is **not signed off** either. The RTL is frozen
-at commit 2f60385. The latest full sign-off is run 034: `make signoff` on a clean clone of 3fff8d4
-in 285 min ([runs/034_make_signoff.rst](runs/034_make_signoff.rst)). Its revision A repeats run 032 (d596396) figure for
-figure, since the commits between them change nothing up to revision A's GDS. Its sign-off of revision A ends
-SIGNOFF OPEN: 27 classes pass, and drc stays open on TopMetal2 density alone under a 'tool:' row, because the
-command runs the kit's density rules on every layer of the block while TopMetal2 belongs to the chip; `make
-check-floorplan-final` stands in (no TopMetal2 shape in the block). The project's clock-skew check fails on
-the register spread (0.602 ns against the plan's 0.5 ns). Its sign-off of revision B, the first
-with the ECO that builds cadence_break as the patched RTL does, also ends SIGNOFF OPEN with 28 classes passed,
-equiv and rtl proving every register, and drc open on the same TopMetal2 'tool:' row. Revision B keeps
-revision A's clock tree and so its register spread, and it fails the project's gate count of the tie-break
-(45 against the limit of 30), which the sign-off command does not judge.
+**Release 1.0 is commit e7e0ea2**, the commit that run 037 was made on: `make signoff` on a clean clone of
+e7e0ea2 in 262 min ([runs/037_make_signoff.rst](runs/037_make_signoff.rst), verdict lines in
+[runs/037_signoff.txt](runs/037_signoff.txt)). Every figure below is that run's, and `runs/signoff.csv` was
+recorded by it. The commits after e7e0ea2 change only records, documents, pending rows and a report script
+(`scripts/idle_clock_buffers.tcl`) that no step of `make signoff` runs. The release ships both
+revisions with their open items: **neither revision is signed off** (neither ends SIGNOFF PASS).
 
-From commit 1d04a03 the routed-database ECO also moves the registers of clock leaves that no tap brings
-nearer. Run 035 took run 032's routed database (equal to run 034's) through that ECO, the final report, GDS
-and fill in a scratch folder, and then `make clock-skew` and `signoff run signoff/ivtc.toml` on the result:
-the register spread is 0.450 ns and `make clock-skew` passes, and its sign-off of revision A ends SIGNOFF OPEN with 28 classes passed (its figures within the record of runs/signoff.csv) and drc open on TopMetal2 density alone. No `make signoff` has run from
-that commit yet, so its figures stand in the last column as a trial. The figures below are the sign-off
-command's unless the row names a project check.
+Revision A is routed to GDS with the RTL frozen at commit 2f60385. Its sign-off ends SIGNOFF OPEN: 27
+classes pass, and drc stays open on TopMetal2 density alone under a 'tool:' row, because the command runs
+the kit's density rules on every layer of the block while TopMetal2 belongs to the chip (requirements,
+section 6); `make check-floorplan-final` stands in (no TopMetal2 shape in the block). Every project check
+and its fault case passes, the clock spread of `make clock-skew` (0.450 ns) included.
 
-| Target | Specification | Run 034 (`make signoff` of 3fff8d4) | Run 035 (ECO of 1d04a03 on run 032's routed database) |
-|---|---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.328 ns, TNS 0 | setup WNS +0.332 ns, TNS 0 |
-| Hold, all corners and modes | no violation | worst +0.029 ns (fast corner) | worst +0.030 ns (fast corner) |
-| Shift mode | both clocks at 25 MHz | setup +3.283 ns, hold +0.029 ns | setup +3.283 ns, hold +0.030 ns |
-| Throughput | at most 352 cycles a block | 328 cycles a block | 328 cycles a block |
-| Size | about 31,000 placed cells | 110,237 cells in the netlist, 51,152 logic cells without buffers and ties, 78,272 placed cells | 110,237 cells in the netlist, 51,152 logic cells, 78,261 placed cells |
-| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.8 x 2,135.7 um, 6,366,095 um2 | the same outline |
-| Utilization | 53%, spares included | 53.5% of the core less the keep-out (`make check-floorplan-final`), 52.8% of the whole core | 52.8% of the whole core |
-| Spares | 2 to 3%, at most 150 um from any logic | 2.70% in 208 groups, farthest logic 118.4 um (`make check-floorplan-final`) | not measured (the ECO moves no spare) |
-| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 49.3 ps; port skew 0.192 ns against 0.5 ns; `make clock-skew`: spread 0.602 ns (fail), mean 2.862 ns, memory clocks within +0.212 ns; fast corner passes | slew 49.3 ps; port skew 0.192 ns; `make clock-skew`: spread 0.450 ns (passes), mean 2.862 ns, memory clocks within +0.215 ns; fast corner passes |
-| Static IR drop | at most 3% a rail | 0.198% VDD, 0.145% VSS | 0.198% VDD, 0.145% VSS |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 0 pins over at every corner; worst slew 0.523 ns against 0.595 ns (SRAM A_DIN) | 0 pins over at every corner; worst slew 0.523 ns against 0.595 ns |
-| DRC | the kit's rules, density included | TopMetal2 density 0% against 25% (TM2.c, 'tool:' pending row); every other rule passes | as run 034: TM2.c alone |
-| Routing, antennas, LVS | clean | 0 violations, 0 opens, 0 shorts, 0 antenna nets, LVS passes | 0 violations, 0 opens, 0 shorts, 0 antenna nets, LVS passes |
-| TopMetal2 | left to the chip | none (`make check-floorplan-final` passes) | not measured |
-| Scan | 9 chains, shift through every chain | `make scan-shift` and its fault case pass | not run |
-| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.57% lines, 98.71% branches; 30 of 30 mutants, 19 of 20 in control | 99.57% lines, 98.71% branches; 30 of 30 mutants, 19 of 20 in control |
-| Power | reported | 105.29 mW (workload, typical) | 105.30 mW (workload, typical) |
-| Revision B changes | at most 30 gates each, metal only | tie-break 45 (fails), sticky bit 12 (`make revb-eco`) | not run |
-| Revision B sign-off | same limits, proved against the changed RTL | SIGNOFF OPEN, drc alone (TM2.c): setup +0.275 ns, hold +0.029 ns; equiv 8,503 of 8,503 and rtl 8,519 of 8,519 registers proved; frozen and instance goals pass; vector stage 4.998 ns in revision A and 4.105 ns in B (`make revb-timing`); 105.23 mW | not run |
+Revision B, the metal-only ECO on revision A's final database, ends SIGNOFF OPEN with 28 classes passed and
+drc open on the same TopMetal2 'tool:' row; equiv and rtl prove every register, and the frozen class and the
+instance goals pass. It fails the project's gate count of the tie-break (45 gates against the limit of 30,
+`make revb-eco`), which the sign-off command does not judge; the sticky bit takes 12 gates. The figures are
+the sign-off command's unless the row names a project check.
+
+| Target | Specification | Run 037 (`make signoff` of e7e0ea2) |
+|---|---|---|
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.332 ns, TNS 0 |
+| Hold, all corners and modes | no violation | worst +0.030 ns (fast corner) |
+| Shift mode | both clocks at 25 MHz | setup +3.283 ns, hold +0.030 ns |
+| Throughput | at most 352 cycles a block | 328 cycles a block |
+| Size | about 31,000 placed cells | 110,237 cells in the netlist, 51,152 logic cells without buffers and ties, 78,261 placed cells |
+| Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.8 x 2,135.7 um, 6,366,095 um2 |
+| Utilization | 53%, spares included | 53.5% of the core less the keep-out (`make check-floorplan-final`), 52.8% of the whole core |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.70% in 208 groups, farthest logic 118.4 um (`make check-floorplan-final`) |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 49.3 ps; port skew 0.192 ns against 0.5 ns; `make clock-skew`: spread 0.450 ns, mean 2.862 ns, memory clocks within +0.215 ns (passes); fast corner spread 0.327 ns (passes) |
+| Static IR drop | at most 3% a rail | 0.198% VDD, 0.145% VSS |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 0 pins over at every corner; worst slew 0.523 ns against 0.595 ns (SRAM A_DIN) |
+| DRC | the kit's rules, density included | TopMetal2 density 0% against 25% (TM2.c, 'tool:' pending row); every other rule passes |
+| Routing, antennas, LVS | clean | 0 violations, 0 opens, 0 shorts, 0 antenna nets, LVS passes |
+| TopMetal2 | left to the chip | none (`make check-floorplan-final` passes) |
+| Scan | 9 chains, shift through every chain | 8 chains of 1,104 to 1,105 flops and one of 67; `make scan-shift` and its fault case pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.57% lines, 98.71% branches; 30 of 30 mutants, 19 of 20 in control |
+| Power | reported | 105.30 mW (workload, typical) |
+| Revision B changes | at most 30 gates each, metal only | tie-break 45 (fails), sticky bit 12 (`make revb-eco`); no cell added, removed, moved or resized |
+| Revision B sign-off | same limits, proved against the changed RTL | SIGNOFF OPEN, drc alone (TM2.c): setup +0.283 ns, hold +0.030 ns; equiv 8,503 of 8,503 and rtl 8,519 of 8,519 registers proved; frozen and instance goals pass; vector stage 4.998 ns in revision A and 4.105 ns in B (`make revb-timing`); 105.24 mW |
+| Revision B checks | bench, XOR, instance list, hand-off | revb-bench, revb-gatesim-fault, revb-xor, revb-instances, handoff and their fault cases pass |
 
 ## Test command
 
@@ -73,7 +73,7 @@ on the placed database and on a deliberately damaged copy, where it must fail, a
 last line is `ci: N passed, M failed`. It took 51 minutes on a clean clone of commit 5d41ded, with an empty
 HOME, beside a flow run and a sign-off run (10 passed, 0 failed). The later commits change documents, records,
 pending rows, the routed picture, the routed-database ECO script, revision B's scripts and configuration and
-the recipe of `make signoff`, none of which `make ci` runs.
+the recipe of `make signoff` and a report script, none of which `make ci` runs.
 
 ## Sign-off
 
@@ -106,8 +106,8 @@ ns on the ECO's scaled extraction (runs 030 and 031,
 [runs/030_eco_clock_spread.rst](runs/030_eco_clock_spread.rst)), and run 032 was its first full run. The
 registers of a leaf that no tap brings nearer then move one by one to the nearest register net of the same
 tree within 200 um that arrives early enough; on run 032's routed database that took the ECO's spread from
-0.615 to 0.448 ns (run 035, [runs/035_eco_sink_moves.rst](runs/035_eco_sink_moves.rst)), and no full run
-has used it yet. The resizer counts
+0.615 to 0.448 ns (run 035, [runs/035_eco_sink_moves.rst](runs/035_eco_sink_moves.rst)), and run 037 is its first full run
+(spread 0.450 ns). The resizer counts
 antenna diodes as fanout, and sign-off does not: a net that its diodes take over the limit of 8 moves its
 loads with the most setup slack behind buffers of its own (flow/diode_fanout.tcl), at global route
 (flow/global_route_post.tcl, from 83e3778, first used in run 027) and again in each ECO round, so that
@@ -127,10 +127,11 @@ fits the capacitance per micron of each layer to an extraction of a routed datab
 flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform gives 0.086), which run 023 is
 the first full run to use ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
-What still fails stands in `signoff/pending`, one row each with its figure and cause. The two TopMetal2
+What still fails stands in `signoff/pending`, one row each with its figure and cause: the two TopMetal2
+density rows and the tie-break's gate count (revb_tie_break). The two TopMetal2
 density rows start with 'tool:': the sign-off command runs the kit's density rules on every layer of the
 block and offers no way to leave TopMetal2 to the chip, so `make check-floorplan-final` stands in for them
-(no TopMetal2 shape, fill included, with its fault case). `runs/signoff.csv` holds run 034's figures of
+(no TopMetal2 shape, fill included, with its fault case). `runs/signoff.csv` holds run 037's figures of
 both revisions, written by the sign-off runs of its `make signoff`.
 
 ## Revision B
@@ -171,41 +172,34 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 Closed: the specification, interface and review table, the reference model and the self-checking bench (ten
 runs for revision A, twelve for revision B), the RTL frozen at 2f60385, the constraints by mode, the flow
 from synthesis to GDS with the routed-database ECO, the fill stage, `make signoff` with both revisions and the
-hand-off, the revision B patches, bench runs, ECO script and comparisons, and the hand-off views and their
-check.
+hand-off, the revision B patches, bench runs, ECO script and comparisons, the hand-off views and their
+check, and the clock tree's spread, insertion and memory clock balance (`make clock-skew` passes in run 037).
+Release 1.0 is marked at e7e0ea2 with the open items below.
 
 Open:
 
-- Revision A is not signed off. Run 034's sign-off (as run 032's) is open on TopMetal2 density alone (a 'tool:' pending row): the block
-  holds no TopMetal2, which belongs to the chip (requirements, section 6), so the rule is the chip's to meet
-  with its straps and fill over the block (doc/integration.rst).
-- Clock tree (`make clock-skew`, run 034 as run 032): the register spread is 0.602 ns against the plan's 0.5
-  ns, after the ECO's leaf balance (0.737 ns in run 028), because six registers of two line clock leaves stand
-  0.15 ns behind all others. From 1d04a03 the ECO moves the registers of such leaves to earlier leaves of
-  their tree; on run 032's routed database `make clock-skew` then passes at 0.450 ns, memory clocks within
-  +0.215 ns (run 035), but no `make signoff` has run from that commit yet, so the `clock_skew` pending row
-  stays.
-- Ten clock buffers drive nothing in run 028 (nine delay buffers and one leaf buffer; fifteen in run 027): the
-  tree builder made them for the memory clock pins that flow/cts.tcl then moves to register leaves, and the
-  ECO now hangs write clock gates on some of their nets.
-- Correlation: global route read +0.094 ns and the routed database -0.336 ns in run 027, and the same on run
-  032's databases, which run 034 repeats (`make stage-timing`, run 035 record), a gap of 0.43 ns
-  against the aim of 0.3 ns (run 023: 0.335 ns). The ECO's estimate and its extraction agreed within 0.018 ns.
+- Revision A is not signed off. Run 037's sign-off is open on TopMetal2 density alone (a 'tool:' pending
+  row, retried with signoff 1.6d in runs 034 and 037): the block holds no TopMetal2, which belongs to the chip
+  (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
+  (doc/integration.rst). The locked limits set the kit's density rules to run (`density = true`), which for
+  TopMetal2 a block cannot meet without breaking that section.
+- Revision B is not signed off: its sign-off is open on the same TopMetal2 row, and the tie-break maps to 45
+  gates against the limit of 30 (`signoff/pending` row revb_tie_break, with the three mappings tried and why
+  none comes under 33). The sticky bit takes 12 gates.
+- Seven clock buffers drive nothing in run 037's final database (`scripts/idle_clock_buffers.tcl`; ten in
+  run 028, fifteen in run 027): one delay buffer left by the memory clock pins that flow/cts.tcl moves to
+  register leaves, and six tree buffers (leaves 84, 291 and 310 and three above them) whose loads the ECO's
+  moves of tree buffers and registers took to earlier nets. They load the tree and draw clock power for nothing; the ECO
+  does not remove them.
+- Correlation: global route read +0.094 ns and the routed database before the ECO -0.336 ns in run 027, and
+  the same on run 032's databases (`make stage-timing`, run 035 record), which run 037 repeats up to the ECO
+  (the same routed database), a gap of 0.43 ns against the aim of 0.3 ns (run 023: 0.335 ns). The ECO's
+  estimate and its extraction agreed within 0.018 ns.
 - The window fetch staging registers are the worst routed paths of every run: their select bit reaches 668
   loads through 13 buffers in series. Balanced trees in their place (flow/fanout_trees.tcl) did not pay at
   placement (run 026) and are not in the flow.
-- Revision B: the tie-break maps to 45 gates against the limit of 30 (`signoff/pending` row revb_tie_break,
-  with the three mappings tried). The sticky bit takes 12 gates. Run 034 is the first full run with the ECO
-  that builds cadence_break as the patched RTL does: its revision B sign-off is open on TopMetal2 density
-  alone, and its bench, bench fault case, timing, instance list and XOR steps pass.
-- Hand-off: `make handoff` and its fault case pass in the `make signoff` of runs 027, 028, 032 and 034 for
-  both revisions, and doc/integration.rst gives run 027's insertion delays, drop and chains; the views carry the
-  open items above.
 - The scan shift check runs without delays and with one clock phase (`reg_clk` half a period after `clk`),
   shifts only (no capture cycle), passes only buffers and delay cells between flops, and needs
   3_3_place_gp.odb beside the final netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
-- Release 1.0 is not marked. Run 034's commit lacks the register moves of the ECO and the step
-  `make revb-gatesim-fault`, so the next `make signoff`, of the commit that holds both, is the candidate for
-  the release run.
