@@ -70,10 +70,8 @@ through global and detailed placement with a check of its logs (`scripts/check_f
 `signoff run --early` on the placed database, the floorplan and scan check (`scripts/check_floorplan.tcl`)
 on the placed database and on a deliberately damaged copy, where it must fail, and the four-state check
 (`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
-last line is `ci: N passed, M failed`. It took 51 minutes on a clean clone of commit 5d41ded, with an empty
-HOME, beside a flow run and a sign-off run (10 passed, 0 failed). The later commits change documents, records,
-pending rows, the routed picture, the routed-database ECO script, revision B's scripts and configuration and
-the recipe of `make signoff` and a report script, none of which `make ci` runs.
+last line is `ci: N passed, M failed`. It took 22 minutes through `.ci/run` on a clean clone of commit
+ee2a857 with an empty HOME, on an otherwise idle machine (10 passed, 0 failed).
 
 ## Sign-off
 
