@@ -45,8 +45,8 @@ block a verdict. The statistics unit bins the residual ratio and the
 motion into the field's histograms. The record store writes the block's
 record into the current-field record memory and streams it to the
 deinterlacer on ``rec_*`` (east). At the end of the field the cadence
-unit classifies the field from the verdict counts, updates its phase and
-lock, and sends one decision word on ``dec_*`` (east). Host software
+unit classifies the field from the verdict counts and the blocks' verdict
+histories, updates its phase and lock, and sends one decision word on ``dec_*`` (east). Host software
 reaches the registers through the request/acknowledge port ``reg_*``
 (south) on ``reg_clk``.
 
@@ -375,9 +375,14 @@ where P is field n-1. For a top field (p = 0) this averages field n-1's
 lines y-1 and y, which lie just above and below frame line 2y. For a
 bottom field it averages lines y and y+1.
 
-With the block's vector (vx, vy), half the vector is
-``hx = vx >>> 1`` and ``hy = vy >>> 1`` (arithmetic shift, rounding down).
-The two residuals are
+With the block's vector (vx, vy), half the vector (hx, hy) is rounded
+half away from zero, ``hx = (vx + 1) >>> 1`` for vx > 0 and
+``hx = vx >>> 1`` otherwise, and hy alike. A vector of +3 or -3 gives +2 or
+-2, and +1 or -1 gives +1 or -1. Both signs must round alike, because a
+picture and its mirror image must be classed alike. On film the first field
+of a new frame is a whole vector v away from field n-1, so R1 sees a
+displacement of ``|v - hx|``, which is at most ``|v| / 2`` only with this
+rounding. The two residuals are
 
 ``R0 = sum over j, i of |N(y(j), x0 + i) - I(y(j), x0 + i)|``
 
@@ -420,8 +425,9 @@ progress.
   are not flat.
 * Motion histogram: bin ``min(15, (|vx| + |vy|) >> 1)`` counts every block.
 
-It also counts the blocks with verdict 1 (n_same) and verdict 2 (n_new).
-Counts are 12 bits. At the end of each complete field the histograms and
+It also counts the blocks with verdict 1 (n_same) and verdict 2 (n_new),
+and the blocks whose history marks them as video (n_video, see Field
+class). Counts are 12 bits. At the end of each complete field the histograms and
 counts swap into the host's copy, together with the field's count, and
 the working copy clears. A read of the histograms that spans a swap can
 be detected by reading HIST_FIELD before and after. An abandoned field
@@ -433,17 +439,27 @@ Cadence decision
 Field class
 -----------
 
-At the end of a complete field the cadence unit classifies it from
-n_same and n_new:
+At the end of a complete field the cadence unit classifies it from the
+verdict counts and the blocks' verdict histories. Film never gives a block
+a new instant in two fields running, so a block whose verdict is 2 in this
+field and in each of the two fields before it (record bits 27:22 are
+``10 10 10``) is taken as video keyed over the picture, such as a crawl or
+a caption, and does not count as new. The statistics unit counts these
+blocks as n_video, and with ``n_film = n_new - n_video`` the field is
 
-* U (undecided) when ``n_same + n_new`` is below CLASS_MIN,
-* S (same frame as field n-1) when ``n_same > 3 x n_new``,
-* N (new frame) when ``n_new > 3 x n_same``,
+* U (undecided) when ``n_same + n_film`` is below CLASS_MIN,
+* S (same frame as field n-1) when ``n_same > 3 x n_film``,
+* N (new frame) when ``n_film > 3 x n_same``,
 * U otherwise.
 
 Film at 3:2 gives the repeating class pattern N, S, N, S, S (frames of
-two and three fields), film at 2:2 gives N, S, and video gives N in every
-field.
+two and three fields) and film at 2:2 gives N, S. Video gives N until its
+blocks have three new instants in their histories and mostly U after
+that. A "no data" verdict never makes a block video, so after a core reset,
+an abandoned field or a size change n_video stays 0 until the records hold
+three verdicts of complete fields. Film with video keyed over more than a quarter of
+its moving blocks would be U in every field that repeats a frame, and so
+never lock, if the video blocks counted.
 
 Phase and lock
 --------------
