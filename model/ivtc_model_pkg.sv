@@ -116,6 +116,7 @@ package ivtc_model_pkg;
     int motion_hist[16];
     int n_same;
     int n_new;
+    int n_video;
     int host_ratio[16];
     int host_motion[16];
     int host_same;
@@ -193,6 +194,7 @@ package ivtc_model_pkg;
       foreach (motion_hist[k]) motion_hist[k] = 0;
       n_same = 0;
       n_new = 0;
+      n_video = 0;
     endfunction
 
     // Register writes and reads
@@ -363,8 +365,9 @@ package ivtc_model_pkg;
       vector_y = center_y + row_offset[best_row];
 
       // Residuals against the interpolated field n-1
-      half_x = vector_x >>> 1;
-      half_y = vector_y >>> 1;
+      // Half vector, rounded half away from zero
+      half_x = (vector_x > 0) ? (vector_x + 1) >>> 1 : vector_x >>> 1;
+      half_y = (vector_y > 0) ? (vector_y + 1) >>> 1 : vector_y >>> 1;
       // Accumulate through temporaries: Verilator 5.046 drops one of two
       // accumulations of inlined function results in one loop body.
       r0 = 0;
@@ -408,6 +411,9 @@ package ivtc_model_pkg;
       record[23:22] = verdict[1:0];
       record[31:24] = colo_record[29:22];
       records[b] = record;
+
+      // New instant in each of the last three fields: video over the picture
+      if (record[27:22] == 6'b10_10_10) n_video++;
 
       detail[b].center_x = center_x;
       detail[b].center_y = center_y;
@@ -474,14 +480,17 @@ package ivtc_model_pkg;
     endfunction
 
     function void update_cadence();
+      int n_film;
       bit now32;
       bit now22;
       int q32;
       int q22;
 
-      if (n_same + n_new < class_min) field_class = CLASS_U;
-      else if (n_same > 3 * n_new) field_class = CLASS_S;
-      else if (n_new > 3 * n_same) field_class = CLASS_N;
+      // Class from the film blocks, without those marked as video
+      n_film = n_new - n_video;
+      if (n_same + n_film < class_min) field_class = CLASS_U;
+      else if (n_same > 3 * n_film) field_class = CLASS_S;
+      else if (n_film > 3 * n_same) field_class = CLASS_N;
       else field_class = CLASS_U;
 
       for (int i = 4; i > 0; i--) history[i] = history[i - 1];

@@ -1,5 +1,6 @@
 // Cadence detector. After the statistics swap we classify the field from the
-// verdict counts, match the five-field class history against every phase of
+// verdict counts, leaving out the blocks whose history marks them as video,
+// match the five-field class history against every phase of
 // the 3:2 and 2:2 patterns, and then update the run counts, lock and phase
 // in the cycle the decision word is loaded, so STATUS and the word agree.
 module cadence_detector (
@@ -10,6 +11,7 @@ module cadence_detector (
     input  logic        swap_done,
     input  logic [11:0] last_same,
     input  logic [11:0] last_new,
+    input  logic [11:0] last_video,
     input  logic [11:0] field_class_min,
     input  logic [3:0]  field_lock_fields,
     input  logic        field_parity,
@@ -64,21 +66,23 @@ module cadence_detector (
     logic       break_pending;
 
     // Field class
+    logic [11:0] film_new;
     logic [12:0] count_sum;
     logic [13:0] same_triple;
     logic [13:0] new_triple;
     logic [1:0]  class_now;
 
-    assign count_sum = {1'b0, last_same} + {1'b0, last_new};
+    assign film_new = last_new - last_video;
+    assign count_sum = {1'b0, last_same} + {1'b0, film_new};
     assign same_triple = {1'b0, last_same, 1'b0} + {2'b00, last_same};
-    assign new_triple = {1'b0, last_new, 1'b0} + {2'b00, last_new};
+    assign new_triple = {1'b0, film_new, 1'b0} + {2'b00, film_new};
 
     always_comb begin
         if (count_sum < {1'b0, field_class_min}) begin
             class_now = CLASS_UNDECIDED;
         end else if ({2'b00, last_same} > new_triple) begin
             class_now = CLASS_SAME;
-        end else if ({2'b00, last_new} > same_triple) begin
+        end else if ({2'b00, film_new} > same_triple) begin
             class_now = CLASS_NEW;
         end else begin
             class_now = CLASS_UNDECIDED;

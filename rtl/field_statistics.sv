@@ -16,6 +16,7 @@ module field_statistics (
     input  logic        stat_flat,
     input  logic [6:0]  stat_vx,
     input  logic [3:0]  stat_vy,
+    input  logic        stat_video,
     input  logic        field_end,
 
     input  logic [4:0]  hist_addr,
@@ -23,6 +24,7 @@ module field_statistics (
     output logic [11:0] hist_data,
     output logic [11:0] last_same,
     output logic [11:0] last_new,
+    output logic [11:0] last_video,
     output logic [15:0] hist_field,
     output logic        hist_valid,
     output logic        swap_done
@@ -33,6 +35,7 @@ module field_statistics (
     logic [11:0] motion [16];
     logic [11:0] same_count;
     logic [11:0] new_count;
+    logic [11:0] video_count;
 
     // Host copy
     logic [11:0] host_ratio [16];
@@ -99,6 +102,7 @@ module field_statistics (
             end
             same_count <= '0;
             new_count <= '0;
+            video_count <= '0;
         end else if (field_start) begin
             for (int bin = 0; bin < 16; bin++) begin
                 ratio[bin] <= '0;
@@ -106,16 +110,22 @@ module field_statistics (
             end
             same_count <= '0;
             new_count <= '0;
-        end else if (update_valid && !field_abort) begin
-            motion[update_motion] <= motion[update_motion] + 12'd1;
-            if (update_ratio) begin
-                ratio[update_bin] <= ratio[update_bin] + 12'd1;
+            video_count <= '0;
+        end else if (!field_abort) begin
+            if (update_valid) begin
+                motion[update_motion] <= motion[update_motion] + 12'd1;
+                if (update_ratio) begin
+                    ratio[update_bin] <= ratio[update_bin] + 12'd1;
+                end
+                if (update_same) begin
+                    same_count <= same_count + 12'd1;
+                end
+                if (update_new) begin
+                    new_count <= new_count + 12'd1;
+                end
             end
-            if (update_same) begin
-                same_count <= same_count + 12'd1;
-            end
-            if (update_new) begin
-                new_count <= new_count + 12'd1;
+            if (stat_video) begin
+                video_count <= video_count + 12'd1;
             end
         end
     end
@@ -129,6 +139,7 @@ module field_statistics (
             end
             last_same <= '0;
             last_new <= '0;
+            last_video <= '0;
             hist_field <= '0;
             hist_valid <= 1'b0;
             swap_pending <= 1'b0;
@@ -150,6 +161,7 @@ module field_statistics (
                 end
                 last_same <= same_count;
                 last_new <= new_count;
+                last_video <= video_count;
                 hist_field <= field_count;
                 hist_valid <= 1'b1;
             end

@@ -441,6 +441,7 @@ module ivtc #(
 
   // Record store
   logic field_end;
+  logic video_block;
 
   record_store u_record_store (
     .clk            (clk),
@@ -467,6 +468,7 @@ module ivtc #(
     .rec_tready     (rec_tready),
     .rec_tuser      (rec_tuser),
     .rec_tlast      (rec_tlast),
+    .video_block    (video_block),
     .field_end      (field_end)
   );
 
@@ -476,6 +478,7 @@ module ivtc #(
   logic [11:0] hist_data;
   logic [11:0] last_same;
   logic [11:0] last_new;
+  logic [11:0] last_video;
   logic [15:0] hist_field;
   logic        hist_valid;
   logic        swap_done;
@@ -492,12 +495,14 @@ module ivtc #(
     .stat_flat    (res_flat),
     .stat_vx      (res_vx),
     .stat_vy      (res_vy),
+    .stat_video   (video_block),
     .field_end    (field_end),
     .hist_addr    (hist_addr),
     .hist_load    (hist_load),
     .hist_data    (hist_data),
     .last_same    (last_same),
     .last_new     (last_new),
+    .last_video   (last_video),
     .hist_field   (hist_field),
     .hist_valid   (hist_valid),
     .swap_done    (swap_done)
@@ -519,6 +524,7 @@ module ivtc #(
     .swap_done         (swap_done),
     .last_same         (last_same),
     .last_new          (last_new),
+    .last_video        (last_video),
     .field_class_min   (field_class_min),
     .field_lock_fields (field_lock_fields),
     .field_parity      (field_parity),

@@ -37,6 +37,7 @@ module record_store (
     output logic        rec_tuser,
     output logic        rec_tlast,
 
+    output logic        video_block,
     output logic        field_end
 );
 
@@ -200,9 +201,12 @@ module record_store (
             sad_eighth <= '0;
             verdict <= '0;
             history <= '0;
+            video_block <= 1'b0;
         end else if (field_abort) begin
             state <= TAKE;
+            video_block <= 1'b0;
         end else begin
+            video_block <= 1'b0;
             if (field_start) begin
                 block_count <= '0;
             end
@@ -232,6 +236,7 @@ module record_store (
                 WAIT: begin
                     if (return_valid && !return_colocated) begin
                         history <= history_valid ? returned[18:11] : 8'd0;
+                        video_block <= history_valid && (verdict == 2'd2) && (returned[14:11] == 4'b1010);
                         state <= WRITE;
                     end
                 end

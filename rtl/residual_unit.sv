@@ -121,8 +121,10 @@ module residual_unit (
     logic [4:0]         last_group;
     logic signed [10:0] last_column;
 
-    assign half_x = $signed(vector_x) >>> 1;
-    assign half_y = $signed(vector_y) >>> 1;
+    // Half vector, rounded half away from zero. Rounding down would make a
+    // pan to the left class differently from its mirror image.
+    assign half_x = vector_x[6] ? $signed(vector_x) >>> 1 : $signed(vector_x + 7'd1) >>> 1;
+    assign half_y = vector_y[3] ? $signed(vector_y) >>> 1 : $signed(vector_y + 4'd1) >>> 1;
     assign row_line = {row, 2'b00};
     assign row_need = row_line + 9'd7;
     assign lines_ready = (prev_lines_done >= row_need) || (prev_lines_done >= field_lines);
