@@ -209,8 +209,21 @@ and every crossing between them is inside the block.
 Both resets are asynchronous at their pins and are asserted and released
 inside the block through its own two-flop synchronizers. Their paths to
 the synchronizers are bounded at 9.0 ns (one core period), and no hold
-check applies, so the chip can drive them from any source that is free of
-glitches.
+check applies. The synchronizers sample the pins as data, so a shorter
+pulse can be missed. With both clocks running, each reset alone must stay
+asserted for at least two periods of its own clock (18.5 ns for ``rst_n``,
+40 ns for ``reg_rst_n``).
+
+Both resets together must stay asserted for at least 8 ``reg_clk`` periods
+(160 ns). The bridge clears a request in flight only once the core's
+in-reset flag has reached it, and the core's request synchronizer has no
+reset, so the cleared request must pass it before the core reset ends, or
+the core performs the request that it still sees. At the rated clocks,
+with one cycle of uncertainty at each synchronizer, the core reset takes
+up to 27.8 ns to reach the core, the in-reset flag up to 60 ns to reach the
+bridge, the bridge clears at the next ``reg_clk`` edge (20 ns), and the
+cleared request takes 18.5 ns to pass the core's synchronizer, about 126 ns
+in all.
 
 Supply and IR drop
 ==================

@@ -183,6 +183,12 @@ reset has drained, ``reg_ack`` is low and ``reg_req`` is ignored. While
 ``rst_n`` alone is asserted the bridge takes a request, and the core
 performs it after the core reset ends.
 
+With both clocks running, each reset alone must stay asserted for at least
+two periods of its own clock, and both resets together for at least 8
+``reg_clk`` periods (160 ns). A shorter pulse can be missed by the reset
+synchronizers, or, for both together, end before the bridge's cleared
+request has reached the core.
+
 Registers
 =========
 
@@ -225,7 +231,8 @@ the core domain and returns to its reset value at a core reset.
 
 Values written outside a field's legal range are clamped when the field
 starts: LINES to 8 to 270, COLUMNS to 2 to 30, LOCK_FIELDS to 1 to 15.
-A register reads back as written.
+The fields of a register read back as written, unclamped, and other bits
+read 0.
 
 STATUS
 ------
@@ -296,8 +303,8 @@ Requests that meet
 | Framing errors on two streams in one   | One abandon, both error bits set                |
 | cycle                                  |                                                 |
 +----------------------------------------+-------------------------------------------------+
-| Framing error and field end in one     | The error wins and the field is abandoned       |
-| cycle                                  |                                                 |
+| Framing error and field end in one     | The error wins and the field is abandoned. A    |
+| cycle                                  | missing ``tuser`` never abandons a field        |
 +----------------------------------------+-------------------------------------------------+
 | Core reset during a stream transfer    | ``tready`` falls with the synchronized reset,   |
 |                                        | so no beat transfers while it lasts. The field  |

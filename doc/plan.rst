@@ -139,7 +139,9 @@ A field starts on all three streams in the same cycle. The start is taken
 when all three ingests hold a valid ``tuser`` beat at their heads, the
 previous field has been fully processed (its decision word is in the
 decision link and its last record in the record store), and the core is
-out of reset. In the next cycle all three ``tready`` are high, the three
+out of reset. An ingest enters WAIT in the cycle after its ``tuser`` beat
+reaches the head, and the start is taken in the first cycle in which all
+three are in WAIT. In the next cycle all three ``tready`` are high, the three
 ``tuser`` beats are written as pixels 0 to 3 of line 0, and the ingests
 enter ACTIVE. Because no stream can take a ``tuser`` beat ahead of the
 others, the three streams always stay on one field set, and the DMA's
@@ -159,8 +161,10 @@ In ACTIVE, each of these is a framing error of the stream:
 * no ``tlast`` on the last beat of a line (long line),
 * ``tuser`` on any beat but the first of the field (early ``tuser``).
 
-Each check is made on the beat at the head, before it is taken. A
-framing error abandons the field in every unit. All three ingests go to
+Each check is made on the beat at the head, before it is taken. A beat
+that waits for band space is checked once its line has a free slot. A
+``tuser`` beat that carries ``tlast`` is a short line: the field starts,
+counts, and is abandoned at once. A framing error abandons the field in every unit. All three ingests go to
 DISCARD in the next cycle. The stream whose ``tuser`` came early does not
 accept that beat, so it is already at the head of the next field. A
 missing ``tuser`` on a stream that is already in DISCARD cannot be told
@@ -360,8 +364,9 @@ accumulation, plus the loop, 327 cycles in all. The budget is 352 cycles per blo
 full field of 2,040 blocks takes at most 718,080 cycles, 6.65 ms of the
 16.7 ms field period of 1080i59.94 (0.72 M of 1.80 M cycles). Cycles per
 block scale inversely with the column count: 17 columns need ten passes
-(about 650 cycles) and miss the budget, 66 columns need three (about 200
-cycles).
+(about 650 cycles) and miss the budget. 66 columns need three passes
+(about 200 cycles), but the residual unit then takes 204 cycles a block,
+and about 224 when the horizontal half vector is not 0.
 
 Residual unit
 =============
@@ -492,7 +497,7 @@ new phase breaks the lock: the unit unlocks, both counts clear, and the
 decision word and STATUS report a cadence break. A U field keeps the lock.
 
 An abandoned field clears the class history and both run counts and drops
-the lock. It sends no decision word, so a lock dropped this way is
+the lock. A cleared place reads as U, as after a core reset. It sends no decision word, so a lock dropped this way is
 reported by the cadence-break bit of the next decision word. STATUS shows
 the lock dropped at once (lock 0, cadence none, phase 0). Otherwise lock,
 phase and cadence change in STATUS in the cycle the decision word is
