@@ -183,12 +183,6 @@ reset has drained, ``reg_ack`` is low and ``reg_req`` is ignored. While
 ``rst_n`` alone is asserted the bridge takes a request, and the core
 performs it after the core reset ends.
 
-With both clocks running, each reset alone must stay asserted for at least
-two periods of its own clock, and both resets together for at least 8
-``reg_clk`` periods (160 ns). A shorter pulse can be missed by the reset
-synchronizers, or, for both together, end before the bridge's cleared
-request has reached the core.
-
 Registers
 =========
 
@@ -327,6 +321,12 @@ Requests that meet
 | Both resets together                   | The bridge's request clears at once, and no     |
 |                                        | access is performed                             |
 +----------------------------------------+-------------------------------------------------+
+
+With both clocks running, each reset alone must stay asserted for at least
+two periods of its own clock, and both resets together for at least 8
+``reg_clk`` periods (160 ns). A shorter pulse can be missed by the reset
+synchronizers, or, for both together, end before the bridge's cleared
+request has reached the core.
 
 An access may be offered in the first cycle after a reset ends. A stream
 beat offered in the first ``clk`` cycle after the core reset synchronizer
