@@ -210,7 +210,9 @@ the core domain and returns to its reset value at a core reset.
 | 0x06    | FIELD_COUNT       | R      | 0x00000000     | Bits 15:0, field starts since core reset |
 +---------+-------------------+--------+----------------+------------------------------------------+
 | 0x07    | VERDICT_COUNT     | R      | 0x00000000     | Bits 11:0 n_same, bits 27:16 n_new of    |
-|         |                   |        |                | the last complete field                  |
+|         |                   |        |                | the last complete field (n_new includes  |
+|         |                   |        |                | the blocks that the class leaves out as  |
+|         |                   |        |                | video)                                   |
 +---------+-------------------+--------+----------------+------------------------------------------+
 | 0x08    | HIST_FIELD        | R      | 0x00000000     | Bits 15:0, field count of the histograms |
 |         |                   |        |                | in view; bit 16 set once a field has     |
