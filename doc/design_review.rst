@@ -16,6 +16,13 @@ mapping exhaustively at SAD widths of 2 to 4 bits, by a SAT proof of the
 next state at 14 bits and by random runs. Timing, fanout and antennas were
 judged by reasoning there and are measured by the runs named.
 
+Rows 26 and 27 are faults against requirement 1 that were found after
+layout and mended in the plan, the model and the RTL. Rows 28 to 32 come
+from a review of those mends, made from the requirements and the plan
+alone, by working cases through a model of the plan's rules at small sizes
+(636 film runs in both directions of each pan, gratings, video, crawls,
+wipes, dissolves and the search limits).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 9 30 23
@@ -150,3 +157,38 @@ judged by reasoning there and are measured by the runs named.
      - Low
      - No change. At 33 columns every column is enabled in every pass, so no candidate of the product is masked. A real SAD is at most 16,320, below the masked value.
      - None (no such search occurs)
+   * - 26
+     - A 3:2 film of a smooth picture panning left by 3 pixels a frame (vectors +3) is never classed N, while its mirror image (vectors -3) locks from field 15. With the half vector rounded down, +3 gives hx = +1, so the first field of a new frame sees displacements of 3 and 2 (ratio about 3/5, bin 9, flat), and +1 gives hx = 0 (ratio 1/2). At 2:2 a 32 x 128 film that locks moving right never locks in its mirror image.
+     - High
+     - The half vector rounds half away from zero, so ±3 gives ±2 and ±1 gives ±1, and both signs give the same ratio.
+     - ``test=pan`` (both directions at 1 and 3 pixels a frame, 3:2 and 2:2)
+   * - 27
+     - Requirement 1 has the cadence decision use each block's verdict history, but the class read only n_same and n_new, so two fields with equal counts got the same decision whatever their blocks' histories. Film with a video crawl over more than a quarter of its moving blocks is U in every field that repeats a frame and never locks.
+     - Medium
+     - A block with a new instant in this field and the two before counts as video (n_video), which film never gives, and the class uses n_new less n_video.
+     - ``test=overlay`` (a locking decision that the counts alone would not give)
+   * - 28
+     - With video blocks left out of the class (row 27), a wipe or a dissolve from locked 3:2 film to video keeps the lock for good: once its blocks have three new instants, every field is U, and U keeps the lock, so video is woven.
+     - High
+     - A block with a same-frame verdict among its last three counts as film (n_film). A field whose video blocks reach CLASS_MIN and outnumber its film blocks is V, which matches no place and breaks the lock.
+     - ``test=overlay`` (film to video breaks the lock)
+   * - 29
+     - With video blocks left out of the class (row 27), a field that is three quarters video panning 2 pixels a field with a 3:2 film inset of CLASS_MIN blocks locks to 3:2 on the inset, and the video is woven.
+     - High
+     - As row 28: such fields are V and never lock.
+     - ``test=overlay`` (mostly video with a film inset never locks)
+   * - 30
+     - On a vertically uniform grating of 12 pixels' period panning 3 pixels a film frame, several candidates tie, the first minimum in scan order is kept, and the left pan never locks while its mirror image does.
+     - Low
+     - No change to the search, whose tie rule requirement 9a fixes. The plan limits the mirror rule to blocks with one best candidate.
+     - None (a limit stated in the plan's Residual unit)
+   * - 31
+     - 3:2 film moving 3 or 4 field lines a film frame does not lock. The field after phase 4 has zero co-located vectors, so its search is centered on zero and reaches only 2 lines.
+     - Low
+     - No change. The plan states the range over which 3:2 film locks (16 pixels and 2 lines a film frame).
+     - None (a limit stated in the plan's Phase and lock)
+   * - 32
+     - The plan did not say whether an abandoned field's statistics reach the next field. If they did, n_new could wrap its 12 bits while n_video does not.
+     - Low
+     - The working copy clears at every field start, as the RTL does, and the plan says so.
+     - ``test=framing`` (decisions after abandoned fields)

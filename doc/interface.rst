@@ -157,7 +157,7 @@ Decision word
 +--------+--------------------------------------------------------------+
 | 8      | Field parity in use (0 top, 1 bottom)                        |
 +--------+--------------------------------------------------------------+
-| 10:9   | Field class: 0 U, 1 S, 2 N                                   |
+| 10:9   | Field class: 0 U, 1 S, 2 N, 3 V                              |
 +--------+--------------------------------------------------------------+
 | 11     | Cadence break: the lock dropped at this field                |
 +--------+--------------------------------------------------------------+

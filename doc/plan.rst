@@ -384,7 +384,10 @@ With the block's vector (vx, vy), half the vector (hx, hy) is rounded
 half away from zero, ``hx = (vx + 1) >>> 1`` for vx > 0 and
 ``hx = vx >>> 1`` otherwise, and hy alike. A vector of +3 or -3 gives +2 or
 -2, and +1 or -1 gives +1 or -1. Both signs must round alike, because a
-picture and its mirror image must be classed alike. On film the first field
+picture and its mirror image must be classed alike. That holds where each
+block has one best candidate. Where several tie, as on a grating with a
+period of 32 pixels or less, the search keeps the first in scan order and
+the two can still class differently. On film the first field
 of a new frame is a whole vector v away from field n-1, so R1 sees a
 displacement of ``|v - hx|``, which is at most ``|v| / 2`` only with this
 rounding. The two residuals are
@@ -431,10 +434,11 @@ progress.
 * Motion histogram: bin ``min(15, (|vx| + |vy|) >> 1)`` counts every block.
 
 It also counts the blocks with verdict 1 (n_same) and verdict 2 (n_new),
-and the blocks whose history marks them as video (n_video, see Field
-class). Counts are 12 bits. At the end of each complete field the histograms and
+and the blocks whose history marks them as video (n_video) or film
+(n_film, see Field class). Counts are 12 bits. At the end of each complete field the histograms and
 counts swap into the host's copy, together with the field's count, and
-the working copy clears. A read of the histograms that spans a swap can
+the working copy clears. It also clears at every field start, so an
+abandoned field's counts are dropped. A read of the histograms that spans a swap can
 be detected by reading HIST_FIELD before and after. An abandoned field
 does not swap.
 
@@ -445,26 +449,31 @@ Field class
 -----------
 
 At the end of a complete field the cadence unit classifies it from the
-verdict counts and the blocks' verdict histories. Film never gives a block
-a new instant in two fields running, so a block whose verdict is 2 in this
-field and in each of the two fields before it (record bits 27:22 are
-``10 10 10``) is taken as video keyed over the picture, such as a crawl or
-a caption, and does not count as new. The statistics unit counts these
-blocks as n_video, and with ``n_film = n_new - n_video`` the field is
+verdict counts and the blocks' verdict histories. Both history counts read
+the last three verdicts of a block, bits 27:22 of the record written in
+this field. Film never gives a block a new instant in two fields running,
+and it pairs a moving block with field n-1 at least once in any three
+fields. So a block whose last three verdicts are all 2 (``10 10 10``) is
+video (n_video), and a block with a 1 among them is film (n_film). With
+``n_moved = n_new - n_video`` the field is
 
-* U (undecided) when ``n_same + n_film`` is below CLASS_MIN,
-* S (same frame as field n-1) when ``n_same > 3 x n_film``,
-* N (new frame) when ``n_film > 3 x n_same``,
+* V (video) when n_video is at least CLASS_MIN and ``n_video > n_film``,
+* U (undecided) when ``n_same + n_moved`` is below CLASS_MIN,
+* S (same frame as field n-1) when ``n_same > 3 x n_moved``,
+* N (new frame) when ``n_moved > 3 x n_same``,
 * U otherwise.
 
 Film at 3:2 gives the repeating class pattern N, S, N, S, S (frames of
-two and three fields) and film at 2:2 gives N, S. Video gives N until its
-blocks have three new instants in their histories and mostly U after
-that. A "no data" verdict never makes a block video, so after a core reset,
-an abandoned field or a size change n_video stays 0 until the records hold
-three verdicts of complete fields. Film with video keyed over more than a quarter of
-its moving blocks would be U in every field that repeats a frame, and so
-never lock, if the video blocks counted.
+two and three fields) and film at 2:2 gives N, S. Video gives N in its
+first two fields and V once its blocks have three new instants in their
+histories. Film with a keyed video area, such as a crawl or a caption,
+still gives the film's pattern while the video blocks are fewer than the
+film blocks, because they are left out of n_moved. Counted as new, a crawl
+over more than a quarter of the moving blocks would make every field that
+repeats a frame U, and the film would never lock. A "no data" verdict
+counts in neither history count, so after a core reset, an abandoned
+field or a size change n_video stays 0 until the records hold three
+verdicts of complete fields.
 
 Phase and lock
 --------------
@@ -482,7 +491,10 @@ five complete fields, h0 (this field) to h4.
 Phase 4 is the third field of a three-field frame. It repeats the first
 field of its frame, which is field n-2, so the search finds a zero vector,
 R0 equals R1 and its blocks come out flat. That field is therefore U on
-clean film and is allowed to be. Everywhere else U never matches. While
+clean film and is allowed to be. The next field's co-located vectors are
+then zero, so its search is centered on zero, and 3:2 film locks only
+while it moves at most 16 pixels and 2 lines a film frame. Everywhere else U never matches, and V
+matches no place. While
 unlocked, each cadence keeps a run count. A match
 whose phase is one after the phase of a match in the previous field adds
 one (saturating at 15). Any other match sets the count to 1, and no match
@@ -492,8 +504,8 @@ sets it to 0. When the 3:2 count reaches LOCK_FIELDS the unit locks to
 row while a 3:2 stream gives at most two 2:2 matches in a row.
 
 While locked, the phase advances by one every field and the run counts
-hold. A field whose class is S or N and differs from the pattern at the
-new phase breaks the lock: the unit unlocks, both counts clear, and the
+hold. A V field, or a field whose class is S or N and differs from the
+pattern at the new phase, breaks the lock: the unit unlocks, both counts clear, and the
 decision word and STATUS report a cadence break. A U field keeps the lock.
 
 An abandoned field clears the class history and both run counts and drops

@@ -218,8 +218,9 @@ Inputs ``field_start``, ``field_abort``, ``field_columns``,
 ``field_new_size``, the ``res_*`` hand-off (it drives ``res_ready`` and
 takes the column, last flag, vector, best SAD and verdict), ``colo_req`` and ``colo_block``, and ``rec_tready``.
 Outputs ``colo_ack``, ``colo_vx``, ``colo_vy``, the ``rec_*`` stream,
-``video_block``, a pulse for each block whose record bits 27:22 are three
-new-instant verdicts, and ``field_end``, a pulse once the field's last record has been written to
+``video_block`` and ``film_block``, pulses for each block whose record bits
+27:22 are three new-instant verdicts or hold a same-frame verdict, and
+``field_end``, a pulse once the field's last record has been written to
 memory and taken by ``rec_*``. The memories are ``g_bank[0..1].u_sram``.
 
 field_statistics
@@ -228,18 +229,19 @@ field_statistics
 Inputs ``field_start``, ``field_abort``, ``field_count``, ``stat_valid``
 (the cycle a result transfers to the record store), ``stat_verdict``,
 ``stat_bin``, ``stat_flat``, ``stat_vx``, ``stat_vy``, ``stat_video``
-(``video_block`` of the record store), ``field_end`` and
+and ``stat_film`` (``video_block`` and ``film_block`` of the record store),
+``field_end`` and
 ``hist_addr[4:0]`` (bins 0 to 15 ratio, 16 to 31 motion). Outputs
 ``hist_data[11:0]`` (registered, one cycle after the address), the host
 copies ``last_same[11:0]``, ``last_new[11:0]``, ``last_video[11:0]``
-(n_video), ``hist_field[15:0]``,
+(n_video), ``last_film[11:0]`` (n_film), ``hist_field[15:0]``,
 ``hist_valid``, and ``swap_done``, a pulse in the cycle after the swap.
 
 cadence_detector
 ================
 
 Inputs ``field_abort``, ``swap_done``, ``last_same``, ``last_new``,
-``last_video``,
+``last_video``, ``last_film``,
 ``field_class_min``, ``field_lock_fields``, ``field_parity``,
 ``field_count`` and ``dec_empty`` from ``decision_out``. Outputs
 ``dec_load`` and ``dec_word[31:0]``, ``field_done`` (pulse, the decision

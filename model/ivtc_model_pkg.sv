@@ -4,6 +4,7 @@ package ivtc_model_pkg;
   localparam int CLASS_U = 0;
   localparam int CLASS_S = 1;
   localparam int CLASS_N = 2;
+  localparam int CLASS_V = 3;
 
   localparam int VERDICT_NO_DATA = 0;
   localparam int VERDICT_SAME = 1;
@@ -117,6 +118,7 @@ package ivtc_model_pkg;
     int n_same;
     int n_new;
     int n_video;
+    int n_film;
     int host_ratio[16];
     int host_motion[16];
     int host_same;
@@ -195,6 +197,7 @@ package ivtc_model_pkg;
       n_same = 0;
       n_new = 0;
       n_video = 0;
+      n_film = 0;
     endfunction
 
     // Register writes and reads
@@ -412,8 +415,10 @@ package ivtc_model_pkg;
       record[31:24] = colo_record[29:22];
       records[b] = record;
 
-      // New instant in each of the last three fields: video over the picture
+      // New instant in each of the last three fields: video. Film pairs a
+      // moving block with field n-1 at least once in any three fields.
       if (record[27:22] == 6'b10_10_10) n_video++;
+      if (record[23:22] == 2'b01 || record[25:24] == 2'b01 || record[27:26] == 2'b01) n_film++;
 
       detail[b].center_x = center_x;
       detail[b].center_y = center_y;
@@ -480,17 +485,19 @@ package ivtc_model_pkg;
     endfunction
 
     function void update_cadence();
-      int n_film;
+      int n_moved;
       bit now32;
       bit now22;
       int q32;
       int q22;
 
-      // Class from the film blocks, without those marked as video
-      n_film = n_new - n_video;
-      if (n_same + n_film < class_min) field_class = CLASS_U;
-      else if (n_same > 3 * n_film) field_class = CLASS_S;
-      else if (n_film > 3 * n_same) field_class = CLASS_N;
+      // Video when video blocks outnumber film blocks, and otherwise the class
+      // of the blocks not marked as video
+      n_moved = n_new - n_video;
+      if (n_video >= class_min && n_video > n_film) field_class = CLASS_V;
+      else if (n_same + n_moved < class_min) field_class = CLASS_U;
+      else if (n_same > 3 * n_moved) field_class = CLASS_S;
+      else if (n_moved > 3 * n_same) field_class = CLASS_N;
       else field_class = CLASS_U;
 
       for (int i = 4; i > 0; i--) history[i] = history[i - 1];

@@ -1,5 +1,6 @@
 // Cadence detector. After the statistics swap we classify the field from the
-// verdict counts, leaving out the blocks whose history marks them as video,
+// verdict counts and the blocks' histories (video when video blocks outnumber
+// film blocks, and video blocks left out of the new-frame count otherwise),
 // match the five-field class history against every phase of
 // the 3:2 and 2:2 patterns, and then update the run counts, lock and phase
 // in the cycle the decision word is loaded, so STATUS and the word agree.
@@ -12,6 +13,7 @@ module cadence_detector (
     input  logic [11:0] last_same,
     input  logic [11:0] last_new,
     input  logic [11:0] last_video,
+    input  logic [11:0] last_film,
     input  logic [11:0] field_class_min,
     input  logic [3:0]  field_lock_fields,
     input  logic        field_parity,
@@ -31,6 +33,7 @@ module cadence_detector (
     localparam logic [1:0] CLASS_UNDECIDED = 2'd0;
     localparam logic [1:0] CLASS_SAME = 2'd1;
     localparam logic [1:0] CLASS_NEW = 2'd2;
+    localparam logic [1:0] CLASS_VIDEO = 2'd3;
 
     localparam logic [1:0] CADENCE_NONE = 2'd0;
     localparam logic [1:0] CADENCE_32 = 2'd1;
@@ -78,7 +81,9 @@ module cadence_detector (
     assign new_triple = {1'b0, film_new, 1'b0} + {2'b00, film_new};
 
     always_comb begin
-        if (count_sum < {1'b0, field_class_min}) begin
+        if ((last_video >= field_class_min) && (last_video > last_film)) begin
+            class_now = CLASS_VIDEO;
+        end else if (count_sum < {1'b0, field_class_min}) begin
             class_now = CLASS_UNDECIDED;
         end else if ({2'b00, last_same} > new_triple) begin
             class_now = CLASS_SAME;

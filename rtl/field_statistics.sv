@@ -17,6 +17,7 @@ module field_statistics (
     input  logic [6:0]  stat_vx,
     input  logic [3:0]  stat_vy,
     input  logic        stat_video,
+    input  logic        stat_film,
     input  logic        field_end,
 
     input  logic [4:0]  hist_addr,
@@ -25,6 +26,7 @@ module field_statistics (
     output logic [11:0] last_same,
     output logic [11:0] last_new,
     output logic [11:0] last_video,
+    output logic [11:0] last_film,
     output logic [15:0] hist_field,
     output logic        hist_valid,
     output logic        swap_done
@@ -36,6 +38,7 @@ module field_statistics (
     logic [11:0] same_count;
     logic [11:0] new_count;
     logic [11:0] video_count;
+    logic [11:0] film_count;
 
     // Host copy
     logic [11:0] host_ratio [16];
@@ -103,6 +106,7 @@ module field_statistics (
             same_count <= '0;
             new_count <= '0;
             video_count <= '0;
+            film_count <= '0;
         end else if (field_start) begin
             for (int bin = 0; bin < 16; bin++) begin
                 ratio[bin] <= '0;
@@ -111,6 +115,7 @@ module field_statistics (
             same_count <= '0;
             new_count <= '0;
             video_count <= '0;
+            film_count <= '0;
         end else if (!field_abort) begin
             if (update_valid) begin
                 motion[update_motion] <= motion[update_motion] + 12'd1;
@@ -127,6 +132,9 @@ module field_statistics (
             if (stat_video) begin
                 video_count <= video_count + 12'd1;
             end
+            if (stat_film) begin
+                film_count <= film_count + 12'd1;
+            end
         end
     end
 
@@ -140,6 +148,7 @@ module field_statistics (
             last_same <= '0;
             last_new <= '0;
             last_video <= '0;
+            last_film <= '0;
             hist_field <= '0;
             hist_valid <= 1'b0;
             swap_pending <= 1'b0;
@@ -162,6 +171,7 @@ module field_statistics (
                 last_same <= same_count;
                 last_new <= new_count;
                 last_video <= video_count;
+                last_film <= film_count;
                 hist_field <= field_count;
                 hist_valid <= 1'b1;
             end

@@ -442,6 +442,7 @@ module ivtc #(
   // Record store
   logic field_end;
   logic video_block;
+  logic film_block;
 
   record_store u_record_store (
     .clk            (clk),
@@ -469,6 +470,7 @@ module ivtc #(
     .rec_tuser      (rec_tuser),
     .rec_tlast      (rec_tlast),
     .video_block    (video_block),
+    .film_block     (film_block),
     .field_end      (field_end)
   );
 
@@ -479,6 +481,7 @@ module ivtc #(
   logic [11:0] last_same;
   logic [11:0] last_new;
   logic [11:0] last_video;
+  logic [11:0] last_film;
   logic [15:0] hist_field;
   logic        hist_valid;
   logic        swap_done;
@@ -496,6 +499,7 @@ module ivtc #(
     .stat_vx      (res_vx),
     .stat_vy      (res_vy),
     .stat_video   (video_block),
+    .stat_film    (film_block),
     .field_end    (field_end),
     .hist_addr    (hist_addr),
     .hist_load    (hist_load),
@@ -503,6 +507,7 @@ module ivtc #(
     .last_same    (last_same),
     .last_new     (last_new),
     .last_video   (last_video),
+    .last_film    (last_film),
     .hist_field   (hist_field),
     .hist_valid   (hist_valid),
     .swap_done    (swap_done)
@@ -525,6 +530,7 @@ module ivtc #(
     .last_same         (last_same),
     .last_new          (last_new),
     .last_video        (last_video),
+    .last_film         (last_film),
     .field_class_min   (field_class_min),
     .field_lock_fields (field_lock_fields),
     .field_parity      (field_parity),

@@ -38,6 +38,7 @@ module record_store (
     output logic        rec_tlast,
 
     output logic        video_block,
+    output logic        film_block,
     output logic        field_end
 );
 
@@ -202,11 +203,14 @@ module record_store (
             verdict <= '0;
             history <= '0;
             video_block <= 1'b0;
+            film_block <= 1'b0;
         end else if (field_abort) begin
             state <= TAKE;
             video_block <= 1'b0;
+            film_block <= 1'b0;
         end else begin
             video_block <= 1'b0;
+            film_block <= 1'b0;
             if (field_start) begin
                 block_count <= '0;
             end
@@ -237,6 +241,7 @@ module record_store (
                     if (return_valid && !return_colocated) begin
                         history <= history_valid ? returned[18:11] : 8'd0;
                         video_block <= history_valid && (verdict == 2'd2) && (returned[14:11] == 4'b1010);
+                        film_block <= (verdict == 2'd1) || (history_valid && ((returned[12:11] == 2'd1) || (returned[14:13] == 2'd1)));
                         state <= WRITE;
                     end
                 end
