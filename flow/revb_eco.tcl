@@ -614,27 +614,43 @@ if {[llength $group_select] != 1} {
   utl::error FLW 917 "[llength $group_select] O21AI take S1\[0\] into the SAD mux, expected one."
 }
 set group_select [lindex $group_select 0]
+set group_sad_0_n [pin_net [lindex [loads_of $s1_bit0 sg13g2_o21ai_*] 0] Y]
 
-# Pass winner against the running minimum: column 32's bit 0 enters the pass SAD mux through a NOR2 with the
-# select, lane <= S2, and the gate after it, which feeds best_sad[0]'s data mux, gives pass_sad[0]. The NOR3
-# of the inverted best_sad[0], pass_sad[0] and the bit 1 term starts the compare.
+# Pass winner against the running minimum: column 32's bit 0 enters the pass SAD mux, an O21AI whose output,
+# the inverted pass_sad[0], feeds best_sad[0]'s data mux. Its B1 input is the NAND2 of the select, lane <= S2,
+# and the group's inverted SAD bit, so the O21AI gives the inverted lane bit while the select is high and the
+# inverted S2[0] while it is low. The NAND2 of the inverted pass_sad[0] and best_sad[0] is the compare's bit 0
+# term, inverted.
 set s2_bit0 [pin_net [dict get $sad_bit0 2] Q]
 set best_sad_0_mux [dict keys [fan_in [list [pin_net $best_sad_0 D]] 3]]
 set pass_mux {}
-foreach gate [loads_of $s2_bit0 sg13g2_nor2_*] {
-  set next [loads_of [pin_net $gate Y]]
-  if {[llength $next] == 1 && [[lindex $next 0] getName] in $best_sad_0_mux} {
-    set column_32_gate $gate
-    lappend pass_mux [lindex $next 0]
+foreach gate [loads_of $s2_bit0] {
+  if {[sequential $gate]} continue
+  foreach load [loads_of [pin_net $gate [expr {[[$gate getMaster] findMTerm Y] ne "NULL" ? "Y" : "X"}]]] {
+    if {[$load getName] in $best_sad_0_mux} {
+      lappend pass_mux $gate
+      break
+    }
   }
 }
-if {[llength $pass_mux] != 1} {
-  utl::error FLW 918 "[llength $pass_mux] NOR2 take column 32's bit 0 into best_sad\[0\]'s mux, expected one."
+if {[llength $pass_mux] != 1 || ![string match sg13g2_o21ai_* [[[lindex $pass_mux 0] getMaster] getName]]} {
+  utl::error FLW 918 "[llength $pass_mux] gates take column 32's bit 0 into best_sad\[0\]'s mux, expected one O21AI."
 }
-set pass_select [other_input $column_32_gate $s2_bit0]
-set pass_sad_0 [pin_net [lindex $pass_mux 0] Y]
-set best_sad_0_n [pin_net [inverter_of [pin_net $best_sad_0 Q]] Y]
-set merge_gate [reader_of $pass_sad_0 $best_sad_0_n sg13g2_nor3_*]
+set pass_mux [lindex $pass_mux 0]
+set pass_select {}
+foreach {pin partner} {A1 A2 A2 A1} {
+  if {[pin_net $pass_mux $pin] eq $s2_bit0} {
+    set pass_select [pin_net $pass_mux $partner]
+  }
+}
+set lane_gate [source_gate [pin_net $pass_mux B1]]
+if {![string match sg13g2_nand2_* [[$lane_gate getMaster] getName]] ||
+    [tree_root [other_input $lane_gate $group_sad_0_n]] ne [tree_root $pass_select]} {
+  utl::error FLW 927 "[$pass_mux getName] does not select the group's SAD bit by its own select."
+}
+set pass_select [tree_root $pass_select]
+set pass_sad_0_n [pin_net $pass_mux Y]
+set merge_gate [reader_of $pass_sad_0_n [pin_net $best_sad_0 Q] sg13g2_nand2_*]
 utl::info FLW 919 [format "Tie-break compares: %s (group select %s) and %s (pass select %s)." [$group_gate getName] \
   [$group_select getName] [$merge_gate getName] [$pass_select getName]]
 
@@ -649,15 +665,9 @@ proc single_load {gate} {
 }
 set group_next [single_load $group_gate]
 set merge_next [single_load $merge_gate]
-set merge_carry {}
-foreach net [input_nets $merge_gate] {
-  if {$net ne $pass_sad_0 && $net ne $best_sad_0_n} {
-    lappend merge_carry $net
-  }
-}
-if {[llength $merge_carry] != 1} {
-  utl::error FLW 926 "[$merge_gate getName] has [llength $merge_carry] inputs beside bit 0, expected the bit 1 term."
-}
+utl::info FLW 928 [format "Tie-break chain inputs: %s/%s and %s/%s." \
+  [[$group_next getInst] getName] [[$group_next getMTerm] getName] \
+  [[$merge_next getInst] getName] [[$merge_next getMTerm] getName]]
 
 # Spares
 # The cells of each compare come from the nearest spare group that holds them all, so that the new nets stay
@@ -753,33 +763,32 @@ attach tie_break [$group_next getInst] [[$group_next getMTerm] getName] $group_b
 # The pass winner is the center where the center won group 16 to 31, that group won the pass, and column 32
 # did not
 lassign [[$merge_next getInst] getLocation] x y
-set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and4_1 1 sg13g2_inv_1 2} $x $y]
+set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_nor2_1 1 sg13g2_and4_1 1 sg13g2_inv_1 2} $x $y]
 set group_won [spare_gate merge_spares sg13g2_inv_1 [list A [tap $group_select]] revb_group_won]
 set center_merge [spare_gate merge_spares sg13g2_inv_1 [list A $center_n] revb_center_merge]
 set merge_center [spare_gate merge_spares sg13g2_and4_1 \
   [list A $center_merge B [tap $pass_select] C $group_won D $center_merge] revb_merge_center]
 
-# Merge compare: the NOR3 takes on both bit 0 inputs pass_sad[0] ? ~(best_sad[0] and center) : ~(best_sad[0] or
-# center), so that its output is the strict bit 0 term, or the "greater or equal" one while the center is the
-# operand. pass_sad[0] drives the select, and the NOR3 keeps its bit 1 input and its short wire to the chain,
-# where a mux after it cost 0.9 ns of setup (run 039).
+# Merge compare: the bit 0 term becomes pass_sad[0] ? ~(best_sad[0] and center) : ~(best_sad[0] or center),
+# inverted, which is the strict term, or the "greater or equal" one while the center is the operand. The
+# inverted pass_sad[0] drives the select of a MUX2 into the chain's next gate, and the existing NAND2 moves its
+# pass_sad[0] input to the center and becomes the mux's low input, so that the late pass select passes one
+# gate before the chain as it did.
 set best_sad_0_q [pin_net $best_sad_0 Q]
-set merge_low [spare_gate merge_spares sg13g2_nor2_1 [list A $best_sad_0_q B $merge_center] revb_merge_bit0_low]
-set merge_high [spare_gate merge_spares sg13g2_nand2_1 [list A $best_sad_0_q B $merge_center] revb_merge_bit0_high]
-set merge_bit0_n [spare_gate merge_spares sg13g2_mux2_1 [list S $pass_sad_0 A0 $merge_low A1 $merge_high] \
-  revb_merge_bit0_n]
-set merge_inputs {}
+set merge_pin {}
 foreach iterm [$merge_gate getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] in [list $pass_sad_0 $best_sad_0_n]} {
-    lappend merge_inputs [[$iterm getMTerm] getName]
+  if {[$iterm isInputSignal] && [$iterm getNet] eq $pass_sad_0_n} {
+    lappend merge_pin [[$iterm getMTerm] getName]
   }
 }
-if {[llength $merge_inputs] != 2} {
-  utl::error FLW 923 "[$merge_gate getName] takes pass_sad\[0\] and best_sad\[0\] on [llength $merge_inputs] pins."
+if {[llength $merge_pin] != 1} {
+  utl::error FLW 923 "[$merge_gate getName] takes the inverted pass_sad\[0\] on [llength $merge_pin] pins."
 }
-foreach pin $merge_inputs {
-  attach tie_break $merge_gate $pin $merge_bit0_n
-}
+set merge_low [spare_gate merge_spares sg13g2_nor2_1 [list A $best_sad_0_q B $merge_center] revb_merge_bit0_low]
+attach tie_break $merge_gate [lindex $merge_pin 0] $merge_center
+set merge_bit0_n [spare_gate merge_spares sg13g2_mux2_1 \
+  [list S $pass_sad_0_n A0 [pin_net $merge_gate Y] A1 $merge_low] revb_merge_bit0_n]
+attach tie_break [$merge_next getInst] [[$merge_next getMTerm] getName] $merge_bit0_n
 
 # Gate counts
 set over {}

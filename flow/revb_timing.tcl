@@ -61,17 +61,18 @@ puts [format "revb timing %s: vector stage setup slack %.3f ns, design WNS %.3f 
   $::env(REVB_TIMING_LABEL) $worst [sta::worst_slack -max] $corner $parasitics]
 
 # Tie-break compares
-# The ECO log names the least significant gate of each compare, the same instance in both revisions.
+# The ECO log names the pin where each compare's bit 0 term enters its chain, the same pin in both revisions,
+# so that every path into the chain's head is timed, through the new select as well.
 foreach gate $::env(REVB_COMPARE_GATES) {
-  set pin [get_pins -quiet $gate/Y]
+  set pin [get_pins -quiet $gate]
   if {[llength $pin] != 1} {
-    utl::error FLW 998 "Compare gate $gate not found."
+    utl::error FLW 998 "Compare chain input $gate not found."
   }
   set figures {}
   foreach min_max {max min} {
     set paths [find_timing_paths -path_delay $min_max -through $pin]
     if {![llength $paths]} {
-      utl::error FLW 999 "No $min_max path through $gate/Y."
+      utl::error FLW 999 "No $min_max path through $gate."
     }
     lappend figures [get_property [lindex $paths 0] slack]
   }

@@ -42,12 +42,12 @@ revb-synth: revb
 	  WORK_HOME=$(abspath $(REVB_WORK_HOME)) FLOW_VARIANT=revb_synth NUM_CORES=$(REVB_THREADS) \
 	  VERILOG_FILES="$(REVB_SYNTH_FILES)" floorplan
 
-# Vector stage and compare slack before and after, each corner in a session of its own. The compares are the
-# gates that the ECO log names.
+# Vector stage and compare slack before and after, each corner in a session of its own. The compares are
+# timed at the inputs of their chains that the ECO log names, the same pins in both revisions.
 REVB_ECO_LOG = $(abspath $(REVB_WORK_HOME))/logs/ihp-sg13g2/ivtc/revb/5_revb_eco.log
 revb-timing:
-	gates=$$(sed -n 's/.*Tie-break compares: \(\S*\) (group select \S*) and \(\S*\) (pass select.*/\1 \2/p' $(REVB_ECO_LOG)); \
-	test -n "$$gates" || { echo "revb-timing: no compare gates in $(REVB_ECO_LOG)"; exit 1; }; \
+	gates=$$(sed -n 's/.*Tie-break chain inputs: \(\S*\) and \(\S*\)\.$$/\1 \2/p' $(REVB_ECO_LOG)); \
+	test -n "$$gates" || { echo "revb-timing: no compare chain inputs in $(REVB_ECO_LOG)"; exit 1; }; \
 	for corner in slow fast; do \
 	  REVB_TIMING_ODB=$(REVB_BASE_DIR)/6_final.odb REVB_TIMING_LABEL=revision_a REVB_TIMING_CORNER=$$corner \
 	    REVB_COMPARE_GATES="$$gates" $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/revb_timing.tcl \

@@ -152,7 +152,7 @@
      // The field in progress is lost with its decision
      foreach (sets[t]) if (sets[t].started) sets[t].decided = 1;
    endfunction
-@@ -1601,11 +1628,588 @@
+@@ -1601,11 +1628,589 @@
      registers_expect("after the reset sequence");
    endtask
  
@@ -586,11 +586,12 @@
 +    send_class((expected == CLASS_S) ? CLASS_N : CLASS_S);
 +  endfunction
 +
-+  // N, N, then N, S, N, S locks with LOCK_FIELDS 1. After a core reset the
-+  // first two carry no data and are U, and the lock is 3:2.
++  // S, S, then N, S, N, S locks to 3:2 with LOCK_FIELDS 1, also after a core
++  // reset, whose first two fields carry no data and are U. Three N fields in
++  // a row would make video blocks and a V field.
 +  task automatic sticky_lock(string what);
 +    configure(8, 2, 256, 2, 1);
-+    repeat (2) send_class(CLASS_N);
++    repeat (2) send_class(CLASS_S);
 +    for (int k = 0; k < 4; k++) send_class((k % 2 == 0) ? CLASS_N : CLASS_S);
 +    wait_done();
 +    if (!model.locked) fail($sformatf("scenario not reached: no lock %s", what));
@@ -741,7 +742,7 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      // Clocks and stalls differ between runs even at one seed
-@@ -1621,14 +2225,15 @@
+@@ -1621,14 +2226,15 @@
      u_cur.seed(seed * 3 + 1);
      u_prev.seed(seed * 3 + 2);
      u_ref.seed(seed * 3 + 3);
@@ -760,7 +761,7 @@
  
      power_up();
      case (test_name)
-@@ -1642,6 +2247,8 @@
+@@ -1642,6 +2248,8 @@
        "parity": run_parity();
        "histogram": run_histogram();
        "stress": run_stress();
