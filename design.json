@@ -71,7 +71,8 @@
       "+test=edges +seed=3",
       "+test=parity",
       "+test=histogram",
-      "+test=stress"
+      "+test=stress",
+      "+test=pan"
     ]
   },
   "spec": "doc/plan.rst",

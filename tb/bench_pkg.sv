@@ -140,6 +140,59 @@ package bench_pkg;
     endfunction
   endclass
 
+  // Sine of a phase in 1/65536 of a turn, times an amplitude, rounded. The
+  // rational form of Bhaskara stays within 0.2% of the sine in integers.
+  function automatic int sine(int phase, int amplitude);
+    longint place;
+    longint product;
+    longint divisor;
+    int value;
+    place = phase & 32'h7fff;
+    product = 16 * place * (32768 - place);
+    divisor = 5 * 32768 * 32768 - 4 * place * (32768 - place);
+    value = int'((2 * amplitude * product + divisor) / (2 * divisor));
+    return (phase & 32'h8000) ? -value : value;
+  endfunction
+
+  // Smooth picture: mid grey and four sine gratings of 30 grey levels, with
+  // periods of 48, 62, 54 and 55 pixels and phases that follow the seed
+  class grating_picture;
+    int step_x[4];
+    int step_y[4];
+    int start[4];
+
+    // Steps in 1/65536 of a turn per pixel and per frame line
+    function new(int seed);
+      step_x = '{1365, 874, 504, -1150};
+      step_y = '{0, 596, -1092, 328};
+      foreach (start[k]) start[k] = mix(seed * 977 + k) & 32'hffff;
+    endfunction
+
+    function int at(int x, int line);
+      int value;
+      value = 128;
+      foreach (step_x[k]) value += sine(step_x[k] * x + step_y[k] * line + start[k], 30);
+      return value;
+    endfunction
+
+    // Field of the picture moved left by shift pixels
+    function field_image field(int lines, int width, int parity, int shift);
+      field_image image;
+      image = new(lines, width);
+      for (int y = 0; y < lines; y++)
+        for (int x = 0; x < width; x++) image.put(y, x, at(x + shift, 2 * y + parity));
+      return image;
+    endfunction
+  endclass
+
+  function automatic field_image mirrored(field_image source);
+    field_image image;
+    image = new(source.lines, source.width);
+    for (int y = 0; y < source.lines; y++)
+      for (int x = 0; x < source.width; x++) image.put(y, x, source.at(y, source.width - 1 - x));
+    return image;
+  endfunction
+
   // Uncorrelated pixels, so a block matches its own source and nothing else
   function automatic field_image noise_field(int lines, int width, int seed);
     field_image image;

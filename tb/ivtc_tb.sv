@@ -177,6 +177,7 @@ module ivtc_tb;
   prng sink_random;
   ivtc_model model;
   scene texture;
+  grating_picture picture;
 
   field_set sets[$];
   expected_field expected_records[$];
@@ -1601,6 +1602,142 @@ module ivtc_tb;
     registers_expect("after the reset sequence");
   endtask
 
+  // Pans and their mirror images
+
+  function int pan_frame(int k, int cadence);
+    return (cadence == 2) ? (k + 100) / 2 : film_frame(k);
+  endfunction
+
+  function field_image pan_field(int k, int lines, int columns, int cadence, int step, bit mirror);
+    field_image image;
+    image = picture.field(lines, 16 * columns, (k + 1) & 1, step * pan_frame(k, cadence));
+    return mirror ? mirrored(image) : image;
+  endfunction
+
+  // A section starts after an abandoned field, which clears the class history
+  // and the co-located records. CONTROL is written first so that the parity
+  // reloads and every section runs at the same parities, field k at (k + 1) & 1.
+  task automatic send_pan_section(string name, int lines, int columns, int cadence, int step, bit mirror, int fields,
+                                  output int first_tag);
+    reg_write(ADDR_CONTROL, 0);
+    send_set(pan_field(-1, lines, columns, cadence, step, mirror), pan_field(-2, lines, columns, cadence, step, mirror),
+             pan_field(-3, lines, columns, cadence, step, mirror), 0, FAULT_SHORT_LINE, 2 * 4 * columns + 3);
+    first_tag = sets.size();
+    for (int k = 0; k < fields; k++)
+      send_set(pan_field(k, lines, columns, cadence, step, mirror),
+               pan_field(k - 1, lines, columns, cadence, step, mirror),
+               pan_field(k - 2, lines, columns, cadence, step, mirror));
+    wait_done(100);
+    rc_expected = 4'b1001;
+    registers_expect($sformatf("after the pan section %s", name));
+  endtask
+
+  function string class_letters(int first_tag, int fields);
+    string letters;
+    letters = "";
+    for (int k = 0; k < fields; k++)
+      case (sets[first_tag + k].decision[10:9])
+        CLASS_S: letters = {letters, "S"};
+        CLASS_N: letters = {letters, "N"};
+        default: letters = {letters, "U"};
+      endcase
+    return letters;
+  endfunction
+
+  // The model must lock to the cadence sent and keep the lock. From the third
+  // field on, every block must find the pan vector, or zero where field n-2
+  // shows the same frame. The block column where the picture enters is left
+  // out, since part of it has no match in field n-2.
+  function void check_pan_section(string name, int first_tag, int fields, int columns, int cadence, int step,
+                                  bit mirror);
+    int locked_at;
+    int entering;
+    locked_at = -1;
+    entering = mirror ? 0 : columns - 1;
+    for (int k = 0; k < fields; k++) begin
+      field_set set;
+      int vector_x;
+      int missed;
+      set = sets[first_tag + k];
+      if (set.decision[7] && locked_at < 0) locked_at = k;
+      if (locked_at >= 0 && (!set.decision[7] || set.decision[3:2] != ((cadence == 3) ? 1 : 2)))
+        fail($sformatf("scenario not reached: pan %s field %0d decision %08h after the lock at field %0d", name, k,
+                       set.decision, locked_at));
+      vector_x = (mirror ? -step : step) * (pan_frame(k, cadence) - pan_frame(k - 2, cadence));
+      missed = 0;
+      foreach (set.detail[b])
+        if (b % columns != entering && (set.detail[b].vector_x != vector_x || set.detail[b].vector_y != 0)) missed++;
+      if (k >= 2 && missed > 0)
+        fail($sformatf("scenario not reached: pan %s field %0d, %0d blocks without the vector %0d,0", name, k, missed,
+                       vector_x));
+    end
+    if (locked_at < 0) begin
+      $display("pan %s: classes %s, no lock", name, class_letters(first_tag, fields));
+      fail($sformatf("scenario not reached: pan %s never locked to %s", name, (cadence == 3) ? "3:2" : "2:2"));
+    end else
+      $display("pan %s: classes %s, lock at field %0d", name, class_letters(first_tag, fields), locked_at);
+  endfunction
+
+  // A section and its mirror image give the same decisions (field count and
+  // cadence break aside), and each block the verdict of its mirror block with
+  // the vector reversed
+  function void check_mirror(string name, int left_tag, int right_tag, int fields, int columns);
+    for (int k = 0; k < fields; k++) begin
+      field_set left;
+      field_set right;
+      int differing;
+      left = sets[left_tag + k];
+      right = sets[right_tag + k];
+      if (left.decision[10:0] != right.decision[10:0])
+        fail($sformatf("pan %s field %0d: decision %08h, its mirror image %08h", name, k, left.decision,
+                       right.decision));
+      differing = 0;
+      foreach (left.detail[b]) begin
+        int m;
+        m = b - b % columns + columns - 1 - b % columns;
+        if (left.detail[b].verdict != right.detail[m].verdict || left.detail[b].vector_x != -right.detail[m].vector_x
+            || left.detail[b].vector_y != right.detail[m].vector_y)
+          differing++;
+      end
+      if (differing > 0)
+        fail($sformatf("pan %s field %0d: %0d blocks differ from their mirror blocks", name, k, differing));
+    end
+  endfunction
+
+  // 3:2 film panned left by 3 and 1 pixels a frame, then 2:2 film panned
+  // right by 3 on 32 lines of 128 pixels, each followed by its mirror image.
+  // FLAT_LIMIT is 64 because a block of these gratings moved by one pixel
+  // gives R0 + R1 of only about 200, and the reset value would leave a third
+  // of the blocks flat.
+  task automatic run_pan();
+    int tags[6];
+    cycle_limit = 2000000;
+    configure(16, 6, 64, 8, 3);
+
+    // Two no-data fields, so that the first section sees verdicts as its mirror does
+    for (int k = 0; k < 2; k++)
+      send_set(pan_field(k - 11, 16, 6, 3, 3, 0), pan_field(k - 12, 16, 6, 3, 3, 0), pan_field(k - 13, 16, 6, 3, 3, 0));
+    wait_done();
+
+    send_pan_section("3:2 left 3", 16, 6, 3, 3, 0, 10, tags[0]);
+    send_pan_section("3:2 right 3", 16, 6, 3, 3, 1, 10, tags[1]);
+    send_pan_section("3:2 left 1", 16, 6, 3, 1, 0, 10, tags[2]);
+    send_pan_section("3:2 right 1", 16, 6, 3, 1, 1, 10, tags[3]);
+    configure(32, 8, 64, 2, 3);
+    send_pan_section("2:2 right 3", 32, 8, 2, 3, 1, 8, tags[4]);
+    send_pan_section("2:2 left 3", 32, 8, 2, 3, 0, 8, tags[5]);
+
+    check_pan_section("3:2 left 3", tags[0], 10, 6, 3, 3, 0);
+    check_pan_section("3:2 right 3", tags[1], 10, 6, 3, 3, 1);
+    check_pan_section("3:2 left 1", tags[2], 10, 6, 3, 1, 0);
+    check_pan_section("3:2 right 1", tags[3], 10, 6, 3, 1, 1);
+    check_pan_section("2:2 right 3", tags[4], 8, 8, 2, 3, 1);
+    check_pan_section("2:2 left 3", tags[5], 8, 8, 2, 3, 0);
+    check_mirror("3:2 by 3", tags[0], tags[1], 10, 6);
+    check_mirror("3:2 by 1", tags[2], tags[3], 10, 6);
+    check_mirror("2:2 by 3", tags[5], tags[4], 8, 8);
+  endtask
+
   // Main
 
   initial begin
@@ -1623,6 +1760,7 @@ module ivtc_tb;
     u_ref.seed(seed * 3 + 3);
     model = new();
     texture = new(seed);
+    picture = new(seed);
     last_started = -1;
     cycle_limit = 1000000;
     rec_percent = 100;
@@ -1642,6 +1780,7 @@ module ivtc_tb;
       "parity": run_parity();
       "histogram": run_histogram();
       "stress": run_stress();
+      "pan": run_pan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -16,9 +16,9 @@
  phase offset that follows the seed. Every run prints its simulated cycles,
  ends with ``BENCH PASS`` or ``BENCH FAIL``, and fails on a watchdog.
  
-@@ -86,6 +91,33 @@
- |              | A missing ``tuser`` is sent only after a complete field, because |
- |              | a stream that is still discarding cannot detect it.              |
+@@ -99,6 +104,33 @@
+ |              | words (field count and break bit aside) and mirrored verdicts    |
+ |              | and vectors block by block.                                      |
  +--------------+------------------------------------------------------------------+
 +| ties         | Two 16 x 8 noise fields with blocks whose center candidate ties  |
 +|              | with another candidate 16 pixels to the side, in every search    |
@@ -60,7 +60,7 @@
    endclass
  
    class expected_field;
-@@ -198,6 +199,9 @@
+@@ -199,6 +200,9 @@
    int records_received = 0;
    int decisions_received = 0;
    int rc_expected = 0;
@@ -70,7 +70,7 @@
  
    int rec_percent;
    int dec_percent;
-@@ -219,10 +223,12 @@
+@@ -220,10 +224,12 @@
  
    // Reporting
  
@@ -85,7 +85,7 @@
    endfunction
  
    function void finish_bench();
-@@ -387,11 +393,13 @@
+@@ -388,11 +394,13 @@
      end
      if (data !== current.records[index]) begin
        block_detail_t d;
@@ -101,7 +101,7 @@
      end
      if (user !== (index == 0))
        fail($sformatf("field set %0d block %0d: rec_tuser %0d", current.set.tag, index, user));
-@@ -542,10 +550,11 @@
+@@ -543,10 +551,11 @@
      u_host.read(address, data);
    endtask
  
@@ -115,7 +115,7 @@
    endtask
  
    // STATUS when idle: the model's cadence bits and parity, the RC bits the bench caused
-@@ -553,10 +562,27 @@
+@@ -554,10 +563,27 @@
      bit [31:0] expected;
      expected = model.read_register(ADDR_STATUS);
      expected[11:8] = rc_expected[3:0];
@@ -144,7 +144,7 @@
    task automatic registers_expect(string what);
      status_expect(what);
      reg_expect(ADDR_FIELD_COUNT, model.read_register(ADDR_FIELD_COUNT), what);
-@@ -595,6 +621,7 @@
+@@ -596,6 +622,7 @@
      expected_decisions.delete();
      current = null;
      reset_gap = 1;
@@ -152,8 +152,8 @@
      // The field in progress is lost with its decision
      foreach (sets[t]) if (sets[t].started) sets[t].decided = 1;
    endfunction
-@@ -1601,11 +1628,589 @@
-     registers_expect("after the reset sequence");
+@@ -1738,11 +1765,589 @@
+     check_mirror("2:2 by 3", tags[5], tags[4], 8, 8);
    endtask
  
 +  // Ties with the center candidate. A plant copies the reference pixels under
@@ -742,13 +742,14 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      // Clocks and stalls differ between runs even at one seed
-@@ -1621,14 +2226,15 @@
+@@ -1758,15 +2363,16 @@
      u_cur.seed(seed * 3 + 1);
      u_prev.seed(seed * 3 + 2);
      u_ref.seed(seed * 3 + 3);
 -    model = new();
 +    model = new(revision == "B");
      texture = new(seed);
+     picture = new(seed);
      last_started = -1;
      cycle_limit = 1000000;
      rec_percent = 100;
@@ -761,10 +762,10 @@
  
      power_up();
      case (test_name)
-@@ -1642,6 +2248,8 @@
-       "parity": run_parity();
+@@ -1781,6 +2387,8 @@
        "histogram": run_histogram();
        "stress": run_stress();
+       "pan": run_pan();
 +      "ties": run_ties();
 +      "sticky": run_sticky();
        default: fail($sformatf("unknown test %s", test_name));
