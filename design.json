@@ -72,7 +72,8 @@
       "+test=parity",
       "+test=histogram",
       "+test=stress",
-      "+test=pan"
+      "+test=pan",
+      "+test=overlay"
     ]
   },
   "spec": "doc/plan.rst",

@@ -193,6 +193,19 @@ package bench_pkg;
     return image;
   endfunction
 
+  // Lines from first_line on replaced by a crawl of two sine gratings of 24
+  // and 37 pixels, moved left by shift pixels
+  function automatic field_image with_crawl(field_image source, int first_line, int parity, int shift);
+    field_image image;
+    image = new(source.lines, source.width);
+    image.pixel = source.pixel;
+    for (int y = first_line; y < source.lines; y++)
+      for (int x = 0; x < source.width; x++)
+        image.put(y, x, 128 + sine(2731 * (x + shift) + 300 * (2 * y + parity), 50)
+                         + sine(1771 * (x + shift) - 500 * (2 * y + parity) + 9000, 40));
+    return image;
+  endfunction
+
   // Uncorrelated pixels, so a block matches its own source and nothing else
   function automatic field_image noise_field(int lines, int width, int seed);
     field_image image;

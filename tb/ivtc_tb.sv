@@ -19,6 +19,7 @@ module ivtc_tb;
     bit decided;
     longint abort_cycle;
     block_detail_t detail[];
+    bit [31:0] records[];
     bit [31:0] decision;
   endclass
 
@@ -304,6 +305,7 @@ module ivtc_tb;
 
     model.start_field(set.cur, set.prev, set.reference);
     set.detail = model.detail;
+    set.records = model.records;
     entry = new();
     entry.set = set;
     entry.records = model.records;
@@ -1738,6 +1740,89 @@ module ivtc_tb;
     check_mirror("2:2 by 3", tags[5], tags[4], 8, 8);
   endtask
 
+  // Video keyed over film
+
+  function field_image overlay_field(int k, int lines, int columns, int band_line);
+    return with_crawl(picture.field(lines, 16 * columns, k & 1, -3 * film_frame(k)), band_line, k & 1, 4 * k);
+  endfunction
+
+  function int class_of(int same, int film, int class_min);
+    if (same + film < class_min) return CLASS_U;
+    if (same > 3 * film) return CLASS_S;
+    if (film > 3 * same) return CLASS_N;
+    return CLASS_U;
+  endfunction
+
+  // 3:2 film panned right by 3 pixels a frame on 30 blocks, with a crawl over
+  // the two bottom block rows that moves 4 pixels every field. A replay of
+  // the cadence that takes the class from n_same and n_new alone must give
+  // another decision at least once.
+  task automatic run_overlay();
+    int lines;
+    int columns;
+    int band_line;
+    int fields;
+    int first_tag;
+    int locked_at;
+    int differing;
+    ivtc_model replay;
+    cycle_limit = 1000000;
+    lines = 20;
+    columns = 6;
+    band_line = 12;
+    fields = 16;
+    configure(lines, columns, 64, 4, 3);
+    first_tag = sets.size();
+    for (int k = 0; k < fields; k++)
+      send_set(overlay_field(k, lines, columns, band_line), overlay_field(k - 1, lines, columns, band_line),
+               overlay_field(k - 2, lines, columns, band_line));
+    wait_done();
+    registers_expect("after the overlay");
+    histograms_expect("after the overlay");
+
+    // The replay is a second model that processes no block, so its n_video
+    // stays 0 and its own cadence unit classes each field on n_same and n_new
+    replay = new();
+    replay.class_min = 4;
+    replay.lock_fields = 3;
+    locked_at = -1;
+    differing = 0;
+    for (int k = 0; k < fields; k++) begin
+      field_set set;
+      int same;
+      int fresh;
+      int video;
+      set = sets[first_tag + k];
+      same = 0;
+      fresh = 0;
+      video = 0;
+      foreach (set.records[b]) begin
+        if (set.records[b][23:22] == VERDICT_SAME) same++;
+        if (set.records[b][23:22] == VERDICT_NEW) fresh++;
+        if (set.records[b][27:22] == 6'b10_10_10) video++;
+      end
+      if (set.decision[10:9] != class_of(same, fresh - video, 4))
+        fail($sformatf("model: field set %0d class %0d, but n_same %0d, n_new %0d and n_video %0d give %0d", set.tag,
+                       set.decision[10:9], same, fresh, video, class_of(same, fresh - video, 4)));
+      replay.n_same = same;
+      replay.n_new = fresh;
+      replay.parity = set.decision[8];
+      replay.this_count = set.decision[31:16];
+      replay.update_cadence();
+      if (replay.decision != set.decision) differing++;
+      if (set.decision[7] && locked_at < 0) locked_at = k;
+      if (locked_at >= 0 && set.decision[10:9] == CLASS_N && 3 * video <= fresh - video)
+        fail($sformatf("scenario not reached: overlay field %0d, %0d video blocks of %0d moving", k, video, fresh));
+      $display("overlay field %0d: n_same %0d n_new %0d n_video %0d, decision %08h, without n_video %08h", k, same,
+               fresh, video, set.decision, replay.decision);
+    end
+    $display("overlay: %s, %0d of %0d decisions differ without n_video",
+             (locked_at < 0) ? "no lock" : $sformatf("lock at field %0d", locked_at), differing, fields);
+    if (locked_at < 0 || sets[first_tag + fields - 1].decision[3:2] != 1)
+      fail("scenario not reached: the model did not lock to 3:2 on the overlay");
+    if (differing == 0) fail("scenario not reached: every decision equals the one without n_video");
+  endtask
+
   // Main
 
   initial begin
@@ -1781,6 +1866,7 @@ module ivtc_tb;
       "histogram": run_histogram();
       "stress": run_stress();
       "pan": run_pan();
+      "overlay": run_overlay();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -16,9 +16,9 @@
  phase offset that follows the seed. Every run prints its simulated cycles,
  ends with ``BENCH PASS`` or ``BENCH FAIL``, and fails on a watchdog.
  
-@@ -99,6 +104,33 @@
- |              | words (field count and break bit aside) and mirrored verdicts    |
- |              | and vectors block by block.                                      |
+@@ -108,6 +113,33 @@
+ |              | of the model's cadence unit on n_same and n_new alone gives      |
+ |              | another decision word at least once.                             |
  +--------------+------------------------------------------------------------------+
 +| ties         | Two 16 x 8 noise fields with blocks whose center candidate ties  |
 +|              | with another candidate 16 pixels to the side, in every search    |
@@ -52,15 +52,15 @@
  ================
 --- a/tb/ivtc_tb.sv
 +++ b/tb/ivtc_tb.sv
-@@ -20,6 +20,7 @@
-     longint abort_cycle;
+@@ -21,6 +21,7 @@
      block_detail_t detail[];
+     bit [31:0] records[];
      bit [31:0] decision;
 +    string block_label[int];
    endclass
  
    class expected_field;
-@@ -199,6 +200,9 @@
+@@ -200,6 +201,9 @@
    int records_received = 0;
    int decisions_received = 0;
    int rc_expected = 0;
@@ -70,7 +70,7 @@
  
    int rec_percent;
    int dec_percent;
-@@ -220,10 +224,12 @@
+@@ -221,10 +225,12 @@
  
    // Reporting
  
@@ -85,7 +85,7 @@
    endfunction
  
    function void finish_bench();
-@@ -388,11 +394,13 @@
+@@ -390,11 +396,13 @@
      end
      if (data !== current.records[index]) begin
        block_detail_t d;
@@ -101,7 +101,7 @@
      end
      if (user !== (index == 0))
        fail($sformatf("field set %0d block %0d: rec_tuser %0d", current.set.tag, index, user));
-@@ -543,10 +551,11 @@
+@@ -545,10 +553,11 @@
      u_host.read(address, data);
    endtask
  
@@ -115,7 +115,7 @@
    endtask
  
    // STATUS when idle: the model's cadence bits and parity, the RC bits the bench caused
-@@ -554,10 +563,27 @@
+@@ -556,10 +565,27 @@
      bit [31:0] expected;
      expected = model.read_register(ADDR_STATUS);
      expected[11:8] = rc_expected[3:0];
@@ -144,7 +144,7 @@
    task automatic registers_expect(string what);
      status_expect(what);
      reg_expect(ADDR_FIELD_COUNT, model.read_register(ADDR_FIELD_COUNT), what);
-@@ -596,6 +622,7 @@
+@@ -598,6 +624,7 @@
      expected_decisions.delete();
      current = null;
      reset_gap = 1;
@@ -152,8 +152,8 @@
      // The field in progress is lost with its decision
      foreach (sets[t]) if (sets[t].started) sets[t].decided = 1;
    endfunction
-@@ -1738,11 +1765,589 @@
-     check_mirror("2:2 by 3", tags[5], tags[4], 8, 8);
+@@ -1823,11 +1850,589 @@
+     if (differing == 0) fail("scenario not reached: every decision equals the one without n_video");
    endtask
  
 +  // Ties with the center candidate. A plant copies the reference pixels under
@@ -742,7 +742,7 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      // Clocks and stalls differ between runs even at one seed
-@@ -1758,15 +2363,16 @@
+@@ -1843,15 +2448,16 @@
      u_cur.seed(seed * 3 + 1);
      u_prev.seed(seed * 3 + 2);
      u_ref.seed(seed * 3 + 3);
@@ -762,10 +762,10 @@
  
      power_up();
      case (test_name)
-@@ -1781,6 +2387,8 @@
-       "histogram": run_histogram();
+@@ -1867,6 +2473,8 @@
        "stress": run_stress();
        "pan": run_pan();
+       "overlay": run_overlay();
 +      "ties": run_ties();
 +      "sticky": run_sticky();
        default: fail($sformatf("unknown test %s", test_name));
