@@ -1641,6 +1641,7 @@ module ivtc_tb;
       case (sets[first_tag + k].decision[10:9])
         CLASS_S: letters = {letters, "S"};
         CLASS_N: letters = {letters, "N"};
+        CLASS_V: letters = {letters, "V"};
         default: letters = {letters, "U"};
       endcase
     return letters;
@@ -1742,68 +1743,110 @@ module ivtc_tb;
 
   // Video keyed over film
 
-  function field_image overlay_field(int k, int lines, int columns, int band_line);
-    return with_crawl(picture.field(lines, 16 * columns, k & 1, -3 * film_frame(k)), band_line, k & 1, 4 * k);
+  // Film with a crawl from line 12, which a wipe moves up to line 8 at field 16
+  function field_image overlay_field(int k, int lines, int columns);
+    return with_crawl(picture.field(lines, 16 * columns, k & 1, -3 * film_frame(k)), (k < 16) ? 12 : 8, k & 1, 4 * k);
   endfunction
 
-  function int class_of(int same, int film, int class_min);
-    if (same + film < class_min) return CLASS_U;
-    if (same > 3 * film) return CLASS_S;
-    if (film > 3 * same) return CLASS_N;
+  // Video moving 2 pixels a field below a film inset in the two top block
+  // rows. The parity reload before the section gives field k parity (k + 1) & 1.
+  function field_image inset_field(int k, int lines, int columns);
+    return with_crawl(picture.field(lines, 16 * columns, (k + 1) & 1, -3 * film_frame(k)), 8, (k + 1) & 1, 2 * k);
+  endfunction
+
+  // n_film counts a block with a same-frame verdict among its last three
+  function void count_history(field_set set, output int same, output int fresh, output int video, output int film);
+    same = 0;
+    fresh = 0;
+    video = 0;
+    film = 0;
+    foreach (set.records[b]) begin
+      if (set.records[b][23:22] == VERDICT_SAME) same++;
+      if (set.records[b][23:22] == VERDICT_NEW) fresh++;
+      if (set.records[b][27:22] == 6'b10_10_10) video++;
+      if (set.records[b][23:22] == VERDICT_SAME || set.records[b][25:24] == VERDICT_SAME
+          || set.records[b][27:26] == VERDICT_SAME)
+        film++;
+    end
+  endfunction
+
+  function int class_of(int same, int moved, int video, int film, int class_min);
+    if (video >= class_min && video > film) return CLASS_V;
+    if (same + moved < class_min) return CLASS_U;
+    if (same > 3 * moved) return CLASS_S;
+    if (moved > 3 * same) return CLASS_N;
     return CLASS_U;
   endfunction
 
+  // The model's class of each field must follow from the counts in its records
+  function void check_class(field_set set);
+    int same;
+    int fresh;
+    int video;
+    int film;
+    int expected;
+    count_history(set, same, fresh, video, film);
+    expected = class_of(same, fresh - video, video, film, 4);
+    if (set.decision[10:9] != expected)
+      fail($sformatf("model: field set %0d class %0d, but n_same %0d, n_new %0d, n_video %0d and n_film %0d give %0d",
+                     set.tag, set.decision[10:9], same, fresh, video, film, expected));
+  endfunction
+
   // 3:2 film panned right by 3 pixels a frame on 30 blocks, with a crawl over
-  // the two bottom block rows that moves 4 pixels every field. A replay of
-  // the cadence that takes the class from n_same and n_new alone must give
-  // another decision at least once.
+  // the two bottom block rows that moves 4 pixels every field. Once locked, a
+  // replay of the cadence that takes the class from n_same and n_new alone
+  // must have given another decision at least once. A wipe then turns a third
+  // block row into video, and the first V field must break the lock. Last,
+  // video over three quarters of 48 blocks with a film inset must never lock.
   task automatic run_overlay();
-    int lines;
     int columns;
-    int band_line;
     int fields;
     int first_tag;
+    int inset_tag;
     int locked_at;
+    int first_video;
     int differing;
     ivtc_model replay;
-    cycle_limit = 1000000;
-    lines = 20;
+    cycle_limit = 2000000;
     columns = 6;
-    band_line = 12;
-    fields = 16;
-    configure(lines, columns, 64, 4, 3);
+    fields = 24;
+    configure(20, columns, 64, 4, 3);
     first_tag = sets.size();
     for (int k = 0; k < fields; k++)
-      send_set(overlay_field(k, lines, columns, band_line), overlay_field(k - 1, lines, columns, band_line),
-               overlay_field(k - 2, lines, columns, band_line));
+      send_set(overlay_field(k, 20, columns), overlay_field(k - 1, 20, columns), overlay_field(k - 2, 20, columns));
     wait_done();
-    registers_expect("after the overlay");
-    histograms_expect("after the overlay");
+    registers_expect("after the overlay and the wipe");
 
-    // The replay is a second model that processes no block, so its n_video
-    // stays 0 and its own cadence unit classes each field on n_same and n_new
+    // Film inset, after an abandoned field
+    configure(32, columns, 64, 4, 3);
+    reg_write(ADDR_CONTROL, 0);
+    send_set(inset_field(-1, 32, columns), inset_field(-2, 32, columns), inset_field(-3, 32, columns), 0,
+             FAULT_SHORT_LINE, 2 * 4 * columns + 3);
+    inset_tag = sets.size();
+    for (int k = 0; k < 12; k++)
+      send_set(inset_field(k, 32, columns), inset_field(k - 1, 32, columns), inset_field(k - 2, 32, columns));
+    wait_done(100);
+    rc_expected = 4'b1001;
+    registers_expect("after the film inset");
+    histograms_expect("after the film inset");
+
+    // Crawl over film. The replay is a second model that processes no block,
+    // so its n_video stays 0 and its own cadence unit classes each field on
+    // n_same and n_new.
     replay = new();
     replay.class_min = 4;
     replay.lock_fields = 3;
     locked_at = -1;
     differing = 0;
-    for (int k = 0; k < fields; k++) begin
+    for (int k = 0; k < 16; k++) begin
       field_set set;
       int same;
       int fresh;
       int video;
+      int film;
       set = sets[first_tag + k];
-      same = 0;
-      fresh = 0;
-      video = 0;
-      foreach (set.records[b]) begin
-        if (set.records[b][23:22] == VERDICT_SAME) same++;
-        if (set.records[b][23:22] == VERDICT_NEW) fresh++;
-        if (set.records[b][27:22] == 6'b10_10_10) video++;
-      end
-      if (set.decision[10:9] != class_of(same, fresh - video, 4))
-        fail($sformatf("model: field set %0d class %0d, but n_same %0d, n_new %0d and n_video %0d give %0d", set.tag,
-                       set.decision[10:9], same, fresh, video, class_of(same, fresh - video, 4)));
+      check_class(set);
+      count_history(set, same, fresh, video, film);
       replay.n_same = same;
       replay.n_new = fresh;
       replay.parity = set.decision[8];
@@ -1813,14 +1856,45 @@ module ivtc_tb;
       if (set.decision[7] && locked_at < 0) locked_at = k;
       if (locked_at >= 0 && set.decision[10:9] == CLASS_N && 3 * video <= fresh - video)
         fail($sformatf("scenario not reached: overlay field %0d, %0d video blocks of %0d moving", k, video, fresh));
-      $display("overlay field %0d: n_same %0d n_new %0d n_video %0d, decision %08h, without n_video %08h", k, same,
-               fresh, video, set.decision, replay.decision);
+      $display("overlay field %0d: n_same %0d n_new %0d n_video %0d n_film %0d, decision %08h, without n_video %08h",
+               k, same, fresh, video, film, set.decision, replay.decision);
     end
-    $display("overlay: %s, %0d of %0d decisions differ without n_video",
-             (locked_at < 0) ? "no lock" : $sformatf("lock at field %0d", locked_at), differing, fields);
-    if (locked_at < 0 || sets[first_tag + fields - 1].decision[3:2] != 1)
+    $display("overlay: %s, %0d of 16 decisions differ without n_video",
+             (locked_at < 0) ? "no lock" : $sformatf("lock at field %0d", locked_at), differing);
+    if (locked_at < 0 || sets[first_tag + 15].decision[3:2] != 1)
       fail("scenario not reached: the model did not lock to 3:2 on the overlay");
     if (differing == 0) fail("scenario not reached: every decision equals the one without n_video");
+
+    // Wipe
+    first_video = -1;
+    for (int k = 16; k < fields; k++) begin
+      field_set set;
+      set = sets[first_tag + k];
+      check_class(set);
+      if (first_video < 0 && set.decision[10:9] == CLASS_V) begin
+        first_video = k;
+        if (set.decision[7] || !set.decision[11] || !sets[first_tag + k - 1].decision[7])
+          fail($sformatf("wipe field %0d: the first V field did not break the lock (decision %08h)", k, set.decision));
+      end else if (first_video < 0 && !set.decision[7])
+        fail($sformatf("scenario not reached: the lock dropped at wipe field %0d before any V field", k));
+      else if (first_video >= 0 && set.decision[7])
+        fail($sformatf("wipe field %0d: video locked again (decision %08h)", k, set.decision));
+    end
+    $display("wipe: classes %s, first V field %0d", class_letters(first_tag + 16, fields - 16), first_video);
+    if (first_video < 0) fail("scenario not reached: no V field after the wipe");
+
+    // Film inset
+    first_video = -1;
+    for (int k = 0; k < 12; k++) begin
+      field_set set;
+      set = sets[inset_tag + k];
+      check_class(set);
+      if (first_video < 0 && set.decision[10:9] == CLASS_V) first_video = k;
+      if (set.decision[7])
+        fail($sformatf("inset field %0d: locked on the film inset (decision %08h)", k, set.decision));
+    end
+    $display("inset: classes %s, first V field %0d", class_letters(inset_tag, 12), first_video);
+    if (first_video < 0) fail("scenario not reached: no V field on the film inset");
   endtask
 
   // Main

@@ -16,9 +16,9 @@
  phase offset that follows the seed. Every run prints its simulated cycles,
  ends with ``BENCH PASS`` or ``BENCH FAIL``, and fails on a watchdog.
  
-@@ -108,6 +113,33 @@
- |              | of the model's cadence unit on n_same and n_new alone gives      |
- |              | another decision word at least once.                             |
+@@ -113,6 +118,33 @@
+ |              | after the wipe must break the lock and no later field may lock,  |
+ |              | and the film inset must give V fields and never lock.            |
  +--------------+------------------------------------------------------------------+
 +| ties         | Two 16 x 8 noise fields with blocks whose center candidate ties  |
 +|              | with another candidate 16 pixels to the side, in every search    |
@@ -152,8 +152,8 @@
      // The field in progress is lost with its decision
      foreach (sets[t]) if (sets[t].started) sets[t].decided = 1;
    endfunction
-@@ -1823,11 +1850,589 @@
-     if (differing == 0) fail("scenario not reached: every decision equals the one without n_video");
+@@ -1897,11 +1924,589 @@
+     if (first_video < 0) fail("scenario not reached: no V field on the film inset");
    endtask
  
 +  // Ties with the center candidate. A plant copies the reference pixels under
@@ -742,7 +742,7 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      // Clocks and stalls differ between runs even at one seed
-@@ -1843,15 +2448,16 @@
+@@ -1917,15 +2522,16 @@
      u_cur.seed(seed * 3 + 1);
      u_prev.seed(seed * 3 + 2);
      u_ref.seed(seed * 3 + 3);
@@ -762,7 +762,7 @@
  
      power_up();
      case (test_name)
-@@ -1867,6 +2473,8 @@
+@@ -1941,6 +2547,8 @@
        "stress": run_stress();
        "pan": run_pan();
        "overlay": run_overlay();
