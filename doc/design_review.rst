@@ -120,7 +120,7 @@ wipes, dissolves and the search limits).
    * - 18
      - Revision B's tie-break comes to 30 or 31 gates once the nine forced offset bits and their loads are counted, over the limit of 30.
      - High
-     - Confirmed, and the tie-break was moved. Forcing the offset bits took 44 and then 45 gates on the tie-break cluster (runs 023, 027 and 037). The rule now sits in the argmin's last two compares, where the center is the later operand, and each compare's least significant borrow stage gets a "greater or equal" term beside its existing one, selected while the center is the operand. That takes 11 spares and 2 existing gates whose inputs change.
+     - Confirmed, and the tie-break was moved. Forcing the offset bits took 44 and then 45 gates on the tie-break cluster (runs 023, 027 and 037). The rule now sits in the argmin's last two compares, where the center is the later operand, and each compare's least significant borrow stage gets a "greater or equal" term beside its existing one, selected while the center is the operand. From release 1.2 that takes 11 spares and 3 existing gates whose inputs change.
      - ``make revb-eco`` (prints the count and fails over 30), revision B's equiv and rtl classes
    * - 19
      - The spare share may count the tie cells of the spare inputs, which would hide a share under 2%.
@@ -135,7 +135,7 @@ wipes, dissolves and the search limits).
    * - 21
      - An XOR of bit 0 taken from an XNOR2 on the true operands gives 4 of the 8 rows of the new bit 0 term wrong, and after a pin swap by repair, moving the "A and B" inputs of the merge's NOR3 would cut the bit 1 term out of the chain.
      - Medium
-     - The new terms are a NAND2 and an A21OI on named nets, the MUX2 follows the existing term, and every pin is found by its net and checked by query. The ECO stops on any unexpected structure.
+     - The new terms are built on named nets. In the group compare a MUX2 follows the existing term, and in the merge compare the existing NAND2 takes the center and a MUX2 selected by the inverted pass SAD bit follows it. Every pin is found by its net and checked by query, and the ECO stops on any unexpected structure.
      - ``test=ties`` cases 1a to 2b and 6a to 7b, revision B's equiv class
    * - 22
      - The center-row test reads the row's bit 2 alone in the netlist, while a test of row 4 in the RTL differs for the row indices 5 to 7 that never occur. The bench cannot show this, because those rows never occur.

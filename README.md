@@ -144,15 +144,17 @@ both revisions, written by the sign-off runs of its `make signoff`.
 
 Revision B is built from the same checkout. `make revb` copies `rtl/`, `model/` and `tb/` to `build/revb` and
 applies the RTL changes in `eco/` and the model and bench changes in `eco/bench/`; the bench's `+revision=B`
-switches the model. `make revb-bench` runs the twelve bench runs of `design_revb.json` (the ten of revision A
-and `ties` and `sticky`) through `signoff run signoff/ivtc_revb.toml --only lock,design,bench`, and
+switches the model. `make revb-bench` runs the twelve bench runs of `design_revb.json` (the first ten of revision A's
+twelve, and `ties` and `sticky`; the command takes at most twelve runs, so `pan` and `overlay` are in
+revision A's list alone) through `signoff run signoff/ivtc_revb.toml --only lock,design,bench`, and
 `make revb-bench-fault` checks that `ties` and `sticky` fail on revision A's RTL, `ties` with a record
 mismatch in each of its tie cases that differ between the revisions, and that `sticky` fails on a copy whose
 STATUS read wins over a lock drop. `make revb-gatesim-fault` runs `ties` and `sticky` through the gatesim
 class (`signoff run signoff/ivtc_revb.toml --only gatesim`, revision B's bench and model) on revision A's
 synthesis and final netlist, and checks that all sixteen runs (two runs, two netlists, four starts) fail
 with the missed change's message, every `ties` run in each tie case that differs. `make revb-eco` is the
-metal-only ECO (flow/revb_eco.tcl) on revision A's final database: it rewires spares and existing cells,
+metal-only ECO (flow/revb_eco.tcl) on revision A's final database: it finds the gates that it changes by
+query from the registers, stops on any structure that it does not expect, rewires spares and existing cells,
 routes the changed nets again, prints the gate count of each change and fails over 30. `make revb-instances`
 and `make revb-xor` compare the two databases' instance lists and the two GDS files layer by layer (no
 difference allowed below Metal1), each with a fault case (`-fault`), and `make revb-timing` gives the vector
