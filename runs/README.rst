@@ -119,6 +119,18 @@ with spares, followed by the utilization over the core less the keep-out.
 | 042 | 8cb5595   | revision  | +0.332   | not       | +0.030    | as 037     | 0       | as 037           |
 |     |           | B ECO     |          | measured  |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 043 | f75a209   | global    | not      | not       | not       | not        | not run | not measured     |
+|     |           | route,    | measured | measured  | measured  | measured   |         |                  |
+|     |           | stopped   |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 044 | a5f492c + | ECO round | -0.379   | -1.884    | -0.006    | 0          | not run | 1.264 mm2, 53.4% |
+|     |           | 1, ended  |          |           |           |            |         |                  |
+|     |           | in round  |          |           |           |            |         |                  |
+|     |           | 2         |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 045 | e6e1156   | bench     | not      | not       | not       | not routed | not run | not measured     |
+|     |           | runs      | measured | measured  | measured  |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -154,7 +166,8 @@ before they were committed; its row is the first round's extraction (035_eco_sin
 committed (036_revb_gatesim_fault.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
-kit's deck finds 15 density violations (016_make_signoff.rst).
+kit's deck finds 15 density violations (016_make_signoff.rst). Run 044's clone took four revision B files from dca7663 for its revision B steps, which it did not
+reach.
 
 Records
 -------
@@ -229,9 +242,17 @@ Records
   database, with setup, hold and the clock spread kept.
 * :doc:`042_revb_tie_majority`: the merge compare in majority form keeps revision B's setup at +0.332 ns on
   run 037's database; the compares keep 0.46 ns or more.
+* :doc:`043_stopped_for_class_v`: make signoff of f75a209, stopped at global route when a review of the new
+  class rule showed that video blocks left out keep a lock on video; revision B's ECO still mapped on its
+  synthesis.
+* :doc:`044_make_signoff`: make signoff of a5f492c, the new RTL: revision B's ECO needs the new synthesis's
+  form of the merge compare; the routed database reads -1.224 ns and the ECO's first round -0.379 ns
+  extracted against +0.313 ns estimated; the run ended in its second round.
+* :doc:`045_pan_overlay_runs`: the bench runs pan and overlay fail on release 1.1's RTL and pass on the new
+  one.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
-The picture ivtc_placed.png shows run 040 after detailed placement (the same 3_place.odb as runs 032 to 037), with the macros in blue, the search engine
+The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine
 in orange, the residual unit in green, the record store in purple, statistics and cadence in teal, registers
 in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
 records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates

@@ -8,36 +8,46 @@ previous one, the next one or neither. It reports the 3:2 or 2:2 phase and lock,
 block to the deinterlacer and sends one decision word per field. The block is one flat level in IHP SG13G2
 with a 108 MHz core clock, a 50 MHz register clock and twelve kit SRAMs.
 
-![Placement of run 040, the release 1.1 run: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, memory ingests yellow, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
+![Placement of run 044, the layout of the present RTL: macros blue, search engine orange, residual unit green, record store purple, statistics and cadence teal, registers brown, memory ingests yellow, spares red, pins by interface, keep-out hatched](runs/ivtc_placed.png)
 
-The picture shows run 040 after detailed placement (`make place-image`), with the twelve macros in three
+The picture shows run 044 (commit a5f492c) after detailed placement (`make place-image`), with the twelve macros in three
 columns of four, the units in their bands and corridors, and the pins on their sides: the current field on the west
 (blue), the DMA streams on the north (green), the record and decision links on the east north of the keep-out
 (purple) and the register port on the south west of it (brown). Clock and test pins are black, and the
-keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 040 (after
-its ECO) is [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
+keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 040 (release 1.1,
+after its ECO) is [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
 the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
+**The RTL changed after release 1.1, and its new layout is not complete.** From commit a5f492c the residual
+unit rounds the half vector half away from zero, so that a film panning left is classed like its mirror
+image, and the cadence unit classes each field from the verdict counts and the blocks' verdict histories
+(class V for video, video blocks left out of a film's class); the bench runs `pan` and `overlay` cover both
+and fail on release 1.1's RTL. Run 044, `make signoff` of a5f492c, was in the
+second round of its routed-database ECO when this commit was made, 4.5 hours in, and it ends with the
+session ([runs/044_make_signoff.rst](runs/044_make_signoff.rst)), so no sign-off of either revision of the
+new RTL has run. **The table below is still release 1.1's: run
+040's figures, of the RTL before a5f492c and its layout.** No release is marked on the new RTL.
+
 **Release 1.1 is commit 8cb5595**, the commit that run 040 was made on: `make signoff` on a clean clone of
 8cb5595 in 224 min ([runs/040_make_signoff.rst](runs/040_make_signoff.rst), verdict lines in
-[runs/040_signoff.txt](runs/040_signoff.txt)). Every figure below is that run's, and `runs/signoff.csv` was
-recorded by it. The commits after 8cb5595 change only records, documents and the README. Release 1.0 was
+[runs/040_signoff.txt](runs/040_signoff.txt)), and `runs/signoff.csv` was recorded by it. Release 1.0 was
 commit e7e0ea2 (run 037). Release 1.1 maps revision B's tie-break in 14 gates and removes the clock buffers
-that drove nothing. Both revisions ship with their open items: **neither revision is signed off** (neither
-ends SIGNOFF PASS), and the one item open in either is the TopMetal2 density 'tool:' row.
+that drove nothing. Its revision B ECO script, which its synthesis needs, stays in eco/release-1.1 and runs
+at 8cb5595. Both releases ship with their open items: **neither revision is signed off** (neither ends
+SIGNOFF PASS), and the one item open in either is the TopMetal2 density 'tool:' row.
 
-Revision A is routed to GDS with the RTL frozen at commit 2f60385. Its sign-off ends SIGNOFF OPEN: 27
+In release 1.1, revision A is routed to GDS with the RTL of commit 2f60385. Its sign-off ends SIGNOFF OPEN: 27
 classes pass, and drc stays open on TopMetal2 density alone under a 'tool:' row, because the command runs
 the kit's density rules on every layer of the block while TopMetal2 belongs to the chip (requirements,
 section 6); `make check-floorplan-final` stands in (no TopMetal2 shape in the block). Every project check
 and its fault case passes, among them the clock spread of `make clock-skew` (0.441 ns) and `make
 idle-clock-buffers` (no clock buffer drives nothing).
 
-Revision B, the metal-only ECO on revision A's final database, ends SIGNOFF OPEN with 28 classes passed and
+Release 1.1's revision B, the metal-only ECO on revision A's final database, ends SIGNOFF OPEN with 28 classes passed and
 drc open on the same TopMetal2 'tool:' row; equiv and rtl prove every register, and the frozen class and the
 instance goals pass. `make revb-eco` passes: the tie-break takes 14 gates and the sticky bit 12, against the
 limit of 30 each, which the sign-off command does not judge. The figures are the sign-off command's unless
@@ -76,8 +86,8 @@ through global and detailed placement with a check of its logs (`scripts/check_f
 `signoff run --early` on the placed database, the floorplan and scan check (`scripts/check_floorplan.tcl`)
 on the placed database and on a deliberately damaged copy, where it must fail, and the four-state check
 (`scripts/xcheck.sh`, Icarus) on the RTL and on a copy with a flop's reset removed, where it must fail. Its
-last line is `ci: N passed, M failed`. It took 20 minutes through `.ci/run` on a clean clone of commit
-6538403 with an empty HOME, beside the flow of run 040 (10 passed, 0 failed).
+last line is `ci: N passed, M failed`. It took 36 minutes through `.ci/run` on a clean clone of commit
+76ad46e with an empty HOME, beside the flow of run 044 (10 passed, 0 failed).
 
 ## Sign-off
 
@@ -180,24 +190,32 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Closed and open
 
-Closed: the specification, interface and review table, the reference model and the self-checking bench (ten
-runs for revision A, twelve for revision B), the RTL frozen at 2f60385, the constraints by mode, the flow
-from synthesis to GDS with the routed-database ECO, the fill stage, `make signoff` with both revisions and the
-hand-off, the revision B patches, bench runs, ECO script and comparisons, the hand-off views and their
-check, the clock tree's spread, insertion and memory clock balance (`make clock-skew` passes in runs 037 and
-040), revision B's gate counts (14 and 12 gates, `make revb-eco` passes in run 040, with the tie rule in the
-argmin's compares, [runs/042_revb_tie_majority.rst](runs/042_revb_tie_majority.rst)), and the clock buffers
-that drove nothing (none left in run 040, `make idle-clock-buffers`). Release 1.0 was marked at e7e0ea2, and
-release 1.1 is marked at 8cb5595 with the open items below.
+Closed: the specification, interface and review table (rows 26 to 32 for the half vector and the field
+class), the reference model and the self-checking bench (twelve runs for revision A, twelve for revision
+B), the RTL changes of a5f492c with their bench runs `pan` and `overlay`, which fail on release 1.1's RTL,
+the constraints by mode, the flow from synthesis to GDS with the routed-database ECO, the fill stage, `make
+signoff` with both revisions and the hand-off, the revision B patches, bench runs, ECO script and
+comparisons, the hand-off views and their check, and releases 1.0 (e7e0ea2) and 1.1 (8cb5595) with the open
+items below. On a clean clone of 76ad46e with an empty HOME, `.ci/run` gave 10 passed, 0 failed in 36
+minutes beside run 044 (coverage 99.58% of lines and 98.73% of branches, 30 of 30 mutants and 19 of 20 in
+control).
 
 Open:
 
-- Revision A is not signed off. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
+- The present RTL has no complete layout and no sign-off result in either revision. Run 044 reached the
+  second round of its routed-database ECO: no GDS, no sign-off run, no project check on its final database,
+  and no revision B ECO on it. Its routed database read -1.224 ns before the ECO (window fetch staging),
+  and round 1 read -0.379 ns when extracted against +0.313 ns estimated, a gap that runs 035 to 040 did not
+  show; round 1 also removed the register tree's root buffers as idle after moving their loads. Revision
+  B's ECO was mapped on the new synthesis (14 and 12 gates) only in a dry run on run 044's placement, and
+  the ties run passed on that netlist; its routing, timing and equivalence have not run. The next `make
+  signoff` must be a full run.
+- Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
   row, retried with signoff 1.6d in runs 034, 037 and 040): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
   (doc/integration.rst). The locked limits set the kit's density rules to run (`density = true`), which for
-  TopMetal2 a block cannot meet without breaking that section.
-- Revision B is not signed off: its sign-off is open on the same TopMetal2 row alone.
+  TopMetal2 a block cannot meet without breaking that section. Release 1.1's revision B is open on the same
+  row alone.
 - Correlation: global route read +0.094 ns and the routed database before the ECO -0.336 ns in run 027, and
   the same on run 032's databases (`make stage-timing`, run 035 record), which runs 037 and 040 repeat up to the ECO
   (the same routed database), a gap of 0.43 ns against the aim of 0.3 ns (run 023: 0.335 ns). The ECO's
@@ -210,3 +228,11 @@ Open:
   3_3_place_gp.odb beside the final netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
+- One control mutant survives in the CI rehearsal of 76ad46e: `!field_abort` stuck at 1 in the record store's
+  memory write enable (`push && !field_abort`). No bench run writes a record in the cycle of an abort in a
+  way that a later read shows; no test yet kills it.
+- The host cannot see n_video or n_film: VERDICT_COUNT's n_new includes the video blocks, so a V field can
+  only be explained from the records.
+- A picture and its mirror image are classed alike only where each block has one best candidate (a grating of
+  a period of 32 pixels or less can differ), and 3:2 film locks only while it moves at most 16 pixels and 2
+  lines a film frame (the plan states both).
