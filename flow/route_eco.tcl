@@ -632,6 +632,39 @@ proc buffer_violators {tag} {
   return $index
 }
 
+# A copy of an extraction without the named nets, whose parasitics then stay as estimated. The writer's name
+# map gives each net an index; a net's section runs from its *D_NET line to the next *END.
+proc spef_without {spef names} {
+  set list [file join $::env(OBJECTS_DIR) route_eco.moved_nets]
+  set stream [open $list w]
+  foreach name $names {
+    puts $stream [string map {\\ {}} $name]
+  }
+  close $stream
+  set kept $spef.kept
+  exec awk {
+    FNR == NR { moved[$1] = 1; next }
+    /^\*NAME_MAP/ { in_map = 1; print; next }
+    in_map && /^\*[0-9]+ / { name = $2; gsub(/\\/, "", name); if (name in moved) { drop[$1] = 1 } }
+    in_map && /^\*(PORTS|POWER_NETS|GROUND_NETS|D_NET)/ { in_map = 0 }
+    /^\*D_NET / { name = $2; gsub(/\\/, "", name); if (($2 in drop) || (name in moved)) { skipping = 1; dropped++ } }
+    !skipping { print }
+    skipping && /^\*END/ { skipping = 0 }
+    END { print dropped + 0 > "/dev/stderr" }
+  } $list $spef > $kept 2> $kept.count
+  set dropped [string trim [read_file_text $kept.count]]
+  file delete $list $kept.count
+  set named [llength [lsort -unique $names]]
+  utl::info FLW 933 "$dropped of $named moved clock nets keep their placement estimate in [file tail $spef]."
+  return $kept
+}
+proc read_file_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
 proc eco_round {round} {
   set block [ord::get_db_block]
   set route_args $::eco_route_args
@@ -658,21 +691,27 @@ proc eco_round {round} {
                                   : {memory_balance remove_idle_buffers}}] {
     set nets [lindex [$step] 1]
     if {[llength $nets]} {
+      # By name, since a net that the moves emptied goes with its idle buffer
+      lappend balance_nets {*}[lmap net $nets {$net getName}]
       # A clock pin moved by odb leaves the parasitics estimator inconsistent with the extracted parasitics, and
       # repair_design then stops with EST-0104 (run 025). A fresh estimate with the extraction read over it again
-      # sets it right; the moved pins' nets keep their old extracted wiring until the round's own extraction.
+      # sets it right. The nets whose pins moved are left out of that read and keep the placement estimate,
+      # which has the wire to each new pin: their old extracted wiring has none, so a buffer moved to a tap
+      # hundreds of um away was timed as if it sat on the tap's driver (run 044: a first round whose estimate
+      # read +0.313 ns and its extraction -0.379 ns, after the moves had taken the register tree's root).
       estimate_parasitics -placement
       # The extraction still holds the removed buffers and their nets, so the reader's warnings of pins and nets
       # not found (STA-1648, STA-1650) are off for this read
       suppress_message STA 1648
       suppress_message STA 1650
       foreach corner {slow fast} {
-        read_spef -corner $corner [file join $::env(OBJECTS_DIR) route_eco.spef.$corner]
+        set spef [file join $::env(OBJECTS_DIR) route_eco.spef.$corner]
+        set kept [spef_without $spef $balance_nets]
+        read_spef -corner $corner $kept
+        file delete $kept
       }
       unsuppress_message STA 1648
       unsuppress_message STA 1650
-      # By name, since a net that the moves emptied goes with its idle buffer
-      lappend balance_nets {*}[lmap net $nets {$net getName}]
     }
   }
   diode_fanout::repair r$round
