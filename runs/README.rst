@@ -131,6 +131,10 @@ with spares, followed by the utilization over the core less the keep-out.
 | 045 | e6e1156   | bench     | not      | not       | not       | not routed | not run | not measured     |
 |     |           | runs      | measured | measured  | measured  |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 046 | 66fc37c,  | ECO round | -0.407   | -1.158    | -0.006    | 0          | 0       | as 044           |
+|     | 960b1b9   | 1; round  |          |           |           |            |         |                  |
+|     |           | 2 stopped |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -250,6 +254,9 @@ Records
   extracted against +0.313 ns estimated; the run ended in its second round.
 * :doc:`045_pan_overlay_runs`: the bench runs pan and overlay fail on release 1.1's RTL and pass on the new
   one.
+* :doc:`046_make_signoff`: make signoff of the new RTL, restarted at the ECO with the moved clock nets
+  estimated: the first round extracts within 0.03 ns of run 044's, the second cannot pass, and the window
+  fetch paths lose 1.7 ns from global route to routing on weak drivers of long nets across the ref3 macro.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine

@@ -26,11 +26,14 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 unit rounds the half vector half away from zero, so that a film panning left is classed like its mirror
 image, and the cadence unit classes each field from the verdict counts and the blocks' verdict histories
 (class V for video, video blocks left out of a film's class); the bench runs `pan` and `overlay` cover both
-and fail on release 1.1's RTL. Run 044, `make signoff` of a5f492c, was in the
-second round of its routed-database ECO when this commit was made, 4.5 hours in, and it ends with the
-session ([runs/044_make_signoff.rst](runs/044_make_signoff.rst)), so no sign-off of either revision of the
-new RTL has run. **The table below is still release 1.1's: run
-040's figures, of the RTL before a5f492c and its layout.** No release is marked on the new RTL.
+and fail on release 1.1's RTL. Runs 044 and 046, `make signoff` of a5f492c and later commits, ended in
+the second round of the routed-database ECO ([runs/044_make_signoff.rst](runs/044_make_signoff.rst),
+[runs/046_make_signoff.rst](runs/046_make_signoff.rst)): the window fetch paths read -1.224 ns on the routed
+database and still -0.407 ns after the first round, so no sign-off of either revision of the new RTL has
+run. Run 047 repeats the flow from global route with slews held to 0.75 ns there (commit 67e97d2), and was in
+detailed routing when this commit was made.
+**The table below is still release 1.1's: run 040's figures, of the RTL before a5f492c and its layout.** No
+release is marked on the new RTL.
 
 **Release 1.1 is commit 8cb5595**, the commit that run 040 was made on: `make signoff` on a clean clone of
 8cb5595 in 224 min ([runs/040_make_signoff.rst](runs/040_make_signoff.rst), verdict lines in
@@ -122,7 +125,13 @@ ns on the ECO's scaled extraction (runs 030 and 031,
 registers of a leaf that no tap brings nearer then move one by one to the nearest register net of the same
 tree within 200 um that arrives early enough; on run 032's routed database that took the ECO's spread from
 0.615 to 0.448 ns (run 035, [runs/035_eco_sink_moves.rst](runs/035_eco_sink_moves.rst)), and run 037 is its first full run
-(spread 0.450 ns). After the moves of each round, every clock buffer or inverter that drives nothing goes,
+(spread 0.450 ns). At global route, flow/global_route_post.tcl holds slews to 0.75 ns (a 70% margin on the Liberty limit of
+2.5 ns) before the antenna diode passes, because the window fetch's long nets across the ref3 macro,
+driven at 1.1 to 1.6 ns of slew, extract 1.2 to 1.6 times their global-route capacitance and cost run 046 1.7
+ns from global route to routing (from 67e97d2, first used in run 047). Nets whose clock pins moved keep the placement estimate, which has the wire to each new pin, until the
+round's own extraction (from 960b1b9; on the routed database of runs 044 and 046 the moves' register
+spread read 0.438 ns on the old extraction and 0.373 ns estimated, and the memory clocks +0.214 and -0.248
+ns, [runs/046_make_signoff.rst](runs/046_make_signoff.rst)). After the moves of each round, every clock buffer or inverter that drives nothing goes,
 and the search repeats for the buffers above it (from 3db1d80; 19 buffers in runs 040 and 041,
 [runs/041_idle_clock_buffers.rst](runs/041_idle_clock_buffers.rst)). The resizer counts
 antenna diodes as fanout, and sign-off does not: a net that its diodes take over the limit of 8 moves its
@@ -202,14 +211,19 @@ control).
 
 Open:
 
-- The present RTL has no complete layout and no sign-off result in either revision. Run 044 reached the
-  second round of its routed-database ECO: no GDS, no sign-off run, no project check on its final database,
-  and no revision B ECO on it. Its routed database read -1.224 ns before the ECO (window fetch staging),
-  and round 1 read -0.379 ns when extracted against +0.313 ns estimated, a gap that runs 035 to 040 did not
-  show; round 1 also removed the register tree's root buffers as idle after moving their loads. Revision
-  B's ECO was mapped on the new synthesis (14 and 12 gates) only in a dry run on run 044's placement, and
-  the ties run passed on that netlist; its routing, timing and equivalence have not run. The next `make
-  signoff` must be a full run.
+- The present RTL has no complete layout and no sign-off result in either revision. Runs 044 and 046
+  reached the second round of the routed-database ECO: no GDS, no sign-off run, no project check on a final
+  database, and no revision B ECO on one. Their routed database read -1.224 ns (window fetch staging) and the
+  first round -0.379 and -0.407 ns extracted against +0.313 and +0.321 ns estimated. The worst paths cross
+  the ref3 macro on nets of 700 to 1,200 um, routed at about twice their half-perimeter by both routers and
+  driven by drive 1 cells at 1.1 to 1.6 ns of slew, and their routed wires extract 1.2 to 1.6 times the
+  global route's capacitance (run 046 record). The ECO's first round also moves the register tree's first
+  level onto delay chain taps and removes the tree's root buffers as idle, and its second round estimated a
+  register spread of 0.613 ns and a memory balance of +0.365 ns before its reroute. Revision B's ECO was
+  mapped on the new synthesis (14 and 12 gates) only in a dry run on run 044's placement, and the ties run
+  passed on that netlist; its routing, timing and equivalence have not run. Run 047 takes the flow again
+  from global route with slews held to 0.75 ns (67e97d2), and had not reached its routed database when this
+  commit was made.
 - Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
   row, retried with signoff 1.6d in runs 034, 037 and 040): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
@@ -229,8 +243,14 @@ Open:
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
 - One control mutant survives in the CI rehearsal of 76ad46e: `!field_abort` stuck at 1 in the record store's
-  memory write enable (`push && !field_abort`). No bench run writes a record in the cycle of an abort in a
-  way that a later read shows; no test yet kills it.
+  memory write enable (`push && !field_abort`). No bench run pushes a record in the cycle of an abort, so
+  the bench never reaches the mutant's difference. A directed framing case that does reach it (an abort one
+  cycle before, on and after a push) passed on the mutant too, and a lockstep simulation of the mutated and
+  the original RTL over the twelve runs and that case found no difference at any port: the stray record goes
+  into the current field's bank, and every block of it is written again by the next complete field before
+  the banks swap, while a smaller field's stale blocks lie beyond any field that reads them, since a new
+  size clears the histories. No test at the ports kills it; the case is not in the bench, because it brings
+  the runs to the command's 40 seconds.
 - The host cannot see n_video or n_film: VERDICT_COUNT's n_new includes the video blocks, so a V field can
   only be explained from the records.
 - A picture and its mirror image are classed alike only where each block has one best candidate (a grating of
