@@ -135,6 +135,10 @@ with spares, followed by the utilization over the core less the keep-out.
 |     | 960b1b9   | 1; round  |          |           |           |            |         |                  |
 |     |           | 2 stopped |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 047 | 67e97d2   | routed;   | -0.076   | -0.126    | -0.332    | 0          | 0       | 1.272 mm2, 53.5% |
+|     |           | ECO       |          |           |           |            |         |                  |
+|     |           | stopped   |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -171,7 +175,7 @@ committed (036_revb_gatesim_fault.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst). Run 044's clone took four revision B files from dca7663 for its revision B steps, which it did not
-reach.
+reach. Run 047 ran in run 046's clone and build folder, from its tree database.
 
 Records
 -------
@@ -257,6 +261,8 @@ Records
 * :doc:`046_make_signoff`: make signoff of the new RTL, restarted at the ECO with the moved clock nets
   estimated: the first round extracts within 0.03 ns of run 044's, the second cannot pass, and the window
   fetch paths lose 1.7 ns from global route to routing on weak drivers of long nets across the ref3 macro.
+* :doc:`047_global_route_slew`: slews held to 0.75 ns at global route take the routed database from -1.224 to
+  -0.076 ns of setup, and leave hold misses of up to 0.332 ns; the ECO stops with GRT-0703 in its first round.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine

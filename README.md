@@ -30,8 +30,10 @@ and fail on release 1.1's RTL. Runs 044 and 046, `make signoff` of a5f492c and l
 the second round of the routed-database ECO ([runs/044_make_signoff.rst](runs/044_make_signoff.rst),
 [runs/046_make_signoff.rst](runs/046_make_signoff.rst)): the window fetch paths read -1.224 ns on the routed
 database and still -0.407 ns after the first round, so no sign-off of either revision of the new RTL has
-run. Run 047 repeats the flow from global route with slews held to 0.75 ns there (commit 67e97d2), and was in
-detailed routing when this commit was made.
+run. Run 047 repeats the flow from global route with slews held to 0.75 ns there (commit 67e97d2): its routed
+database reads -0.076 ns of setup, and hold misses by 0.182 ns at the fast corner and 0.332 ns at the slow one
+([runs/047_global_route_slew.rst](runs/047_global_route_slew.rst)), and its ECO stopped in the first round's
+setup repair with a global router error (GRT-0703) whose cause is not yet found.
 **The table below is still release 1.1's: run 040's figures, of the RTL before a5f492c and its layout.** No
 release is marked on the new RTL.
 
@@ -222,8 +224,11 @@ Open:
   register spread of 0.613 ns and a memory balance of +0.365 ns before its reroute. Revision B's ECO was
   mapped on the new synthesis (14 and 12 gates) only in a dry run on run 044's placement, and the ties run
   passed on that netlist; its routing, timing and equivalence have not run. Run 047 takes the flow again
-  from global route with slews held to 0.75 ns (67e97d2), and had not reached its routed database when this
-  commit was made.
+  from global route with slews held to 0.75 ns (67e97d2): setup on its routed database reads -0.076 ns
+  (SAD column 30), but hold now misses (-0.182 ns fast, at the prev band's data inputs, and -0.332 ns slow),
+  and its ECO, which repairs both, stopped 5 minutes into the first round's setup repair with GRT-0703 ('No
+  segment was found in the routing that connects to the pin position') from the incremental global route.
+  The register spread (0.688 ns) and the memory clocks (+0.546 ns) still need the ECO's moves.
 - Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
   row, retried with signoff 1.6d in runs 034, 037 and 040): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
