@@ -150,7 +150,7 @@ wipes, dissolves and the search limits).
    * - 24
      - Timing. The new terms sit at the head of the argmin's longest one-cycle path, from the stage registers through both compare chains to the enables of the 23 best registers, so every added stage and wire counts in full.
      - High
-     - Each compare's spares come from one group near its chain head, the group compare's MUX2 follows its existing term, and the merge compare's NOR3 keeps its short wire into the chain. The first mapping, with its cells spread over three groups, missed setup by 1.30 ns (run 038). In run 040 the compares keep 0.640 and 0.461 ns at the slow corner.
+     - Each compare's spares come from one group near its chain head, the group compare's MUX2 follows its existing term, and the merge compare's NOR3 keeps its short wire into the chain. The first mapping, with its cells spread over three groups, missed setup by 1.30 ns (run 038). In run 040 the compares keep 0.640 and 0.461 ns at the slow corner. On the layout of the present RTL (run 048) the tie-break misses setup by 0.055 ns through two spare MUX2 cells and a spare AND4, which is open.
      - ``make revb-timing`` (setup and hold through both compares at both corners), revision B's sign-off
    * - 25
      - A search with every candidate masked would give the center at SAD 0x3FFF in revision B and column 0 of row 0 in revision A.

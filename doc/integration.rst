@@ -11,7 +11,8 @@ registers and their behaviour are given in :doc:`interface`, and the
 floorplan and clocking in :doc:`plan`. The block is not signed off yet,
 and the open items are listed in the README. The figures below come from
 run 040, the layout of release 1.1. The RTL of commit a5f492c changes the
-residual unit and the cadence unit, and its layout has no figures yet.
+residual unit and the cadence unit. Its first layout, run 048, fails
+sign-off in both revisions, and its hand-off figures are not given here.
 
 Two revisions are handed off. Revision A is the block as built from the
 frozen RTL. Revision B is a metal-only ECO on revision A's routed

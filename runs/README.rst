@@ -139,6 +139,11 @@ with spares, followed by the utilization over the core less the keep-out.
 |     |           | ECO       |          |           |           |            |         |                  |
 |     |           | stopped   |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 048 | dfab34d   | sign-off, | +0.353   | 0         | +0.041    | 0          | 0       | 1.273 mm2, 53.6% |
+|     |           | both      |          |           |           |            |         |                  |
+|     |           | revisions |          |           |           |            |         |                  |
+|     |           | FAIL      |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -263,6 +268,9 @@ Records
   fetch paths lose 1.7 ns from global route to routing on weak drivers of long nets across the ref3 macro.
 * :doc:`047_global_route_slew`: slews held to 0.75 ns at global route take the routed database from -1.224 to
   -0.076 ns of setup, and leave hold misses of up to 0.332 ns; the ECO stops with GRT-0703 in its first round.
+* :doc:`048_make_signoff`: the ECO's setup repair without buffer removal runs through both rounds and closes
+  setup and hold; the first layout of the new RTL fails sign-off in revision A on one SRAM output's load,
+  which the ECO's limit count misses, and in revision B on that load, two fanouts and the tie-break's setup.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine
@@ -270,4 +278,4 @@ in orange, the residual unit in green, the record store in purple, statistics an
 in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
 records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates
 take the colour of the named cells on their nets. It is made by make place-image. ivtc_routed.png shows run
-040 after its ECO and the flow's fill, as the flow's final report draws it (make route-image).
+048 (revision A) after its ECO and the flow's fill, as the flow's final report draws it (make route-image).

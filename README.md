@@ -14,72 +14,63 @@ The picture shows run 044 (commit a5f492c) after detailed placement (`make place
 columns of four, the units in their bands and corridors, and the pins on their sides: the current field on the west
 (blue), the DMA streams on the north (green), the record and decision links on the east north of the keep-out
 (purple) and the register port on the south west of it (brown). Clock and test pins are black, and the
-keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 040 (release 1.1,
-after its ECO) is [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
+keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 048 (revision A
+of the present RTL, after its ECO) is [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
 the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-**The RTL changed after release 1.1, and its new layout is not complete.** From commit a5f492c the residual
-unit rounds the half vector half away from zero, so that a film panning left is classed like its mirror
-image, and the cadence unit classes each field from the verdict counts and the blocks' verdict histories
-(class V for video, video blocks left out of a film's class); the bench runs `pan` and `overlay` cover both
-and fail on release 1.1's RTL. Runs 044 and 046, `make signoff` of a5f492c and later commits, ended in
-the second round of the routed-database ECO ([runs/044_make_signoff.rst](runs/044_make_signoff.rst),
-[runs/046_make_signoff.rst](runs/046_make_signoff.rst)): the window fetch paths read -1.224 ns on the routed
-database and still -0.407 ns after the first round, so no sign-off of either revision of the new RTL has
-run. Run 047 repeats the flow from global route with slews held to 0.75 ns there (commit 67e97d2): its routed
-database reads -0.076 ns of setup, and hold misses by 0.182 ns at the fast corner and 0.332 ns at the slow one
-([runs/047_global_route_slew.rst](runs/047_global_route_slew.rst)), and its ECO stopped in the first round's
-setup repair with a global router error (GRT-0703) whose cause is not yet found.
-**The table below is still release 1.1's: run 040's figures, of the RTL before a5f492c and its layout.** No
-release is marked on the new RTL.
+**The RTL changed after release 1.1, and its first complete layout is not signed off.** From commit a5f492c
+the residual unit rounds the half vector half away from zero, so that a film panning left is classed like its
+mirror image, and the cadence unit classes each field from the verdict counts and the blocks' verdict
+histories (class V for video, video blocks left out of a film's class). The bench runs `pan` and `overlay`
+cover both and fail on release 1.1's RTL.
 
-**Release 1.1 is commit 8cb5595**, the commit that run 040 was made on: `make signoff` on a clean clone of
-8cb5595 in 224 min ([runs/040_make_signoff.rst](runs/040_make_signoff.rst), verdict lines in
-[runs/040_signoff.txt](runs/040_signoff.txt)), and `runs/signoff.csv` was recorded by it. Release 1.0 was
-commit e7e0ea2 (run 037). Release 1.1 maps revision B's tie-break in 14 gates and removes the clock buffers
-that drove nothing. Its revision B ECO script, which its synthesis needs, stays in eco/release-1.1 and runs
-at 8cb5595. Both releases ship with their open items: **neither revision is signed off** (neither ends
-SIGNOFF PASS), and the one item open in either is the TopMetal2 density 'tool:' row.
+Run 048 is the first layout of the new RTL in both revisions ([runs/048_make_signoff.rst](runs/048_make_signoff.rst),
+It is `make signoff` at commit dfab34d,
+continued from the routed-database ECO in the clone of runs 046 and 047, whose flow up to the clock tree
+repeats run 044 exactly. Both revisions end SIGNOFF FAIL:
 
-In release 1.1, revision A is routed to GDS with the RTL of commit 2f60385. Its sign-off ends SIGNOFF OPEN: 27
-classes pass, and drc stays open on TopMetal2 density alone under a 'tool:' row, because the command runs
-the kit's density rules on every layer of the block while TopMetal2 belongs to the chip (requirements,
-section 6); `make check-floorplan-final` stands in (no TopMetal2 shape in the block). Every project check
-and its fault case passes, among them the clock spread of `make clock-skew` (0.441 ns) and `make
-idle-clock-buffers` (no clock buffer drives nothing).
+- Revision A fails electrical on one SRAM output, `u_prev_band.g_bank[0].u_sram.u_macro/B_DOUT[10]`, with
+  64.95 fF against the macro's 64 fF limit at the slow corner, and drc is open on the TopMetal2 'tool:' row.
+  The other 26 classes pass, setup by +0.353 ns and hold by +0.041 ns.
+- Revision B fails electrical on the same pin and on two nets whose fanout its ECO took to 9 (a buffer
+  ahead of the tie-break and `u_cadence_detector.lock`), and setup by -0.055 ns through the tie-break's
+  spare cells. Its ECO maps the tie-break in 14 gates and the sticky bit in 12.
+- `make clock-skew` fails on the plan's clock limits: the registers of `clk` are 0.528 ns apart against
+  0.5 ns, and ref_band bank 1's write clock arrives 0.307 ns after its registers against 0.25 ns.
 
-Release 1.1's revision B, the metal-only ECO on revision A's final database, ends SIGNOFF OPEN with 28 classes passed and
-drc open on the same TopMetal2 'tool:' row; equiv and rtl prove every register, and the frozen class and the
-instance goals pass. `make revb-eco` passes: the tie-break takes 14 gates and the sticky bit 12, against the
-limit of 30 each, which the sign-off command does not judge. The figures are the sign-off command's unless
-the row names a project check.
+No release is marked on the new RTL. Release 1.1 (commit 8cb5595, run 040,
+[runs/040_make_signoff.rst](runs/040_make_signoff.rst)) remains the last release, on the RTL before
+a5f492c. Both of its revisions end SIGNOFF OPEN on the TopMetal2 'tool:' row alone, with every project check
+passing. Release 1.0 was commit e7e0ea2 (run 037). Release 1.1's revision B ECO script, which its synthesis
+needs, stays in eco/release-1.1 and runs at 8cb5595.
 
-| Target | Specification | Run 040 (`make signoff` of 8cb5595) |
+The table gives run 048's figures. They are the sign-off command's unless the row names a project check.
+
+| Target | Specification | Run 048 (`make signoff` at dfab34d) |
 |---|---|---|
-| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.324 ns, TNS 0 |
-| Hold, all corners and modes | no violation | worst +0.026 ns (fast corner) |
-| Shift mode | both clocks at 25 MHz | setup +3.283 ns, hold +0.026 ns |
+| Core clock, slow corner | 108 MHz (9.259 ns) | setup WNS +0.353 ns, TNS 0 |
+| Hold, all corners and modes | no violation | worst +0.041 ns (fast corner) |
+| Shift mode | both clocks at 25 MHz | setup +3.862 ns, hold +0.041 ns |
 | Throughput | at most 352 cycles a block | 328 cycles a block |
-| Size | about 31,000 placed cells | 110,237 cells in the netlist, 51,152 logic cells without buffers and ties, 78,241 placed cells |
+| Size | about 31,000 placed cells | 110,409 cells in the netlist, 51,250 logic cells without buffers and ties, 77,958 placed cells |
 | Die | 1.4:1, 53% utilization, locked at 6,366,100 um2 | 2,980.8 x 2,135.7 um, 6,366,095 um2 |
-| Utilization | 53%, spares included | 53.5% of the core less the keep-out (`make check-floorplan-final`), 52.8% of the whole core |
-| Spares | 2 to 3%, at most 150 um from any logic | 2.70% in 208 groups, farthest logic 118.4 um (`make check-floorplan-final`) |
-| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 49.3 ps; port skew 0.192 ns against 0.5 ns; `make clock-skew`: spread 0.441 ns, mean 2.858 ns, memory clocks within +0.213 ns (passes); fast corner spread 0.319 ns (passes); `make idle-clock-buffers`: 0 clock buffers drive nothing |
-| Static IR drop | at most 3% a rail | 0.198% VDD, 0.145% VSS |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 0 pins over at every corner; worst slew 0.523 ns against 0.595 ns (SRAM A_DIN) |
+| Utilization | 53%, spares included | 53.6% of the core less the keep-out (`make check-floorplan-final`), 52.9% of the whole core |
+| Spares | 2 to 3%, at most 150 um from any logic | 2.68% in 207 groups, farthest logic 119.2 um (`make check-floorplan-final`) |
+| Clock tree | fanout at most 8; clock-pin slew at most 150 ps at typical; memory clocks within 0.25 ns of the registers around them; the plan's mean insertion at most 3.5 ns and register spread at most 0.5 ns (slow) | slew 48.8 ps; port skew 0.315 ns against 0.5 ns; **`make clock-skew` fails**: spread 0.528 ns, memory clock of ref_band bank 1 +0.307 ns, mean 2.791 ns (passes); fast corner spread 0.342 ns (passes); `make idle-clock-buffers`: 0 clock buffers drive nothing |
+| Static IR drop | at most 3% a rail | 0.138% VDD, 0.094% VSS |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | **capacitance fails**: `u_prev_band.g_bank[0].u_sram.u_macro/B_DOUT[10]` 64.95 fF against 64 fF (slow corner, both modes); 0 slew or fanout misses, worst slew 0.397 ns against 0.595 ns (SRAM A_DIN) |
 | DRC | the kit's rules, density included | TopMetal2 density 0% against 25% (TM2.c, 'tool:' pending row); every other rule passes |
 | Routing, antennas, LVS | clean | 0 violations, 0 opens, 0 shorts, 0 antenna nets, LVS passes |
 | TopMetal2 | left to the chip | none (`make check-floorplan-final` passes) |
-| Scan | 9 chains, shift through every chain | 8 chains of 1,104 to 1,105 flops and one of 67; `make scan-shift` and its fault case pass |
-| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.57% lines, 98.71% branches; 30 of 30 mutants, 19 of 20 in control |
-| Power | reported | 104.92 mW (workload, typical) |
-| Revision B changes | at most 30 gates each, metal only | tie-break 14, sticky bit 12 (`make revb-eco` passes); no cell added, removed, moved or resized |
-| Revision B sign-off | same limits, proved against the changed RTL | SIGNOFF OPEN, drc alone (TM2.c): setup +0.325 ns, hold +0.027 ns; equiv 8,503 of 8,503 and rtl 8,519 of 8,519 registers proved; frozen and instance goals pass; through the two changed compares setup 0.640 and 0.461 ns in B against 1.590 and 1.557 ns in A (slow), hold 0.582 ns or more in both (fast), vector stage 4.995 ns in B and 4.994 ns in A (`make revb-timing`); 104.86 mW |
-| Revision B checks | bench, XOR, instance list, hand-off | revb-bench, revb-gatesim-fault (ties in each of its nine differing cases), revb-xor, revb-instances, idle-clock-buffers, handoff and their fault cases pass |
+| Scan | 9 chains, shift through every chain | 8 chains of 1,110 to 1,111 flops and one of 67; `make scan-shift` and its fault case pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.58% lines, 98.73% branches; 30 of 30 mutants, 19 of 20 in control |
+| Power | reported | 104.20 mW (workload, typical) |
+| Revision B changes | at most 30 gates each, metal only | tie-break 14, sticky bit 12 (`make revb-eco` passes) |
+| Revision B sign-off | same limits, proved against the changed RTL | **SIGNOFF FAIL**: capacitance on the same SRAM output as revision A; fanout 9 on `place30495/X` and `u_cadence_detector.lock` at every corner; setup -0.055 ns (6 endpoints, TNS -0.181 ns) through the tie-break; equiv and frozen pass; its other classes are not recorded at this commit |
 
 ## Test command
 
@@ -141,7 +132,12 @@ loads with the most setup slack behind buffers of its own (flow/diode_fanout.tcl
 (flow/global_route_post.tcl, from 83e3778, first used in run 027) and again in each ECO round, so that
 repair_design does not split it on a Steiner estimate, which cost run 023 its setup. Each round routes the
 changed nets again, extracts its own result, and judges it, fast hold with the fast corner timed alone; a
-second round follows while any class fails.
+second round follows while any class fails. The setup repair on the routed database sizes and adds buffers
+but removes none, because removing a buffer merges the global routes of its two nets, and on routes read
+from the detailed wiring that merge stopped run 047 with GRT-0703 (from dfab34d, first used in run 048).
+The ECO's count of slew and capacitance misses comes from OpenSTA's violator list, which left out the SRAM
+output that fails sign-off in run 048 (64.95 fF against 64 fF), and repair_design neither sizes nor buffers
+an SRAM output, so that pin went through both rounds unrepaired.
 
 The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
 checks every flop against the position in its chain that the stitching wrote into 3_3_place_gp.odb, and the
@@ -155,11 +151,12 @@ fits the capacitance per micron of each layer to an extraction of a routed datab
 flow/parasitics.tcl carries that fit (Metal5 0.179 fF/um where the platform gives 0.086), which run 023 is
 the first full run to use ([runs/021_make_signoff.rst](runs/021_make_signoff.rst)).
 
-What still fails stands in `signoff/pending`, one row each with its figure and cause: the two TopMetal2
-density rows, one for each revision. They start with 'tool:': the sign-off command runs the kit's density rules on every layer of the
-block and offers no way to leave TopMetal2 to the chip, so `make check-floorplan-final` stands in for them
-(no TopMetal2 shape, fill included, with its fault case). `runs/signoff.csv` holds run 040's figures of
-both revisions, written by the sign-off runs of its `make signoff`.
+`signoff/pending` holds two rows, the TopMetal2 density rule of each revision, with its figure and cause.
+They start with 'tool:': the sign-off command runs the kit's density rules on every layer of the block and
+offers no way to leave TopMetal2 to the chip, so `make check-floorplan-final` stands in for them (no
+TopMetal2 shape, fill included, with its fault case). Run 048's other misses are design faults to mend, not
+pending rows, so both revisions end SIGNOFF FAIL. `runs/signoff.csv` holds the figures that the sign-off
+runs of `make signoff` write: run 048's for revision A, and at this commit still run 040's for revision B.
 
 ## Revision B
 
@@ -205,7 +202,7 @@ Closed: the specification, interface and review table (rows 26 to 32 for the hal
 class), the reference model and the self-checking bench (twelve runs for revision A, twelve for revision
 B), the RTL changes of a5f492c with their bench runs `pan` and `overlay`, which fail on release 1.1's RTL,
 the constraints by mode, the flow from synthesis to GDS with the routed-database ECO, the fill stage, `make
-signoff` with both revisions and the hand-off, the revision B patches, bench runs, ECO script and
+signoff` with both revisions and the hand-off (run 048 builds both revisions of the present RTL to GDS), the revision B patches, bench runs, ECO script and
 comparisons, the hand-off views and their check, and releases 1.0 (e7e0ea2) and 1.1 (8cb5595) with the open
 items below. On a clean clone of 76ad46e with an empty HOME, `.ci/run` gave 10 passed, 0 failed in 36
 minutes beside run 044 (coverage 99.58% of lines and 98.73% of branches, 30 of 30 mutants and 19 of 20 in
@@ -213,22 +210,19 @@ control).
 
 Open:
 
-- The present RTL has no complete layout and no sign-off result in either revision. Runs 044 and 046
-  reached the second round of the routed-database ECO: no GDS, no sign-off run, no project check on a final
-  database, and no revision B ECO on one. Their routed database read -1.224 ns (window fetch staging) and the
-  first round -0.379 and -0.407 ns extracted against +0.313 and +0.321 ns estimated. The worst paths cross
-  the ref3 macro on nets of 700 to 1,200 um, routed at about twice their half-perimeter by both routers and
-  driven by drive 1 cells at 1.1 to 1.6 ns of slew, and their routed wires extract 1.2 to 1.6 times the
-  global route's capacitance (run 046 record). The ECO's first round also moves the register tree's first
-  level onto delay chain taps and removes the tree's root buffers as idle, and its second round estimated a
-  register spread of 0.613 ns and a memory balance of +0.365 ns before its reroute. Revision B's ECO was
-  mapped on the new synthesis (14 and 12 gates) only in a dry run on run 044's placement, and the ties run
-  passed on that netlist; its routing, timing and equivalence have not run. Run 047 takes the flow again
-  from global route with slews held to 0.75 ns (67e97d2): setup on its routed database reads -0.076 ns
-  (SAD column 30), but hold now misses (-0.182 ns fast, at the prev band's data inputs, and -0.332 ns slow),
-  and its ECO, which repairs both, stopped 5 minutes into the first round's setup repair with GRT-0703 ('No
-  segment was found in the routing that connects to the pin position') from the incremental global route.
-  The register spread (0.688 ns) and the memory clocks (+0.546 ns) still need the ECO's moves.
+- The present RTL is not signed off in either revision (run 048). Revision A's electrical class fails on
+  `u_prev_band.g_bank[0].u_sram.u_macro/B_DOUT[10]` (64.95 fF against 64 fF, slow corner, both modes), a
+  net with one load that OpenSTA's violator list and count leave out while its verbose report marks it
+  violated, so the ECO neither reported nor buffered it. The next run needs the ECO to judge loads and
+  slews per driver against the Liberty limits with a margin, and to buffer SRAM outputs beside the macro.
+- Revision B of run 048 also fails on two nets that its ECO took to a fanout of 9 (a buffer ahead of the
+  tie-break and `u_cadence_detector.lock`) and on setup, -0.055 ns from `u_argmin.pass_winner_row[2]` to
+  `best_sad[9]` through the tie-break's spare AND4 and MUX2 cells, whose input wire loads the register with
+  75 fF. The ECO script must tap nets below the fanout limit and take spares nearer the compare chain.
+- The clock spread and the memory clock balance miss the plan's limits in run 048 (0.528 ns against 0.5 ns, and +0.307 ns at
+  ref_band bank 1's write clock against 0.25 ns). The ECO's
+  second round moved three memory clock pins onto register leaves and already estimated a spread of 0.622 ns
+  and a balance of +0.391 ns before its reroute; its moves are kept whatever that estimate shows.
 - Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
   row, retried with signoff 1.6d in runs 034, 037 and 040): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
@@ -247,15 +241,16 @@ Open:
   3_3_place_gp.odb beside the final netlist.
 - A missing `tuser` on a stream that is still discarding an abandoned field cannot be detected, because the
   streams carry no field number. The specification says so.
-- One control mutant survives in the CI rehearsal of 76ad46e: `!field_abort` stuck at 1 in the record store's
+- One control mutant survives in the CI rehearsal of 76ad46e and in run 048's sign-off: `!field_abort` stuck at 1 in the record store's
   memory write enable (`push && !field_abort`). No bench run pushes a record in the cycle of an abort, so
   the bench never reaches the mutant's difference. A directed framing case that does reach it (an abort one
   cycle before, on and after a push) passed on the mutant too, and a lockstep simulation of the mutated and
   the original RTL over the twelve runs and that case found no difference at any port: the stray record goes
   into the current field's bank, and every block of it is written again by the next complete field before
   the banks swap, while a smaller field's stale blocks lie beyond any field that reads them, since a new
-  size clears the histories. No test at the ports kills it; the case is not in the bench, because it brings
-  the runs to the command's 40 seconds.
+  size clears the histories. No test at the ports kills it. The case is not in the bench, because the
+  bench runs already take 42 s in all (run 048), over the 40 s above which the command notes that its
+  netlist and mutant runs slow down.
 - The host cannot see n_video or n_film: VERDICT_COUNT's n_new includes the video blocks, so a V field can
   only be explained from the records.
 - A picture and its mirror image are classed alike only where each block has one best candidate (a grating of
