@@ -28,10 +28,10 @@ mirror image, and the cadence unit classes each field from the verdict counts an
 histories (class V for video, video blocks left out of a film's class). The bench runs `pan` and `overlay`
 cover both and fail on release 1.1's RTL.
 
-Run 048 is the first layout of the new RTL in both revisions ([runs/048_make_signoff.rst](runs/048_make_signoff.rst),
-It is `make signoff` at commit dfab34d,
-continued from the routed-database ECO in the clone of runs 046 and 047, whose flow up to the clock tree
-repeats run 044 exactly. Both revisions end SIGNOFF FAIL:
+Run 048 is the first layout of the new RTL in both revisions
+([runs/048_make_signoff.rst](runs/048_make_signoff.rst)). It is `make signoff` at commit dfab34d, continued
+from the routed-database ECO in the clone of runs 046 and 047, whose flow up to the clock tree repeats run
+044 exactly. Both revisions end SIGNOFF FAIL:
 
 - Revision A fails electrical on one SRAM output, `u_prev_band.g_bank[0].u_sram.u_macro/B_DOUT[10]`, with
   64.95 fF against the macro's 64 fF limit at the slow corner, and drc is open on the TopMetal2 'tool:' row.
@@ -224,7 +224,7 @@ Open:
   second round moved three memory clock pins onto register leaves and already estimated a spread of 0.622 ns
   and a balance of +0.391 ns before its reroute; its moves are kept whatever that estimate shows.
 - Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
-  row, retried with signoff 1.6d in runs 034, 037 and 040): the block holds no TopMetal2, which belongs to the
+  row, retried with signoff 1.6d in runs 034, 037, 040 and 048): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
   (doc/integration.rst). The locked limits set the kit's density rules to run (`density = true`), which for
   TopMetal2 a block cannot meet without breaking that section. Release 1.1's revision B is open on the same
