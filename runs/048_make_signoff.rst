@@ -117,6 +117,11 @@ three items beyond revision A's pin::
   fail fanout/func/slow_1p08V_125C: 2 pins over; worst place30495/X 9 (at most 8), u_cadence_detector.lock$_DFFE_PN0P_/Q 9 (at most 8)
   fail setup/func/slow_1p08V_125C: -0.054589 ns (at least 0), u_search_engine.u_argmin.pass_winner_row[2]$_DFFE_PN0P_/Q to u_search_engine.u_argmin.best_sad[9]$_DFFE_PP_/D; 6 of 18325 endpoints miss, by 0.1811 ns in all
 
+The classes design, size, structure, crossings, placement, equiv, frozen, antenna, parasitics, corners,
+grid, clocks, constrained, exceptions, sdc and lvs pass. The rest of revision B's sign-off, ``make
+revb-timing``, the instance and GDS comparisons, revision B's bench runs and the hand-off had not ended when
+this record was written, and are not recorded. ``make revb-gatesim-fault`` passes in the first branch.
+
 The ECO adds a load to two nets that already drive eight, and it does not check the fanout. The failing path
 leaves ``pass_winner_row[2]`` with 75 fF and 0.48 ns of slew on four loads, the spare AND4 among them, and
 passes that AND4 (0.47 ns) and a spare MUX2 at the head of the compare chain and a second spare MUX2 (0.38

@@ -29,7 +29,7 @@ histories (class V for video, video blocks left out of a film's class). The benc
 cover both and fail on release 1.1's RTL.
 
 Run 048 is the first layout of the new RTL in both revisions
-([runs/048_make_signoff.rst](runs/048_make_signoff.rst)). It is `make signoff` at commit dfab34d, continued
+([runs/048_make_signoff.rst](runs/048_make_signoff.rst), verdict lines in [runs/048_signoff.txt](runs/048_signoff.txt)). It is `make signoff` at commit dfab34d, continued
 from the routed-database ECO in the clone of runs 046 and 047, whose flow up to the clock tree repeats run
 044 exactly. Both revisions end SIGNOFF FAIL:
 
@@ -69,8 +69,8 @@ The table gives run 048's figures. They are the sign-off command's unless the ro
 | Scan | 9 chains, shift through every chain | 8 chains of 1,110 to 1,111 flops and one of 67; `make scan-shift` and its fault case pass |
 | Coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | 99.58% lines, 98.73% branches; 30 of 30 mutants, 19 of 20 in control |
 | Power | reported | 104.20 mW (workload, typical) |
-| Revision B changes | at most 30 gates each, metal only | tie-break 14, sticky bit 12 (`make revb-eco` passes) |
-| Revision B sign-off | same limits, proved against the changed RTL | **SIGNOFF FAIL**: capacitance on the same SRAM output as revision A; fanout 9 on `place30495/X` and `u_cadence_detector.lock` at every corner; setup -0.055 ns (6 endpoints, TNS -0.181 ns) through the tie-break; equiv and frozen pass; its other classes are not recorded at this commit |
+| Revision B changes | at most 30 gates each, metal only | tie-break 14, sticky bit 12 (`make revb-eco` passes); `make revb-gatesim-fault` passes (the new runs fail on revision A's netlists) |
+| Revision B sign-off | same limits, proved against the changed RTL | **SIGNOFF FAIL**: capacitance on the same SRAM output as revision A; fanout 9 on `place30495/X` and `u_cadence_detector.lock` at every corner; setup -0.055 ns (6 endpoints, TNS -0.181 ns) through the tie-break; design, size, structure, crossings, placement, equiv, frozen, antenna, parasitics, corners, grid, clocks, constrained, exceptions, sdc and lvs pass; its other classes, `make revb-timing`, the comparisons, revision B's bench runs and the hand-off are not recorded at this commit |
 
 ## Test command
 
