@@ -552,11 +552,11 @@ package ivtc_model_pkg;
         else if (matched22 && q22 == (phase22 + 1) % 2) run22 = (run22 < 15) ? run22 + 1 : 15;
         else run22 = 1;
 
-        if (run32 >= lock_fields) begin
+        if (run32 >= ((lock_fields < 2) ? 2 : lock_fields)) begin
           locked = 1;
           cadence = 1;
           phase = q32;
-        end else if (run22 >= lock_fields) begin
+        end else if (run22 >= ((lock_fields < 3) ? 3 : lock_fields)) begin
           locked = 1;
           cadence = 2;
           phase = q22;

@@ -146,6 +146,8 @@ module cadence_detector (
     logic       mismatch;
     logic [3:0] next_run_32;
     logic [3:0] next_run_22;
+    logic [3:0] lock_runs_32;
+    logic [3:0] lock_runs_22;
     logic       next_lock;
     logic [1:0] next_cadence;
     logic [2:0] next_phase;
@@ -155,6 +157,11 @@ module cadence_detector (
     assign advanced_phase = (cadence == CADENCE_32) ? successor_32 : {2'b00, !phase[0]};
     assign expected_class = (cadence == CADENCE_32) ? pattern_32(advanced_phase) : pattern_22(advanced_phase[0]);
     assign mismatch = lock && (field_class != CLASS_UNDECIDED) && (field_class != expected_class);
+
+    // A 2:2 stream gives single 3:2 matches and a 3:2 stream gives two 2:2
+    // matches in a row, so 3:2 locks on two matches at least and 2:2 on three.
+    assign lock_runs_32 = (field_lock_fields < 4'd2) ? 4'd2 : field_lock_fields;
+    assign lock_runs_22 = (field_lock_fields < 4'd3) ? 4'd3 : field_lock_fields;
 
     always_comb begin
         next_run_32 = '0;
@@ -176,11 +183,11 @@ module cadence_detector (
             next_lock = !mismatch;
             next_cadence = mismatch ? CADENCE_NONE : cadence;
             next_phase = mismatch ? 3'd0 : advanced_phase;
-        end else if (next_run_32 >= field_lock_fields) begin
+        end else if (next_run_32 >= lock_runs_32) begin
             next_lock = 1'b1;
             next_cadence = CADENCE_32;
             next_phase = match_phase_32;
-        end else if (next_run_22 >= field_lock_fields) begin
+        end else if (next_run_22 >= lock_runs_22) begin
             next_lock = 1'b1;
             next_cadence = CADENCE_22;
             next_phase = {2'b00, match_phase_22};
