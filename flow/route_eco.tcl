@@ -494,6 +494,40 @@ proc path_slack {corner min_max} {
   return [expr {$worst * 1e9}]
 }
 
+# Pins near their slew or capacitance limit
+# OpenSTA's violation count and its -violators report left out an SRAM output at 64.95 fF against its 64 fF
+# limit that its own verbose report marks as violated (run 048), so the ECO never saw it and sign-off failed on
+# it. The pins come instead from the verbose report of the worst pins, with the limit and the load that it
+# prints, and a pin counts when its load is over the limit less the margin (in percent). The report is sorted by
+# absolute slack, so it is read far enough down to reach every pin within 20% of a 0.3 pF limit.
+proc limit_pins {margin} {
+  set pins [dict create]
+  foreach {check quantity} {max_slew slew max_capacitance capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$check -max_count 400 -verbose -digits 5
+    set text [sta::redirect_string_end]
+    set name ""
+    set limit ""
+    set read 0
+    foreach line [split $text \n] {
+      if {[regexp {^Pin (\S+) } $line -> name]} {
+        set limit ""
+        incr read
+      } elseif {[regexp "^max $quantity\\s+(\\S+)\$" $line -> limit]} {
+      } elseif {$name ne "" && $limit ne "" && [regexp "^$quantity\\s+(\\S+)\$" $line -> load]} {
+        if {$load > $limit * (1.0 - $margin / 100.0)} {
+          dict set pins $name [format "%s %.5f against %.5f" $quantity $load $limit]
+        }
+        set name ""
+      }
+    }
+    if {!$read} {
+      utl::error FLW 959 "The $check report gave no pins:\n$text"
+    }
+  }
+  return $pins
+}
+
 proc routed_figures {label {odb ""} {fast_spef ""}} {
   set failing 0
   foreach corner {slow fast} {
@@ -521,12 +555,11 @@ proc routed_figures {label {odb ""} {fast_spef ""}} {
   # next round's repair mends it first, so that repair_design does not split the net.
   puts [format "%s: %d nets over the fanout limit with antenna diodes among their loads" $label \
     [diode_fanout::over]]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  puts [format "%s: %d slew and %d capacitance violations" $label $slews $caps]
-  if {$slews || $caps} {
+  set over [limit_pins 0]
+  puts [format "%s: %d pins over their slew or capacitance limit" $label [dict size $over]]
+  dict for {name text} $over {
+    puts "  $name: $text"
     set failing 1
-    report_check_types -max_slew -max_capacitance -violators
   }
   return $failing
 }
@@ -550,17 +583,13 @@ source [file join $::env(FLOW_DIR) global_route.tcl]
 # can keep a slew or capacitance miss that its estimate does not show (run 020: 5 slew and 7 capacitance misses
 # left after two rounds). Their drivers are upsized on the extracted figures, and what still misses gets a
 # buffer beside its driver.
-# Drivers of the pins that still break a slew or capacitance limit on the loaded parasitics, each swapped for
-# up to four times the drive in its own family
+# Drivers of the pins within 10% of a slew or capacitance limit on the loaded parasitics, each swapped for up
+# to four times the drive in its own family
 proc upsize_violators {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
   set drivers [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  foreach name [dict keys [limit_pins 10]] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       utl::warn FLW 955 "Pin $name of a limit report not found."
@@ -593,16 +622,12 @@ proc upsize_violators {} {
   return $swapped
 }
 
-# Nets that still break a limit after the upsizing get a strong buffer beside their driver, which then drives
-# only that buffer's input
+# Nets still within 10% of a limit after the upsizing get a strong buffer beside their driver, which then drives
+# only that buffer's input. An SRAM output has no stronger size, so this is its only repair.
 proc buffer_violators {tag} {
   set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
   set nets [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  foreach name [dict keys [limit_pins 10]] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       utl::warn FLW 955 "Pin $name of a limit report not found."
