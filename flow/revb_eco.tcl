@@ -196,6 +196,48 @@ proc spare_pool {cells} {
   return $pool
 }
 
+# Loads and buffered trees
+proc input_count {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc loads_of {net {pattern *}} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+# Root of a buffered net
+proc tree_root {net} {
+  set source [driver $net]
+  while {$source ne "NULL" && [buffer [$source getInst]]} {
+    set net [pin_net [$source getInst] A]
+    set source [driver $net]
+  }
+  return $net
+}
+
+# The net of a buffered tree nearest its root, by buffer levels, with room under the fanout limit of 8
+proc tap {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {[input_count $net] < 8} {
+      return $net
+    }
+    foreach load [loads_of $net] {
+      if {[buffer $load]} {
+        lappend nets [pin_net $load X]
+      }
+    }
+  }
+  utl::error FLW 922 "No net of [$root getName]'s tree has room for another load."
+}
+
 # Spare cells by group, ties aside
 set groups [dict create]
 foreach name [lsort -dictionary [dict keys $instances]] {
@@ -355,7 +397,7 @@ proc nearest_group {needed x y exclude} {
   return $found
 }
 lassign [$lock getLocation] x y
-lassign [nearest_group {sg13g2_sdfrbpq_1 1 sg13g2_xnor2_1 1 sg13g2_nor2_1 1 sg13g2_mux2_1 1} $x $y ""] \
+lassign [nearest_group {sg13g2_sdfrbpq_1 1 sg13g2_xnor2_1 1 sg13g2_inv_1 2 sg13g2_nor2_1 1 sg13g2_mux2_1 1} $x $y ""] \
   pulse_group pulse_spares distance
 utl::info FLW 986 [format "Cadence break pulse from spare_%s, %.1f um from the lock register." $pulse_group \
   [ord::dbu_to_microns [expr {round($distance)}]]]
@@ -376,9 +418,6 @@ utl::info FLW 997 [format "Sticky flag from spare_%s, %.1f um from the status fl
 # takes the net of that reset's buffer tree with a load to spare that lies nearest to it.
 set break_flop [take pulse_spares sg13g2_sdfrbpq_1]
 set flag_flop [take spares sg13g2_sdfrbpq_1]
-proc input_count {net} {
-  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
 set reset_root [pin_net $abandon RESET_B]
 while {1} {
   set source [driver $reset_root]
@@ -431,21 +470,45 @@ set cadence_break [pin_net $break_flop Q]
 set flag [pin_net $flag_flop Q]
 
 # cadence_break = dec_load ? mismatch : lock and not next lock
-# The XNOR's B input stays on its tie-low, so it inverts. dec_load is the input of field_done.
-set gate [take pulse_spares sg13g2_xnor2_1]
+# The XNOR's B input stays on its tie-low, so it inverts. dec_load is the input of field_done. Every net that
+# the pulse reads takes one more load, so it is read where its buffer tree has room under the fanout limit.
+set lock_q [pin_net $lock Q]
 set lock_n [new_net revb_lock_n]
-attach sticky_break $gate A [pin_net $lock Q]
-attach sticky_break $gate Y $lock_n
+if {[input_count $lock_q] < 8} {
+  set gate [take pulse_spares sg13g2_xnor2_1]
+  attach sticky_break $gate A $lock_q
+  attach sticky_break $gate Y $lock_n
+} else {
+  # lock has no buffer (run 048: 8 loads, and the XNOR made 9). A spare inverter takes the place of the scan
+  # data input that lock feeds, and a second one gives that input lock again.
+  set scan_load {}
+  foreach iterm [$lock_q getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend scan_load [$iterm getInst]
+    }
+  }
+  if {![llength $scan_load]} {
+    utl::error FLW 998 "lock drives [input_count $lock_q] loads and no scan data input."
+  }
+  set gate [take pulse_spares sg13g2_inv_1]
+  attach sticky_break $gate A $lock_q
+  attach sticky_break $gate Y $lock_n
+  set gate [take pulse_spares sg13g2_inv_1]
+  set net [new_net revb_lock_scan]
+  attach sticky_break $gate A $lock_n
+  attach sticky_break $gate Y $net
+  attach sticky_break [lindex $scan_load 0] SCD $net
+}
 set gate [take pulse_spares sg13g2_nor2_1]
 set lock_drop [new_net revb_lock_drop]
 attach sticky_break $gate A $lock_n
-attach sticky_break $gate B [pin_net $lock D]
+attach sticky_break $gate B [tap [tree_root [pin_net $lock D]]]
 attach sticky_break $gate Y $lock_drop
 set gate [take pulse_spares sg13g2_mux2_1]
 set net [new_net revb_cadence_break_next]
-attach sticky_break $gate S [pin_net $field_done D]
+attach sticky_break $gate S [tap [tree_root [pin_net $field_done D]]]
 attach sticky_break $gate A0 $lock_drop
-attach sticky_break $gate A1 $mismatch
+attach sticky_break $gate A1 [tap [tree_root $mismatch]]
 attach sticky_break $gate X $net
 attach sticky_break $break_flop D $net
 
@@ -459,7 +522,7 @@ attach sticky_break $gate Y $cadence_break_local
 # flag = cadence_break or (flag and not status_read)
 set gate [take spares sg13g2_inv_1]
 set status_read_n [new_net revb_status_read_n]
-attach sticky_break $gate A $status_read
+attach sticky_break $gate A [tap [tree_root $status_read]]
 attach sticky_break $gate Y $status_read_n
 set gate [take spares sg13g2_a21oi_1]
 set flag_next_n [new_net revb_cadence_break_flag_next_n]
@@ -479,7 +542,7 @@ attach sticky_break $flag_flop D $net
 # longer use.
 set gate [take spares sg13g2_nand2_1]
 set flag_read_n [new_net revb_cadence_break_flag_read_n]
-attach sticky_break $gate A $status_address
+attach sticky_break $gate A [tap [tree_root $status_address]]
 attach sticky_break $gate B $flag
 attach sticky_break $gate Y $flag_read_n
 set gate [take spares sg13g2_and4_1]
@@ -546,16 +609,6 @@ if {[llength $group_column] != 4 || [dict size $row] != 3} {
 }
 
 # Gates by query
-proc loads_of {net {pattern *}} {
-  set gates {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [$iterm getInst]
-    }
-  }
-  return [lsort -unique $gates]
-}
-
 proc inverter_of {net} {
   set gates [loads_of $net sg13g2_inv_*]
   if {[llength $gates] != 1} {
@@ -577,15 +630,6 @@ proc reader_of {first second master} {
   return [lindex $gates 0]
 }
 
-# Root of a buffered net
-proc tree_root {net} {
-  set source [driver $net]
-  while {$source ne "NULL" && [buffer [$source getInst]]} {
-    set net [pin_net [$source getInst] A]
-    set source [driver $net]
-  }
-  return $net
-}
 
 # The other input of a gate, through buffers
 proc other_input {gate known} {
@@ -700,22 +744,6 @@ proc group_near {needed x y} {
   return $found
 }
 
-# The net of a buffered tree nearest its root, by buffer levels, with room under the fanout limit
-proc tap {root} {
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    if {[llength [loads_of $net]] < 8} {
-      return $net
-    }
-    foreach load [loads_of $net] {
-      if {[buffer $load]} {
-        lappend nets [pin_net $load X]
-      }
-    }
-  }
-  utl::error FLW 922 "No net of [$root getName]'s tree has room for another load."
-}
 
 proc spare_gate {pool_name master inputs output} {
   upvar $pool_name pool
@@ -745,17 +773,17 @@ foreach inst $near {
 }
 set group_spares [group_near {sg13g2_mux2_1 1 sg13g2_nand2_1 1 sg13g2_and4_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 \
   sg13g2_inv_1 1} [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]]
-set column_low [spare_gate group_spares sg13g2_nor2_1 [list A [pin_net $column_0 Q] B [pin_net $column_1 Q]] \
+set column_low [spare_gate group_spares sg13g2_nor2_1 [list A [tap [pin_net $column_0 Q]] B [tap [pin_net $column_1 Q]]] \
   revb_center_column_low]
 set column_high [spare_gate group_spares sg13g2_a21oi_1 \
-  [list A1 [pin_net $column_2 Q] A2 [pin_net $column_2 Q] B1 [pin_net $column_3 Q]] revb_center_column_high]
-set row_center [pin_net [dict get $row 2] Q]
+  [list A1 [tap [pin_net $column_2 Q]] A2 [tap [pin_net $column_2 Q]] B1 [tap [pin_net $column_3 Q]]] revb_center_column_high]
+set row_center [tap [pin_net [dict get $row 2] Q]]
 set center [spare_gate group_spares sg13g2_and4_1 \
   [list A $row_center B $column_low C $column_high D $row_center] revb_center]
 set center_n [spare_gate group_spares sg13g2_inv_1 [list A $center] revb_center_n]
 
 # Group compare: a MUX2 after the existing S0[0] > S1[0] selects S0[0] >= S1[0] for the chain's next gate
-set group_equal [spare_gate group_spares sg13g2_nand2_1 [list A $s0_bit0_n B $s1_bit0] revb_group_bit0_ge]
+set group_equal [spare_gate group_spares sg13g2_nand2_1 [list A [tap $s0_bit0_n] B [tap $s1_bit0]] revb_group_bit0_ge]
 set group_bit0 [spare_gate group_spares sg13g2_mux2_1 [list S $center A0 [pin_net $group_gate Y] A1 $group_equal] \
   revb_group_bit0]
 attach tie_break [$group_next getInst] [[$group_next getMTerm] getName] $group_bit0
@@ -784,7 +812,7 @@ foreach iterm [$merge_gate getITerms] {
 if {[llength $merge_pin] != 1} {
   utl::error FLW 923 "[$merge_gate getName] takes the inverted pass_sad\[0\] on [llength $merge_pin] pins."
 }
-set merge_low [spare_gate merge_spares sg13g2_nor2_1 [list A $best_sad_0_q B $merge_center] revb_merge_bit0_low]
+set merge_low [spare_gate merge_spares sg13g2_nor2_1 [list A [tap $best_sad_0_q] B $merge_center] revb_merge_bit0_low]
 attach tie_break $merge_gate [lindex $merge_pin 0] $merge_center
 set merge_bit0_n [spare_gate merge_spares sg13g2_mux2_1 \
   [list S $pass_sad_0_n A0 [pin_net $merge_gate Y] A1 $merge_low] revb_merge_bit0_n]
