@@ -16,7 +16,7 @@ mapping exhaustively at SAD widths of 2 to 4 bits, by a SAT proof of the
 next state at 14 bits and by random runs. Timing, fanout and antennas were
 judged by reasoning there and are measured by the runs named.
 
-Rows 26 and 27 are faults against requirement 1 that were found after
+Rows 26, 27 and 33 are faults against requirement 1 that were found after
 layout and mended in the plan, the model and the RTL. Rows 28 to 32 come
 from a review of those mends, made from the requirements and the plan
 alone, by working cases through a model of the plan's rules at small sizes
@@ -192,3 +192,8 @@ wipes, dissolves and the search limits).
      - Low
      - The working copy clears at every field start, as the RTL does, and the plan says so.
      - ``test=framing`` (decisions after abandoned fields)
+   * - 33
+     - At LOCK_FIELDS 1, clean 2:2 film locks to 3:2 in every S field (the history S, N, S, N, S matches 3:2 at phase 3) and breaks in the next N field, and at LOCK_FIELDS 1 and 2, 3:2 film starting on phase 4 locks to 2:2 first (two 2:2 matches in a row) and then breaks. The priority argument holds only from LOCK_FIELDS 3 on.
+     - Medium
+     - A 3:2 lock needs a run count of at least 2 and a 2:2 lock at least 3, whatever LOCK_FIELDS says. The plan's Phase and lock and the CADENCE_CONFIG row say so.
+     - ``test=lock_short`` (both cadences at every start phase and LOCK_FIELDS 1 to 4)

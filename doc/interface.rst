@@ -205,7 +205,9 @@ the core domain and returns to its reset value at a core reset.
 | 0x04    | FLAT_LIMIT        | RW     | 0x00000100     | Bits 15:0, flat when R0 + R1 is below it |
 +---------+-------------------+--------+----------------+------------------------------------------+
 | 0x05    | CADENCE_CONFIG    | RW     | 0x000A0020     | Bits 11:0 CLASS_MIN, bits 19:16          |
-|         |                   |        |                | LOCK_FIELDS (1 to 15)                    |
+|         |                   |        |                | LOCK_FIELDS (1 to 15; a 3:2 lock takes   |
+|         |                   |        |                | at least 2 matches and a 2:2 lock at     |
+|         |                   |        |                | least 3)                                 |
 +---------+-------------------+--------+----------------+------------------------------------------+
 | 0x06    | FIELD_COUNT       | R      | 0x00000000     | Bits 15:0, field starts since core reset |
 +---------+-------------------+--------+----------------+------------------------------------------+

@@ -498,10 +498,16 @@ matches no place. While
 unlocked, each cadence keeps a run count. A match
 whose phase is one after the phase of a match in the previous field adds
 one (saturating at 15). Any other match sets the count to 1, and no match
-sets it to 0. When the 3:2 count reaches LOCK_FIELDS the unit locks to
-3:2 at that phase; otherwise when the 2:2 count does, it locks to 2:2.
-3:2 takes priority, because a 2:2 stream never gives two 3:2 matches in a
-row while a 3:2 stream gives at most two 2:2 matches in a row.
+sets it to 0. When the 3:2 count reaches LOCK_FIELDS, and at least 2, the
+unit locks to 3:2 at that phase. Otherwise, when the 2:2 count reaches
+LOCK_FIELDS, and at least 3, it locks to 2:2. The floors follow from the
+two patterns. A 2:2 stream gives a 3:2 match at phase 3 in every S field
+(S, N, S, N, S read back from phase 3), but never two in a row, and a 3:2
+stream gives two 2:2 matches in a row (phases 2 and 3) but never three.
+With the floors, LOCK_FIELDS 1 and 2 lock 3:2 film after its second
+match and 2:2 film after its third, and clean film of one cadence never
+locks to the other. Where edited material takes both counts to their
+thresholds in one field, 3:2 wins.
 
 While locked, the phase advances by one every field and the run counts
 hold. A V field, or a field whose class is S or N and differs from the
