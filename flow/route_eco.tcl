@@ -756,7 +756,9 @@ proc eco_round {round} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
   unset_clock_uncertainty -setup $vector_clocks
   unset_clock_uncertainty -setup $compare_clocks
-  repair_timing -hold -hold_margin 0.05 -verbose
+  # Hold keeps 0.1 ns, because the reroute took run 048's first round from +0.052 ns estimated to -0.026 ns
+  # extracted at the fast corner, and that miss alone would have called for a second round
+  repair_timing -hold -hold_margin 0.1 -verbose
   routed_figures "Round $round, estimated after repair"
 
   # Legalize the new and resized cells alone
