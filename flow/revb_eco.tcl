@@ -488,7 +488,7 @@ if {[input_count $lock_q] < 8} {
     }
   }
   if {![llength $scan_load]} {
-    utl::error FLW 998 "lock drives [input_count $lock_q] loads and no scan data input."
+    utl::error FLW 935 "lock drives [input_count $lock_q] loads and no scan data input."
   }
   set gate [take pulse_spares sg13g2_inv_1]
   attach sticky_break $gate A $lock_q

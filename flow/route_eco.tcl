@@ -522,7 +522,7 @@ proc limit_pins {margin} {
       }
     }
     if {!$read} {
-      utl::error FLW 959 "The $check report gave no pins:\n$text"
+      utl::error FLW 934 "The $check report gave no pins:\n$text"
     }
   }
   return $pins
