@@ -512,9 +512,9 @@ proc limit_pins {margin} {
     foreach line [split $text \n] {
       if {[regexp {^Pin (\S+) } $line -> name]} {
         set limit ""
-        incr read
       } elseif {[regexp "^max $quantity\\s+(\\S+)\$" $line -> limit]} {
       } elseif {$name ne "" && $limit ne "" && [regexp "^$quantity\\s+(\\S+)\$" $line -> load]} {
+        incr read
         if {$load > $limit * (1.0 - $margin / 100.0)} {
           dict set pins $name [format "%s %.5f against %.5f" $quantity $load $limit]
         }
