@@ -21,6 +21,7 @@ module ivtc_tb;
     block_detail_t detail[];
     bit [31:0] records[];
     bit [31:0] decision;
+    bit [31:0] received_decision;
   endclass
 
   class expected_field;
@@ -438,6 +439,7 @@ module ivtc_tb;
         if (dec_data !== entry.decision)
           fail($sformatf("field set %0d: decision %08h, expected %08h", entry.set.tag, dec_data, entry.decision));
         entry.set.decided = 1;
+        entry.set.received_decision = dec_data;
       end
     end
     if (dec_holding && edges_in_reset == 0 && (!dec_valid || dec_data !== dec_held))
@@ -822,6 +824,152 @@ module ivtc_tb;
       if (!match32_phase[q] || !lock32_phase[q])
         fail($sformatf("scenario not reached: 3:2 phase %0d matched %0d, locked %0d", q, match32_phase[q],
                        lock32_phase[q]));
+  endtask
+
+  // Lock at small LOCK_FIELDS
+
+  int lock_variant;
+
+  // Fields whose pictures reach the scene's flat patch would come out U, so
+  // their variants are passed over
+  function bit near_flat_patch(int variant, int lines, int columns);
+    for (int x = 40 * variant - 8; x < 40 * variant + 16 * columns + 16; x += 4)
+      for (int y = 16 * variant - 8; y < 16 * variant + 2 * lines + 16; y += 2)
+        if (((x >>> 6) & 7) == 3 && ((y >>> 6) & 3) == 1) return 1;
+    return 0;
+  endfunction
+
+  function int film_class(int cadence, int phase);
+    if (cadence == 1) return (phase == 0 || phase == 2) ? CLASS_N : CLASS_S;
+    return (phase == 0) ? CLASS_N : CLASS_S;
+  endfunction
+
+  // Clean film of one cadence (1 for 3:2, 2 for 2:2) after a core reset, on
+  // fields of 8 lines. Fields 0 and 1 carry no data and field 2 is at
+  // start_phase. Every decision word the core sends is checked against the
+  // word expected of that cadence, and locking_word, when given, against the
+  // locking field.
+  task automatic lock_section(int cadence, int start_phase, int lock_fields, int columns,
+                              bit [31:0] locking_word = 0);
+    string name;
+    int period;
+    int match_field;
+    int lock_field;
+    int fields;
+    int first_tag;
+    int locked_at;
+    int last_phase;
+    string letters;
+    string class_names;
+    bit reported;
+    bit [31:0] status;
+    class_names = "USNV";
+    period = (cadence == 1) ? 5 : 2;
+    name = $sformatf("%s film from phase %0d, LOCK_FIELDS %0d, 8 x %0d", (cadence == 1) ? "3:2" : "2:2",
+                     start_phase, lock_fields, columns);
+
+    // The first 3:2 match needs fields 2 to 6, or fields 1 to 5 when field 1
+    // falls on phase 4, whose place takes U. The first 2:2 match needs fields
+    // 2 to 5. The run count then gains one a field until it reaches
+    // LOCK_FIELDS, but at least 2 for 3:2 and at least 3 for 2:2.
+    if (cadence == 1) match_field = (start_phase == 0) ? 5 : 6;
+    else match_field = 5;
+    if (cadence == 1) lock_field = match_field + ((lock_fields < 2) ? 2 : lock_fields) - 1;
+    else lock_field = match_field + ((lock_fields < 3) ? 3 : lock_fields) - 1;
+    fields = lock_field + 5;
+
+    core_reset(8);
+    configure(8, columns, 256, 2, lock_fields);
+    first_tag = sets.size();
+    for (int k = 0; k < fields; k++) begin
+      while (near_flat_patch(lock_variant, 8, columns)) lock_variant++;
+      if (k >= 2 && film_class(cadence, (start_phase + k - 2) % period) == CLASS_S)
+        send_same(8, columns, k & 1, lock_variant++);
+      else send_new(8, columns, k & 1, lock_variant++);
+    end
+    wait_done();
+
+    // Decision words as sent by the core
+    locked_at = -1;
+    letters = "";
+    reported = 0;
+    for (int k = 0; k < fields; k++) begin
+      bit [31:0] word;
+      bit [31:0] expected;
+      int sent_class;
+      int phase;
+      word = sets[first_tag + k].received_decision;
+      letters = {letters, class_names.substr(word[10:9], word[10:9])};
+      phase = (start_phase + k + 2 * period - 2) % period;
+      sent_class = (k < 2) ? CLASS_U : film_class(cadence, phase);
+      expected = 0;
+      expected[31:16] = k;
+      expected[10:9] = sent_class;
+      expected[8] = k & 1;
+      if (k >= lock_field) begin
+        expected[7] = 1;
+        expected[6:4] = phase;
+        expected[3:2] = cadence;
+        expected[1:0] = (sent_class == CLASS_S) ? 2'd1 : 2'd2;
+      end
+      if (word[7] && word[3:2] == cadence && locked_at < 0) locked_at = k;
+      // Only the first wrong word of a section fails, so that every section shows
+      if (word === expected || reported) continue;
+      reported = 1;
+      if (word[10:9] != sent_class)
+        fail($sformatf("scenario not reached: %s, field %0d decision %08h, class %0d sent as %0d", name, k, word,
+                       word[10:9], sent_class));
+      else if (word[11])
+        fail($sformatf("%s, field %0d decision %08h: cadence break on clean film", name, k, word));
+      else if (word[7] && word[3:2] != cadence)
+        fail($sformatf("%s, field %0d decision %08h: locked to the other cadence", name, k, word));
+      else if (word[7] && k < lock_field)
+        fail($sformatf("%s, field %0d decision %08h: locked before field %0d", name, k, word, lock_field));
+      else if (!word[7] && k >= lock_field)
+        fail($sformatf("%s, field %0d decision %08h: not locked from field %0d on", name, k, word, lock_field));
+      else fail($sformatf("%s, field %0d decision %08h, expected %08h", name, k, word, expected));
+    end
+    $display("lock_short: %s, classes %s, lock at field %0d, expected at field %0d", name, letters, locked_at,
+             lock_field);
+    if (locking_word != 0 && sets[first_tag + lock_field].received_decision !== locking_word)
+      fail($sformatf("%s, locking field %0d: decision %08h, expected %08h", name, lock_field,
+                     sets[first_tag + lock_field].received_decision, locking_word));
+    if (locked_at < 0)
+      fail($sformatf("scenario not reached: %s never locked to %s", name, (cadence == 1) ? "3:2" : "2:2"));
+
+    // STATUS after the last field
+    last_phase = (start_phase + fields + 2 * period - 3) % period;
+    reg_read(ADDR_STATUS, status);
+    if (status[5:0] != {1'b1, 2'(cadence), 3'(last_phase)})
+      fail($sformatf("%s: STATUS %08h, expected lock, cadence %0d and phase %0d", name, status, cadence, last_phase));
+    status_expect(name);
+  endtask
+
+  // Three cases that locked to the other cadence when one match was enough
+  // come first, on 8 x 4 fields, with their locking words worked out from the
+  // rule. Field k has count k and parity k & 1 after the core reset.
+  // 2:2 from field 2: fields 2 to 5 give the first 2:2 match, the count
+  // reaches 3 at field 7, an S at phase 1 that pairs with the previous field,
+  // so the word is 0x00070399 (class S, parity 1, lock, phase 1, 2:2,
+  // previous). 3:2 from phase 4: fields 2 to 6 give the first 3:2 match, at
+  // phase 3, and field 7 the second, at phase 4, so the count reaches 2 there
+  // and the word is 0x000703C5 (class S, parity 1, lock, phase 4, 3:2,
+  // previous) at LOCK_FIELDS 1 and 2 alike. Its 2:2 matches at fields 5 and 6
+  // stay below 3.
+  task automatic run_lock_short();
+    int limits[4];
+    cycle_limit = 4000000;
+    lock_variant = 0;
+    lock_section(2, 0, 1, 4, 32'h0007_0399);
+    lock_section(1, 4, 1, 4, 32'h0007_03C5);
+    lock_section(1, 4, 2, 4, 32'h0007_03C5);
+
+    // Every start phase, on 8 x 2 fields to keep the run short
+    limits = '{1, 2, 3, 4};
+    foreach (limits[n]) begin
+      for (int start = 0; start < 5; start++) lock_section(1, start, limits[n], 2);
+      for (int start = 0; start < 2; start++) lock_section(2, start, limits[n], 2);
+    end
   endtask
 
   task automatic run_framing();
@@ -1941,6 +2089,7 @@ module ivtc_tb;
       "stress": run_stress();
       "pan": run_pan();
       "overlay": run_overlay();
+      "lock_short": run_lock_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
