@@ -16,9 +16,9 @@
  phase offset that follows the seed. Every run prints its simulated cycles,
  ends with ``BENCH PASS`` or ``BENCH FAIL``, and fails on a watchdog.
  
-@@ -113,6 +118,33 @@
- |              | after the wipe must break the lock and no later field may lock,  |
- |              | and the film inset must give V fields and never lock.            |
+@@ -128,6 +133,36 @@
+ |              | the end of each section. A field whose class differs from the    |
+ |              | class sent fails as a scenario not reached.                      |
  +--------------+------------------------------------------------------------------+
 +| ties         | Two 16 x 8 noise fields with blocks whose center candidate ties  |
 +|              | with another candidate 16 pixels to the side, in every search    |
@@ -45,22 +45,25 @@
 +|              | once, a field abandoned while locked sets it and a core reset    |
 +|              | clears it. Then lock drops race back-to-back STATUS reads until  |
 +|              | two drops have met a read in their own cycle, and each drop must |
-+|              | be reported by exactly one read. In revision A the bit stays 0.  |
++|              | be reported by exactly one read. Every lock is to 3:2, which     |
++|              | takes two matches in a row, and each new lock continues the      |
++|              | pattern from the field that broke the last one. In revision A    |
++|              | the bit stays 0.                                                 |
 ++--------------+------------------------------------------------------------------+
  
  Building by hand
  ================
 --- a/tb/ivtc_tb.sv
 +++ b/tb/ivtc_tb.sv
-@@ -21,6 +21,7 @@
-     block_detail_t detail[];
+@@ -22,6 +22,7 @@
      bit [31:0] records[];
      bit [31:0] decision;
+     bit [31:0] received_decision;
 +    string block_label[int];
    endclass
  
    class expected_field;
-@@ -200,6 +201,9 @@
+@@ -201,6 +202,9 @@
    int records_received = 0;
    int decisions_received = 0;
    int rc_expected = 0;
@@ -70,7 +73,7 @@
  
    int rec_percent;
    int dec_percent;
-@@ -221,10 +225,12 @@
+@@ -222,10 +226,12 @@
  
    // Reporting
  
@@ -85,7 +88,7 @@
    endfunction
  
    function void finish_bench();
-@@ -390,11 +396,13 @@
+@@ -391,11 +397,13 @@
      end
      if (data !== current.records[index]) begin
        block_detail_t d;
@@ -101,7 +104,7 @@
      end
      if (user !== (index == 0))
        fail($sformatf("field set %0d block %0d: rec_tuser %0d", current.set.tag, index, user));
-@@ -545,10 +553,11 @@
+@@ -547,10 +555,11 @@
      u_host.read(address, data);
    endtask
  
@@ -115,7 +118,7 @@
    endtask
  
    // STATUS when idle: the model's cadence bits and parity, the RC bits the bench caused
-@@ -556,10 +565,27 @@
+@@ -558,10 +567,27 @@
      bit [31:0] expected;
      expected = model.read_register(ADDR_STATUS);
      expected[11:8] = rc_expected[3:0];
@@ -144,7 +147,7 @@
    task automatic registers_expect(string what);
      status_expect(what);
      reg_expect(ADDR_FIELD_COUNT, model.read_register(ADDR_FIELD_COUNT), what);
-@@ -598,6 +624,7 @@
+@@ -600,6 +626,7 @@
      expected_decisions.delete();
      current = null;
      reset_gap = 1;
@@ -152,7 +155,7 @@
      // The field in progress is lost with its decision
      foreach (sets[t]) if (sets[t].started) sets[t].decided = 1;
    endfunction
-@@ -1897,11 +1924,589 @@
+@@ -2045,11 +2072,611 @@
      if (first_video < 0) fail("scenario not reached: no V field on the film inset");
    endtask
  
@@ -561,6 +564,7 @@
 +  // drops and a STATUS read clears it; revision A reads 0 there throughout.
 +  int sticky_parity;
 +  int sticky_variant;
++  int sticky_break_class;
 +
 +  // Fields that reach the scene's flat patch would come out U, so their
 +  // variants are passed over
@@ -583,18 +587,30 @@
 +    int expected;
 +    if (model.cadence == 1) expected = model.pattern32((model.phase + 1) % 5);
 +    else expected = model.pattern22((model.phase + 1) % 2);
-+    send_class((expected == CLASS_S) ? CLASS_N : CLASS_S);
++    sticky_break_class = (expected == CLASS_S) ? CLASS_N : CLASS_S;
++    send_class(sticky_break_class);
 +  endfunction
 +
-+  // S, S, then N, S, N, S locks to 3:2 with LOCK_FIELDS 1, also after a core
-+  // reset, whose first two fields carry no data and are U. Three N fields in
-+  // a row would make video blocks and a V field.
++  // 3:2 locks on its second match in a row even at LOCK_FIELDS 1. S, S, then
++  // N, S, N, S, S locks at phase 4, also after a core reset, whose first two
++  // fields carry no data and are U. Three N fields in a row would make video
++  // blocks and a V field.
 +  task automatic sticky_lock(string what);
 +    configure(8, 2, 256, 2, 1);
 +    repeat (2) send_class(CLASS_S);
-+    for (int k = 0; k < 4; k++) send_class((k % 2 == 0) ? CLASS_N : CLASS_S);
++    for (int k = 0; k < 5; k++) send_class((k == 0 || k == 2) ? CLASS_N : CLASS_S);
 +    wait_done();
 +    if (!model.locked) fail($sformatf("scenario not reached: no lock %s", what));
++  endtask
++
++  // The break field starts the next lock. The pattern takes an S break as
++  // phase 4, so N, S, N, S locks at phase 3, and an N break as phase 2, so
++  // S, S locks at phase 4.
++  task automatic sticky_relock(string what);
++    if (sticky_break_class == CLASS_S) for (int k = 0; k < 4; k++) send_class((k % 2 == 0) ? CLASS_N : CLASS_S);
++    else repeat (2) send_class(CLASS_S);
++    wait_done();
++    if (!model.locked) fail($sformatf("scenario not reached: no lock again %s", what));
 +  endtask
 +
 +  task automatic sticky_break(string what);
@@ -624,27 +640,22 @@
 +    break_expect(0, "on the second read");
 +
 +    // A STATUS write does not clear it
-+    send_class(CLASS_S);
-+    wait_done();
++    sticky_relock("before the STATUS write");
 +    sticky_break("before the STATUS write");
 +    u_host.write(ADDR_STATUS, 32'hffff_ffff);
 +    break_expect(1, "after a STATUS write");
 +    break_expect(0, "after the read that followed the write");
 +
 +    // Two drops before a read show as one
-+    send_class(CLASS_S);
-+    wait_done();
++    sticky_relock("before the first of two drops");
 +    sticky_break("the first of two times");
-+    send_class(CLASS_S);
-+    wait_done();
++    sticky_relock("before the second of two drops");
 +    sticky_break("the second of two times");
 +    break_expect(1, "after two lock drops");
 +    break_expect(0, "on the second read after two drops");
 +
 +    // A field abandoned while locked drops the lock at once
-+    send_class(CLASS_S);
-+    wait_done();
-+    if (!model.locked) fail("scenario not reached: no lock before the abandoned field");
++    sticky_relock("before the abandoned field");
 +    send_class(CLASS_N, 0, FAULT_SHORT_LINE, 8 * 2 + 3);
 +    wait_done(100);
 +    rc_expected = 4'b1001;
@@ -706,8 +717,22 @@
 +    race_met = 0;
 +    reads = 0;
 +    batch = 0;
-+    while (batch < (model.revision_b ? 25 : 2) && race_met < 2) begin
-+      for (int k = 0; k < 16; k++) send_class((k % 2 == 0) ? CLASS_N : CLASS_S);
++    // Two drops in every eight fields: an S break with N, S, N, S to lock
++    // again, then an N break with S, S, as sticky_relock sends them. Fifty
++    // batches hold up to 200 drops.
++    while (batch < (model.revision_b ? 50 : 2) && race_met < 2) begin
++      // Every batch starts from rest, so its fields are held one clock longer
++      // than those of the batch before, and its drops meet the reads at other
++      // phases
++      gate_sources(sets.size() - 1);
++      for (int k = 0; k < 16; k++) send_class((k % 8 == 1 || k % 8 == 3 || k % 8 == 5) ? CLASS_N : CLASS_S);
++      fork
++        automatic int hold = batch;
++        begin
++          repeat (hold) @(posedge clk);
++          gate_sources(1 << 30);
++        end
++      join_none
 +      while (field_in_flight()) begin
 +        u_host.read(ADDR_STATUS, data);
 +        race_read(data);
@@ -742,7 +767,7 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      // Clocks and stalls differ between runs even at one seed
-@@ -1917,15 +2522,16 @@
+@@ -2065,15 +2692,16 @@
      u_cur.seed(seed * 3 + 1);
      u_prev.seed(seed * 3 + 2);
      u_ref.seed(seed * 3 + 3);
@@ -762,10 +787,10 @@
  
      power_up();
      case (test_name)
-@@ -1941,6 +2547,8 @@
-       "stress": run_stress();
+@@ -2090,6 +2718,8 @@
        "pan": run_pan();
        "overlay": run_overlay();
+       "lock_short": run_lock_short();
 +      "ties": run_ties();
 +      "sticky": run_sticky();
        default: fail($sformatf("unknown test %s", test_name));
