@@ -73,7 +73,8 @@
       "+test=histogram",
       "+test=stress",
       "+test=pan",
-      "+test=overlay"
+      "+test=overlay",
+      "+test=lock_short"
     ]
   },
   "spec": "doc/plan.rst",
