@@ -73,8 +73,7 @@
       "+test=histogram",
       "+test=stress",
       "+test=pan",
-      "+test=overlay",
-      "+test=lock_short"
+      "+test=overlay"
     ]
   },
   "spec": "doc/plan.rst",

@@ -657,9 +657,13 @@ proc buffer_violators {tag} {
   return $index
 }
 
-# A copy of an extraction without the named nets, whose parasitics then stay as estimated. The writer's name
-# map gives each net an index; a net's section runs from its *D_NET line to the next *END.
-proc spef_without {spef names} {
+# A copy of an extraction in which the named nets carry their placement estimate instead. read_spef drops the
+# parasitics of every net that its file leaves out, so a moved net must be in the file: left out, it was timed
+# with no wire at all (run 049, 0 fF on clknet_0_clk after a buffer 400 um away moved onto it). The estimate's
+# sections come from the estimator's own SPEF of the corner, in kilohms and in picofarads already scaled for
+# the corner, so their capacitances are divided by the extraction's scale and their resistances given in ohms.
+# The extraction's name map gives each net an index; a net's section runs from its *D_NET line to the next *END.
+proc spef_with_estimates {spef names estimate scale} {
   set list [file join $::env(OBJECTS_DIR) route_eco.moved_nets]
   set stream [open $list w]
   foreach name $names {
@@ -678,9 +682,24 @@ proc spef_without {spef names} {
     END { print dropped + 0 > "/dev/stderr" }
   } $list $spef > $kept 2> $kept.count
   set dropped [string trim [read_file_text $kept.count]]
+  exec awk -v scale=$scale {
+    FNR == NR { moved[$1] = 1; next }
+    /^\*D_NET / { name = $2; gsub(/\\/, "", name); copying = (name in moved); section = ""
+                  if (copying) { added++; printf "\n*D_NET %s %.6g\n", $2, $3 / scale }; next }
+    !copying { next }
+    /^\*CAP/ { section = "cap"; print; next }
+    /^\*RES/ { section = "res"; print; next }
+    /^\*END/ { print; copying = 0; next }
+    section == "cap" && NF == 3 { printf "%s %s %.6g\n", $1, $2, $3 / scale; next }
+    section == "cap" && NF == 4 { printf "%s %s %s %.6g\n", $1, $2, $3, $4 / scale; next }
+    section == "res" && NF == 4 { printf "%s %s %s %.6g\n", $1, $2, $3, $4 * 1000; next }
+    { print }
+    END { print added + 0 > "/dev/stderr" }
+  } $list $estimate >> $kept 2> $kept.count
+  set added [string trim [read_file_text $kept.count]]
   file delete $list $kept.count
   set named [llength [lsort -unique $names]]
-  utl::info FLW 933 "$dropped of $named moved clock nets keep their placement estimate in [file tail $spef]."
+  utl::info FLW 933 "$dropped of $named moved clock nets taken out of [file tail $spef], $added estimated in their place."
   return $kept
 }
 proc read_file_text {path} {
@@ -720,20 +739,22 @@ proc eco_round {round} {
       lappend balance_nets {*}[lmap net $nets {$net getName}]
       # A clock pin moved by odb leaves the parasitics estimator inconsistent with the extracted parasitics, and
       # repair_design then stops with EST-0104 (run 025). A fresh estimate with the extraction read over it again
-      # sets it right. The nets whose pins moved are left out of that read and keep the placement estimate,
-      # which has the wire to each new pin: their old extracted wiring has none, so a buffer moved to a tap
-      # hundreds of um away was timed as if it sat on the tap's driver (run 044: a first round whose estimate
-      # read +0.313 ns and its extraction -0.379 ns, after the moves had taken the register tree's root).
-      estimate_parasitics -placement
+      # sets it right. The nets whose pins moved take the placement estimate in that read, which has the wire
+      # to each new pin: their old extracted wiring has none, so a buffer moved to a tap hundreds of um away
+      # was timed as if it sat on the tap's driver (run 044: a first round whose estimate read +0.313 ns and its
+      # extraction -0.379 ns, after the moves had taken the register tree's root).
+      set estimate [file join $::env(OBJECTS_DIR) route_eco.estimate.spef]
+      estimate_parasitics -placement -spef_file $estimate
       # The extraction still holds the removed buffers and their nets, so the reader's warnings of pins and nets
       # not found (STA-1648, STA-1650) are off for this read
       suppress_message STA 1648
       suppress_message STA 1650
-      foreach corner {slow fast} {
+      foreach {corner scale} {slow 1.12 fast 0.88} {
         set spef [file join $::env(OBJECTS_DIR) route_eco.spef.$corner]
-        set kept [spef_without $spef $balance_nets]
+        set corner_estimate [file join $::env(OBJECTS_DIR) route_eco.estimate_$corner.spef]
+        set kept [spef_with_estimates $spef $balance_nets $corner_estimate $scale]
         read_spef -corner $corner $kept
-        file delete $kept
+        file delete $kept $corner_estimate
       }
       unsuppress_message STA 1648
       unsuppress_message STA 1650

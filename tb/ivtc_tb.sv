@@ -958,7 +958,7 @@ module ivtc_tb;
   // stay below 3.
   task automatic run_lock_short();
     int limits[4];
-    cycle_limit = 4000000;
+    cycle_limit = cycle + 4000000;
     lock_variant = 0;
     lock_section(2, 0, 1, 4, 32'h0007_0399);
     lock_section(1, 4, 1, 4, 32'h0007_03C5);
@@ -2078,7 +2078,10 @@ module ivtc_tb;
     power_up();
     case (test_name)
       "workload": run_workload();
-      "cadence": run_cadence();
+      "cadence": begin
+        run_cadence();
+        run_lock_short();
+      end
       "framing": run_framing();
       "backpressure": run_backpressure();
       "resets": run_resets();
