@@ -196,4 +196,4 @@ wipes, dissolves and the search limits).
      - At LOCK_FIELDS 1, clean 2:2 film locks to 3:2 in every S field (the history S, N, S, N, S matches 3:2 at phase 3) and breaks in the next N field, and at LOCK_FIELDS 1 and 2, 3:2 film starting on phase 4 locks to 2:2 first (two 2:2 matches in a row) and then breaks. The priority argument holds only from LOCK_FIELDS 3 on.
      - Medium
      - A 3:2 lock needs a run count of at least 2 and a 2:2 lock at least 3, whatever LOCK_FIELDS says. The plan's Phase and lock and the CADENCE_CONFIG row say so.
-     - ``test=lock_short`` (both cadences at every start phase and LOCK_FIELDS 1 to 4)
+     - ``test=cadence``, its ``lock_short`` sections (both cadences at every start phase and LOCK_FIELDS 1 to 4)

@@ -26,7 +26,10 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 the residual unit rounds the half vector half away from zero, so that a film panning left is classed like its
 mirror image, and the cadence unit classes each field from the verdict counts and the blocks' verdict
 histories (class V for video, video blocks left out of a film's class). The bench runs `pan` and `overlay`
-cover both and fail on release 1.1's RTL.
+cover both and fail on release 1.1's RTL. From commit c106e72 the cadence unit locks to 3:2 only on a run
+of at least two matches and to 2:2 on at least three, whatever LOCK_FIELDS says, so that at LOCK_FIELDS 1
+and 2 clean film of one cadence no longer locks to the other and breaks. The `lock_short` sections at the
+end of the `cadence` run cover it and fail on the RTL before c106e72.
 
 Run 048 is the first layout of the new RTL in both revisions
 ([runs/048_make_signoff.rst](runs/048_make_signoff.rst), verdict lines in [runs/048_signoff.txt](runs/048_signoff.txt)). It is `make signoff` at commit dfab34d, continued
@@ -121,10 +124,12 @@ tree within 200 um that arrives early enough; on run 032's routed database that 
 (spread 0.450 ns). At global route, flow/global_route_post.tcl holds slews to 0.75 ns (a 70% margin on the Liberty limit of
 2.5 ns) before the antenna diode passes, because the window fetch's long nets across the ref3 macro,
 driven at 1.1 to 1.6 ns of slew, extract 1.2 to 1.6 times their global-route capacitance and cost run 046 1.7
-ns from global route to routing (from 67e97d2, first used in run 047). Nets whose clock pins moved keep the placement estimate, which has the wire to each new pin, until the
-round's own extraction (from 960b1b9; on the routed database of runs 044 and 046 the moves' register
-spread read 0.438 ns on the old extraction and 0.373 ns estimated, and the memory clocks +0.214 and -0.248
-ns, [runs/046_make_signoff.rst](runs/046_make_signoff.rst)). After the moves of each round, every clock buffer or inverter that drives nothing goes,
+ns from global route to routing (from 67e97d2, first used in run 047). Nets whose clock pins moved are timed on their placement estimate, which has the wire to each new pin,
+until the round's own extraction. From 960b1b9 they were left out of the extraction that is read again
+after the moves, but read_spef drops the parasitics of every net that its file leaves out, so they had no
+wire at all; from a7c217a the estimator's own SPEF gives their sections in the copy of the extraction (on
+run 049's routed database the moves' spread read 0.544 ns without the wire and 0.482 ns with it,
+[runs/049_make_signoff.rst](runs/049_make_signoff.rst)). After the moves of each round, every clock buffer or inverter that drives nothing goes,
 and the search repeats for the buffers above it (from 3db1d80; 19 buffers in runs 040 and 041,
 [runs/041_idle_clock_buffers.rst](runs/041_idle_clock_buffers.rst)). The resizer counts
 antenna diodes as fanout, and sign-off does not: a net that its diodes take over the limit of 8 moves its
@@ -135,9 +140,12 @@ changed nets again, extracts its own result, and judges it, fast hold with the f
 second round follows while any class fails. The setup repair on the routed database sizes and adds buffers
 but removes none, because removing a buffer merges the global routes of its two nets, and on routes read
 from the detailed wiring that merge stopped run 047 with GRT-0703 (from dfab34d, first used in run 048).
-The ECO's count of slew and capacitance misses comes from OpenSTA's violator list, which left out the SRAM
-output that fails sign-off in run 048 (64.95 fF against 64 fF), and repair_design neither sizes nor buffers
-an SRAM output, so that pin went through both rounds unrepaired.
+The ECO's slew and capacitance pins come from the limit and load that OpenSTA's verbose report prints for
+the 400 worst pins of each check, because its violation count and violator list left out the SRAM output
+that failed sign-off in run 048 (64.95 fF against 64 fF). A round fails on any pin over its limit, and
+every pin within 10% of it is upsized or, where no stronger size exists, as for an SRAM output, buffered
+beside its driver (from d039c0b). Setup repair holds the argmin's pass and best registers to 0.4 ns more
+uncertainty for revision B's tie-break (from e31c275), and hold repair keeps 0.1 ns (from 32a5dd2).
 
 The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
 checks every flop against the position in its chain that the stitching wrote into 3_3_place_gp.odb, and the
@@ -173,7 +181,7 @@ synthesis and final netlist, and checks that all sixteen runs (two runs, two net
 with the missed change's message, every `ties` run in each tie case that differs. `make revb-eco` is the
 metal-only ECO (flow/revb_eco.tcl) on revision A's final database: it finds the gates that it changes by
 query from the registers, stops on any structure that it does not expect, rewires spares and existing cells,
-routes the changed nets again, prints the gate count of each change and fails over 30. `make revb-instances`
+reads every net where its buffer tree has room under the fanout limit of 8, routes the changed nets again, prints the gate count of each change and fails over 30. `make revb-instances`
 and `make revb-xor` compare the two databases' instance lists and the two GDS files layer by layer (no
 difference allowed below Metal1), each with a fault case (`-fault`), and `make revb-timing` gives the vector
 stage's setup slack and the setup and hold slack through the two compares that the tie-break changes, before
