@@ -282,13 +282,13 @@ if {[dict size $shared] != 1} {
 set status_read [lindex [dict values $shared] 0]
 
 # STATUS address decode
-# status_read is a NOR3, so its input from req_addr alone is the inverted decode, and the decode is that
-# inverter's input.
+# status_read is a NOR3, so its input from req_addr alone is the inverted decode. Where synthesis ends that
+# in an inverter, the decode is the inverter's input; otherwise a spare inverts it further down.
 set status_gate [source_gate $status_read]
 if {![string match sg13g2_nor3_* [[$status_gate getMaster] getName]]} {
   utl::error FLW 981 "status_read comes from [[$status_gate getMaster] getName], expected a NOR3."
 }
-set status_address {}
+set status_decodes {}
 foreach net [input_nets $status_gate] {
   set leaves [dict create]
   foreach gate [dict values [fan_in [list $net]]] {
@@ -300,17 +300,18 @@ foreach net [input_nets $status_gate] {
     }
   }
   if {[dict size $leaves] && ![llength [lsearch -all -inline -not -regexp [dict keys $leaves] {^u_register_bridge\.req_addr\[}]]} {
-    set decode [source_gate $net]
-    if {![string match sg13g2_inv_* [[$decode getMaster] getName]]} {
-      utl::error FLW 982 "The STATUS address decode ends in [[$decode getMaster] getName], expected an inverter."
-    }
-    lappend status_address [pin_net $decode A]
+    lappend status_decodes $net
   }
 }
-if {[llength $status_address] != 1} {
-  utl::error FLW 983 "[llength $status_address] address decodes feed status_read."
+if {[llength $status_decodes] != 1} {
+  utl::error FLW 983 "[llength $status_decodes] address decodes feed status_read."
 }
-set status_address [lindex $status_address 0]
+set status_address_n [lindex $status_decodes 0]
+set decode [source_gate $status_address_n]
+set status_address NULL
+if {[string match sg13g2_inv_* [[$decode getMaster] getName]]} {
+  set status_address [pin_net $decode A]
+}
 
 # Read data bit 15 loads from an O21AI whose A2 input is the inverted read value
 set read_gate [source_gate [pin_net $read_data D]]
@@ -408,7 +409,8 @@ foreach inst [list $read_data $abandon] {
   incr sum_x $x
   incr sum_y $y
 }
-set needed {sg13g2_sdfrbpq_1 1 sg13g2_inv_1 2 sg13g2_a21oi_1 1 sg13g2_nand2_1 1 sg13g2_and4_1 1 sg13g2_xnor2_1 1}
+set needed {sg13g2_sdfrbpq_1 1 sg13g2_inv_1 2 sg13g2_a21oi_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and4_1 1 \
+  sg13g2_xnor2_1 1}
 lassign [nearest_group $needed [expr {$sum_x / 2}] [expr {$sum_y / 2}] $pulse_group] flag_group spares distance
 utl::info FLW 997 [format "Sticky flag from spare_%s, %.1f um from the status flags." $flag_group \
   [ord::dbu_to_microns [expr {round($distance)}]]]
@@ -540,6 +542,14 @@ attach sticky_break $flag_flop D $net
 # Bit 15 of the read value is 0 at the STATUS address in revision A, so the inverted value is ANDed with the NAND
 # of the decode and the flag. The AND4 takes its spare inputs from the group's tie-high, which the flops no
 # longer use.
+# A decode that ends in another gate (run 049: a NAND2) is inverted by a spare NOR2 whose B input stays on its
+# tie-low
+if {$status_address eq "NULL"} {
+  set gate [take spares sg13g2_nor2_1]
+  set status_address [new_net revb_status_address]
+  attach sticky_break $gate A [tap [tree_root $status_address_n]]
+  attach sticky_break $gate Y $status_address
+}
 set gate [take spares sg13g2_nand2_1]
 set flag_read_n [new_net revb_cadence_break_flag_read_n]
 attach sticky_break $gate A [tap [tree_root $status_address]]
