@@ -144,6 +144,12 @@ with spares, followed by the utilization over the core less the keep-out.
 |     |           | revisions |          |           |           |            |         |                  |
 |     |           | FAIL      |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 049 | c106e72,  | ECO round | +0.062   | 0         | +0.053    | 0          | 0       | not measured     |
+|     | a7c217a   | 1, GDS;   |          |           |           |            |         |                  |
+|     |           | revision  |          |           |           |            |         |                  |
+|     |           | B ECO     |          |           |           |            |         |                  |
+|     |           | stopped   |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -180,7 +186,9 @@ committed (036_revb_gatesim_fault.rst).
 Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off's
 (slow corner for setup, the worst corner for hold), and its DRC column is the detailed router's, while the
 kit's deck finds 15 density violations (016_make_signoff.rst). Run 044's clone took four revision B files from dca7663 for its revision B steps, which it did not
-reach. Run 047 ran in run 046's clone and build folder, from its tree database.
+reach. Run 047 ran in run 046's clone and build folder, from its tree database. Run 049 is make signoff on a
+clean clone of c106e72, brought to b382899 before its ECO and restarted from the ECO at a7c217a; its row is
+the ECO's extraction after its one round (fast hold timed alone), and the flow's DRC count.
 
 Records
 -------
@@ -271,6 +279,8 @@ Records
 * :doc:`048_make_signoff`: the ECO's setup repair without buffer removal runs through both rounds and closes
   setup and hold; the first layout of the new RTL fails sign-off in revision A on one SRAM output's load,
   which the ECO's limit count misses, and in revision B on that load, two fanouts and the tie-break's setup.
+* :doc:`049_make_signoff`: make signoff of the cadence lock change; the ECO's own limit check finds six pins
+  that OpenSTA's count calls clean, and the clock nets that the ECO moves had been timed with no wire.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine
@@ -278,4 +288,4 @@ in orange, the residual unit in green, the record store in purple, statistics an
 in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
 records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates
 take the colour of the named cells on their nets. It is made by make place-image. ivtc_routed.png shows run
-048 (revision A) after its ECO and the flow's fill, as the flow's final report draws it (make route-image).
+049 (revision A) after its ECO and the flow's fill, as the flow's final report draws it (make route-image).

@@ -14,7 +14,7 @@ The picture shows run 044 (commit a5f492c) after detailed placement (`make place
 columns of four, the units in their bands and corridors, and the pins on their sides: the current field on the west
 (blue), the DMA streams on the north (green), the record and decision links on the east north of the keep-out
 (purple) and the register port on the south west of it (brown). Clock and test pins are black, and the
-keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 048 (revision A
+keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 049 (revision A
 of the present RTL, after its ECO) is [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
@@ -22,7 +22,7 @@ the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-**The RTL changed after release 1.1, and its first complete layout is not signed off.** From commit a5f492c
+**The RTL changed after release 1.1, and no layout of it is signed off.** From commit a5f492c
 the residual unit rounds the half vector half away from zero, so that a film panning left is classed like its
 mirror image, and the cadence unit classes each field from the verdict counts and the blocks' verdict
 histories (class V for video, video blocks left out of a film's class). The bench runs `pan` and `overlay`
@@ -31,10 +31,18 @@ of at least two matches and to 2:2 on at least three, whatever LOCK_FIELDS says,
 and 2 clean film of one cadence no longer locks to the other and breaks. The `lock_short` sections at the
 end of the `cadence` run cover it and fail on the RTL before c106e72.
 
-Run 048 is the first layout of the new RTL in both revisions
+Run 049 is the layout of the present RTL (`make signoff` on a clean clone of c106e72, restarted from the
+routed-database ECO at a7c217a, [runs/049_make_signoff.rst](runs/049_make_signoff.rst)). Its ECO closed in
+one round on the ECO's own extraction: setup +0.062 ns, fast hold +0.053 ns, register spread 0.472 ns,
+memory clocks within +0.176 ns, no pin over a slew or capacitance limit. The flow went on to GDS. At this
+commit revision A's sign-off and project checks had not finished, so revision A is not judged. Revision B
+was not built: its ECO script stops on this netlist, whose argmin compares synthesis mapped differently
+(FLW-0914), so the tie-break's map of their bit 0 terms must be worked out again.
+
+Run 048 is the last layout with a complete sign-off, of the RTL of a5f492c in both revisions
 ([runs/048_make_signoff.rst](runs/048_make_signoff.rst), verdict lines in [runs/048_signoff.txt](runs/048_signoff.txt)). It is `make signoff` at commit dfab34d, continued
 from the routed-database ECO in the clone of runs 046 and 047, whose flow up to the clock tree repeats run
-044 exactly. Both revisions end SIGNOFF FAIL:
+044 exactly. Both revisions end SIGNOFF FAIL, for causes that the ECO changes of run 049 address:
 
 - Revision A fails electrical on one SRAM output, `u_prev_band.g_bank[0].u_sram.u_macro/B_DOUT[10]`, with
   64.95 fF against the macro's 64 fF limit at the slow corner, and drc is open on the TopMetal2 'tool:' row.
@@ -51,7 +59,8 @@ a5f492c. Both of its revisions end SIGNOFF OPEN on the TopMetal2 'tool:' row alo
 passing. Release 1.0 was commit e7e0ea2 (run 037). Release 1.1's revision B ECO script, which its synthesis
 needs, stays in eco/release-1.1 and runs at 8cb5595.
 
-The table gives run 048's figures. They are the sign-off command's unless the row names a project check.
+The table gives run 048's figures, the last complete sign-off, on the RTL before c106e72. They are the
+sign-off command's unless the row names a project check.
 
 | Target | Specification | Run 048 (`make signoff` at dfab34d) |
 |---|---|---|
@@ -207,8 +216,12 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Closed and open
 
 Closed: the specification, interface and review table (rows 26 to 32 for the half vector and the field
-class), the reference model and the self-checking bench (twelve runs for revision A, twelve for revision
-B), the RTL changes of a5f492c with their bench runs `pan` and `overlay`, which fail on release 1.1's RTL,
+class, row 33 for the cadence lock), the reference model and the self-checking bench (twelve runs for
+revision A, twelve for revision B), the RTL changes of a5f492c with their bench runs `pan` and `overlay`,
+which fail on release 1.1's RTL, the RTL change of c106e72 with the `lock_short` sections of the `cadence`
+run, which fail on the RTL before it (on that RTL, the bench's twelve runs of each revision pass, and
+`signoff run --only coverage,mutants` gives 99.58% of lines, 98.74% of branches, 30 of 30 mutants and 19 of
+20 in control),
 the constraints by mode, the flow from synthesis to GDS with the routed-database ECO, the fill stage, `make
 signoff` with both revisions and the hand-off (run 048 builds both revisions of the present RTL to GDS), the revision B patches, bench runs, ECO script and
 comparisons, the hand-off views and their check, and releases 1.0 (e7e0ea2) and 1.1 (8cb5595) with the open
@@ -218,19 +231,20 @@ control).
 
 Open:
 
-- The present RTL is not signed off in either revision (run 048). Revision A's electrical class fails on
-  `u_prev_band.g_bank[0].u_sram.u_macro/B_DOUT[10]` (64.95 fF against 64 fF, slow corner, both modes), a
-  net with one load that OpenSTA's violator list and count leave out while its verbose report marks it
-  violated, so the ECO neither reported nor buffered it. The next run needs the ECO to judge loads and
-  slews per driver against the Liberty limits with a margin, and to buffer SRAM outputs beside the macro.
-- Revision B of run 048 also fails on two nets that its ECO took to a fanout of 9 (a buffer ahead of the
-  tie-break and `u_cadence_detector.lock`) and on setup, -0.055 ns from `u_argmin.pass_winner_row[2]` to
-  `best_sad[9]` through the tie-break's spare AND4 and MUX2 cells, whose input wire loads the register with
-  75 fF. The ECO script must tap nets below the fanout limit and take spares nearer the compare chain.
-- The clock spread and the memory clock balance miss the plan's limits in run 048 (0.528 ns against 0.5 ns, and +0.307 ns at
-  ref_band bank 1's write clock against 0.25 ns). The ECO's
-  second round moved three memory clock pins onto register leaves and already estimated a spread of 0.622 ns
-  and a balance of +0.391 ns before its reroute; its moves are kept whatever that estimate shows.
+- The present RTL is not signed off in either revision. Run 049's revision A reached GDS after one ECO
+  round, but its sign-off, `make clock-skew` and the other project checks had not finished at this commit.
+  Its ECO extraction gives setup +0.062 ns, which leaves little for sign-off's own timing, and a spread of
+  0.472 ns and memory clocks within +0.176 ns against the plan's 0.5 and 0.25 ns.
+- Revision B of the present RTL is not built. Its ECO script stops on run 049's netlist in the tie-break
+  (FLW-0914): synthesis mapped the bit 0 terms of the argmin's compares without the inverter that the
+  script's map expects, so that map must be worked out again for this netlist. The script's fanout taps
+  and the STATUS decode's NOR2 ran on run 048's and run 049's databases up to that point, and the 0.4 ns
+  setup reserve that run 049's ECO kept on the argmin's pass and best registers for the tie-break is not yet
+  measured against it. In run 048, revision B failed on two fanouts of 9, which the taps now avoid, and on
+  setup through the tie-break (-0.055 ns).
+- Run 048's failures in revision A (the SRAM output at 64.95 fF, `make clock-skew` at 0.528 ns and +0.307
+  ns) are addressed by the ECO changes of run 049 (limit pins, estimated moved nets), whose effect on
+  sign-off is not yet measured.
 - Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
   row, retried with signoff 1.6d in runs 034, 037, 040 and 048): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
