@@ -145,5 +145,23 @@ and hand-off did not run.
 Status
 ------
 
-The flow went on to fill and GDS at 17:52 UTC. Revision A's sign-off and project checks were running when
-this record was written, and their results are not recorded here.
+The flow went on to fill and GDS at 17:52 UTC, and revision A's sign-off started at about 18:05. When this
+record was written, 11 of its classes had passed and the rest were still running::
+
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 42 s
+  PASS  structure    7 of 7 items passed, 70 s
+  PASS  crossings    6 of 6 items passed, 179 s
+  PASS  placement    3 of 3 items passed, 651 s
+  PASS  antenna      1 of 1 items passed, 667 s
+  PASS  equiv        6 of 6 items passed, 670 s
+  PASS  parasitics   3 of 3 items passed, 882 s
+  PASS  electrical   19 of 19 items passed, 956 s
+  PASS  slack        36 of 36 items passed, 964 s
+  PASS  corners      12 of 12 items passed, 977 s
+
+Sign-off's setup slack at the slow corner is +0.062 ns, the ECO's own figure, on the same stage SAD endpoint,
+and its hold slack +0.053 ns at the fast corner. The electrical class, which run 048 failed on an SRAM
+output, passes. Its other classes (bench, gatesim, coverage, mutants, rtl, power, ir, grid, routing,
+macros, drc, lvs, clocks, sdc and the rest) and the project's own checks (clock-skew, scan-shift, xcheck,
+floorplan-final, idle buffers, revb-gatesim-fault) are not recorded.

@@ -188,7 +188,8 @@ Run 016 is make signoff on a clean checkout; its WNS, TNS and hold are sign-off'
 kit's deck finds 15 density violations (016_make_signoff.rst). Run 044's clone took four revision B files from dca7663 for its revision B steps, which it did not
 reach. Run 047 ran in run 046's clone and build folder, from its tree database. Run 049 is make signoff on a
 clean clone of c106e72, brought to b382899 before its ECO and restarted from the ECO at a7c217a; its row is
-the ECO's extraction after its one round (fast hold timed alone), and the flow's DRC count.
+the ECO's extraction after its one round (fast hold timed alone), which sign-off's slack class repeats
+(+0.062 and +0.053 ns), and the flow's DRC count.
 
 Records
 -------

@@ -35,7 +35,9 @@ Run 049 is the layout of the present RTL (`make signoff` on a clean clone of c10
 routed-database ECO at a7c217a, [runs/049_make_signoff.rst](runs/049_make_signoff.rst)). Its ECO closed in
 one round on the ECO's own extraction: setup +0.062 ns, fast hold +0.053 ns, register spread 0.472 ns,
 memory clocks within +0.176 ns, no pin over a slew or capacitance limit. The flow went on to GDS. At this
-commit revision A's sign-off and project checks had not finished, so revision A is not judged. Revision B
+commit 11 of revision A's sign-off classes had passed, among them electrical, slack (setup +0.062 ns, hold
++0.053 ns) and corners, and the rest of its sign-off and the project checks had not finished, so revision A
+is not judged. Revision B
 was not built: its ECO script stops on this netlist, whose argmin compares synthesis mapped differently
 (FLW-0914), so the tie-break's map of their bit 0 terms must be worked out again.
 
@@ -232,9 +234,10 @@ control).
 Open:
 
 - The present RTL is not signed off in either revision. Run 049's revision A reached GDS after one ECO
-  round, but its sign-off, `make clock-skew` and the other project checks had not finished at this commit.
-  Its ECO extraction gives setup +0.062 ns, which leaves little for sign-off's own timing, and a spread of
-  0.472 ns and memory clocks within +0.176 ns against the plan's 0.5 and 0.25 ns.
+  round, and 11 of its sign-off classes passed (setup +0.062 ns, hold +0.053 ns, electrical clean), but
+  the other classes (drc, lvs, power, ir, bench, gatesim, mutants and the rest), `make clock-skew` and the
+  other project checks had not finished at this commit. Its ECO extraction gives a spread of 0.472 ns and
+  memory clocks within +0.176 ns against the plan's 0.5 and 0.25 ns; `make clock-skew` has not judged them.
 - Revision B of the present RTL is not built. Its ECO script stops on run 049's netlist in the tie-break
   (FLW-0914): synthesis mapped the bit 0 terms of the argmin's compares without the inverter that the
   script's map expects, so that map must be worked out again for this netlist. The script's fanout taps
