@@ -146,7 +146,8 @@ Status
 ------
 
 The flow went on to fill and GDS at 17:52 UTC, and revision A's sign-off started at about 18:05. When this
-record was written, 11 of its classes had passed and the rest were still running::
+record was written, 13 of its classes had passed, drc was open on the TopMetal2 'tool:' row alone, and
+the rest were still running::
 
   PASS  design       14 of 14 items passed, 2 s
   PASS  size         2 of 2 items passed, 42 s
@@ -159,9 +160,13 @@ record was written, 11 of its classes had passed and the rest were still running
   PASS  electrical   19 of 19 items passed, 956 s
   PASS  slack        36 of 36 items passed, 964 s
   PASS  corners      12 of 12 items passed, 977 s
+  PASS  grid         7 of 7 items passed, 3018 s
+  PASS  power        4 of 4 items passed, 3108 s
+  OPEN  drc          3 of 4 items passed, 3673 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
 
 Sign-off's setup slack at the slow corner is +0.062 ns, the ECO's own figure, on the same stage SAD endpoint,
 and its hold slack +0.053 ns at the fast corner. The electrical class, which run 048 failed on an SRAM
-output, passes. Its other classes (bench, gatesim, coverage, mutants, rtl, power, ir, grid, routing,
-macros, drc, lvs, clocks, sdc and the rest) and the project's own checks (clock-skew, scan-shift, xcheck,
-floorplan-final, idle buffers, revb-gatesim-fault) are not recorded.
+output, passes. Its other classes (bench, gatesim, coverage, mutants, rtl, ir, routing, macros, lvs,
+clocks, sdc and the rest) and the project's own checks (clock-skew, scan-shift, xcheck, floorplan-final,
+idle buffers, revb-gatesim-fault) are not recorded.

@@ -35,9 +35,9 @@ Run 049 is the layout of the present RTL (`make signoff` on a clean clone of c10
 routed-database ECO at a7c217a, [runs/049_make_signoff.rst](runs/049_make_signoff.rst)). Its ECO closed in
 one round on the ECO's own extraction: setup +0.062 ns, fast hold +0.053 ns, register spread 0.472 ns,
 memory clocks within +0.176 ns, no pin over a slew or capacitance limit. The flow went on to GDS. At this
-commit 11 of revision A's sign-off classes had passed, among them electrical, slack (setup +0.062 ns, hold
-+0.053 ns) and corners, and the rest of its sign-off and the project checks had not finished, so revision A
-is not judged. Revision B
+commit 13 of revision A's sign-off classes had passed, among them electrical, slack (setup +0.062 ns, hold
++0.053 ns), corners, grid and power, drc was open on the TopMetal2 'tool:' row alone, and the rest of its
+sign-off and the project checks had not finished, so revision A is not judged. Revision B
 was not built: its ECO script stops on this netlist, whose argmin compares synthesis mapped differently
 (FLW-0914), so the tie-break's map of their bit 0 terms must be worked out again.
 
@@ -234,8 +234,9 @@ control).
 Open:
 
 - The present RTL is not signed off in either revision. Run 049's revision A reached GDS after one ECO
-  round, and 11 of its sign-off classes passed (setup +0.062 ns, hold +0.053 ns, electrical clean), but
-  the other classes (drc, lvs, power, ir, bench, gatesim, mutants and the rest), `make clock-skew` and the
+  round, and 13 of its sign-off classes passed (setup +0.062 ns, hold +0.053 ns, electrical clean) with drc
+  open on the TopMetal2 'tool:' row alone, but the other classes (lvs, ir, routing, bench, gatesim, mutants
+  and the rest), `make clock-skew` and the
   other project checks had not finished at this commit. Its ECO extraction gives a spread of 0.472 ns and
   memory clocks within +0.176 ns against the plan's 0.5 and 0.25 ns; `make clock-skew` has not judged them.
 - Revision B of the present RTL is not built. Its ECO script stops on run 049's netlist in the tie-break
@@ -249,7 +250,7 @@ Open:
   ns) are addressed by the ECO changes of run 049 (limit pins, estimated moved nets), whose effect on
   sign-off is not yet measured.
 - Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
-  row, retried with signoff 1.6d in runs 034, 037, 040 and 048): the block holds no TopMetal2, which belongs to the
+  row, retried with signoff 1.6d in runs 034, 037, 040, 048 and 049): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
   (doc/integration.rst). The locked limits set the kit's density rules to run (`density = true`), which for
   TopMetal2 a block cannot meet without breaking that section. Release 1.1's revision B is open on the same
