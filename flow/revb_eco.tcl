@@ -619,18 +619,46 @@ if {[llength $group_column] != 4 || [dict size $row] != 3} {
 }
 
 # Gates by query
+# Loads and inputs are followed through repair buffers, and nets are compared at the roots of their trees.
+proc gate_loads {net {pattern *}} {
+  set gates {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [loads_of [lindex $nets $index]] {
+      if {[buffer $load]} {
+        lappend nets [pin_net $load X]
+      } elseif {[string match $pattern [[$load getMaster] getName]]} {
+        lappend gates $load
+      }
+    }
+  }
+  return [lsort -unique $gates]
+}
+
 proc inverter_of {net} {
-  set gates [loads_of $net sg13g2_inv_*]
+  set gates [gate_loads $net sg13g2_inv_*]
   if {[llength $gates] != 1} {
     utl::error FLW 914 "[llength $gates] inverters on [$net getName], expected one."
   }
   return [lindex $gates 0]
 }
 
+# Input pins of a gate on a net's tree
+proc pins_on {gate net} {
+  set root [tree_root $net]
+  set pins {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [tree_root [$iterm getNet]] eq $root} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
 proc reader_of {first second master} {
   set gates {}
-  foreach gate [loads_of $first] {
-    if {[lsearch -exact [input_nets $gate] $second] >= 0} {
+  foreach gate [gate_loads $first] {
+    if {[llength [pins_on $gate $second]]} {
       lappend gates $gate
     }
   }
@@ -640,71 +668,77 @@ proc reader_of {first second master} {
   return [lindex $gates 0]
 }
 
-
-# The other input of a gate, through buffers
+# The one input of a gate beside the known ones, at the root of its tree
 proc other_input {gate known} {
-  set nets [lsearch -all -inline -exact -not [input_nets $gate] $known]
-  if {[llength $nets] != 1} {
-    utl::error FLW 916 "[$gate getName] has [llength $nets] inputs beside [$known getName]."
-  }
-  return [tree_root [lindex $nets 0]]
-}
-
-# Group 16 to 31 against group 0 to 15: the NOR2 of S1[0] and the inverted S0[0] gives S0[0] > S1[0].
-# S1[0] also enters the bit 0 SAD mux, an O21AI whose other input is the select, S0 <= S1.
-set s0_bit0 [pin_net [dict get $sad_bit0 0] Q]
-set s1_bit0 [pin_net [dict get $sad_bit0 1] Q]
-set s0_bit0_n [pin_net [inverter_of $s0_bit0] Y]
-set group_gate [reader_of $s1_bit0 $s0_bit0_n sg13g2_nor2_*]
-set group_select {}
-foreach gate [loads_of $s1_bit0 sg13g2_o21ai_*] {
-  foreach {pin partner} {A1 A2 A2 A1} {
-    if {[pin_net $gate $pin] eq $s1_bit0} {
-      lappend group_select [tree_root [pin_net $gate $partner]]
+  set roots [lmap net $known {tree_root $net}]
+  set nets {}
+  foreach net [input_nets $gate] {
+    if {[tree_root $net] ni $roots} {
+      lappend nets [tree_root $net]
     }
   }
+  if {[llength [lsort -unique $nets]] != 1} {
+    utl::error FLW 916 "[$gate getName] has [llength $nets] inputs beside [join [lmap net $known {$net getName}] {, }]."
+  }
+  return [lindex $nets 0]
 }
-if {[llength $group_select] != 1} {
-  utl::error FLW 917 "[llength $group_select] O21AI take S1\[0\] into the SAD mux, expected one."
-}
-set group_select [lindex $group_select 0]
-set group_sad_0_n [pin_net [lindex [loads_of $s1_bit0 sg13g2_o21ai_*] 0] Y]
 
-# Pass winner against the running minimum: column 32's bit 0 enters the pass SAD mux, an O21AI whose output,
-# the inverted pass_sad[0], feeds best_sad[0]'s data mux. Its B1 input is the NAND2 of the select, lane <= S2,
-# and the group's inverted SAD bit, so the O21AI gives the inverted lane bit while the select is high and the
-# inverted S2[0] while it is low. The NAND2 of the inverted pass_sad[0] and best_sad[0] is the compare's bit 0
-# term, inverted.
-set s2_bit0 [pin_net [dict get $sad_bit0 2] Q]
+# An O21AI mux: the net on one A input selects, low for the inverted data on the other A input, high for the
+# data into the NAND2 on B1. Returns the select.
+proc mux_select {gate data_n data} {
+  set select {}
+  foreach {pin partner} {A1 A2 A2 A1} {
+    if {[tree_root [pin_net $gate $pin]] eq [tree_root $data_n]} {
+      set select [tree_root [pin_net $gate $partner]]
+    }
+  }
+  set nand [source_gate [pin_net $gate B1]]
+  if {$select eq "" || ![string match sg13g2_nand2_* [[$nand getMaster] getName]] ||
+      [other_input $nand [list $data]] ne $select} {
+    utl::error FLW 927 "[$gate getName] is not a mux of [$data_n getName] and [$data getName] by its own select."
+  }
+  return $select
+}
+
+# Group 16 to 31 against group 0 to 15: S1 < S0 is a borrow chain whose bit 0 term, S0[0] and not S1[0], is a
+# NAND3 of S0[0], the inverted S1[0] and the chain's bit 1 term. The inverted S1[0] also enters the bit 0 SAD
+# mux, an O21AI whose select is high where group 0 to 15 is kept, and whose output is the lane's SAD bit.
+set s0_bit0 [pin_net [dict get $sad_bit0 0] Q]
+set s1_bit0 [pin_net [dict get $sad_bit0 1] Q]
+set s1_bit0_n [pin_net [inverter_of $s1_bit0] Y]
+set group_gate [reader_of $s0_bit0 $s1_bit0_n sg13g2_nand3_*]
+set group_rest [other_input $group_gate [list $s0_bit0 $s1_bit0_n]]
+set group_mux [gate_loads $s1_bit0_n sg13g2_o21ai_*]
+if {[llength $group_mux] != 1} {
+  utl::error FLW 917 "[llength $group_mux] O21AI take the inverted S1\[0\] into the SAD mux, expected one."
+}
+set group_select [mux_select $group_mux $s1_bit0_n $s0_bit0]
+set lane_sad_0 [pin_net $group_mux Y]
+
+# Pass winner against the running minimum: the inverted S2[0] (column 32) enters the pass SAD mux, an O21AI
+# into best_sad[0]'s data mux, whose select is high where the lane's winner is kept, and whose output is
+# pass_sad[0]. The compare's bit 0 term, best_sad[0] and not pass_sad[0], is a NOR3 of pass_sad[0], the
+# inverted best_sad[0] and the chain's bit 1 term.
+set s2_bit0_n [pin_net [inverter_of [pin_net [dict get $sad_bit0 2] Q]] Y]
 set best_sad_0_mux [dict keys [fan_in [list [pin_net $best_sad_0 D]] 3]]
 set pass_mux {}
-foreach gate [loads_of $s2_bit0] {
-  if {[sequential $gate]} continue
-  foreach load [loads_of [pin_net $gate [expr {[[$gate getMaster] findMTerm Y] ne "NULL" ? "Y" : "X"}]]] {
+foreach gate [gate_loads $s2_bit0_n sg13g2_o21ai_*] {
+  foreach load [gate_loads [pin_net $gate Y]] {
     if {[$load getName] in $best_sad_0_mux} {
       lappend pass_mux $gate
       break
     }
   }
 }
-if {[llength $pass_mux] != 1 || ![string match sg13g2_o21ai_* [[[lindex $pass_mux 0] getMaster] getName]]} {
-  utl::error FLW 918 "[llength $pass_mux] gates take column 32's bit 0 into best_sad\[0\]'s mux, expected one O21AI."
+if {[llength $pass_mux] != 1} {
+  utl::error FLW 918 "[llength $pass_mux] O21AI take column 32's bit 0 into best_sad\[0\]'s mux, expected one."
 }
 set pass_mux [lindex $pass_mux 0]
-set pass_select {}
-foreach {pin partner} {A1 A2 A2 A1} {
-  if {[pin_net $pass_mux $pin] eq $s2_bit0} {
-    set pass_select [pin_net $pass_mux $partner]
-  }
-}
-set lane_gate [source_gate [pin_net $pass_mux B1]]
-if {![string match sg13g2_nand2_* [[$lane_gate getMaster] getName]] ||
-    [tree_root [other_input $lane_gate $group_sad_0_n]] ne [tree_root $pass_select]} {
-  utl::error FLW 927 "[$pass_mux getName] does not select the group's SAD bit by its own select."
-}
-set pass_select [tree_root $pass_select]
-set pass_sad_0_n [pin_net $pass_mux Y]
-set merge_gate [reader_of $pass_sad_0_n [pin_net $best_sad_0 Q] sg13g2_nand2_*]
+set pass_select [mux_select $pass_mux $s2_bit0_n $lane_sad_0]
+set pass_sad_0 [pin_net $pass_mux Y]
+set best_sad_0_n [pin_net [inverter_of [pin_net $best_sad_0 Q]] Y]
+set merge_gate [reader_of $pass_sad_0 $best_sad_0_n sg13g2_nor3_*]
+set merge_rest [other_input $merge_gate [list $pass_sad_0 $best_sad_0_n]]
 utl::info FLW 919 [format "Tie-break compares: %s (group select %s) and %s (pass select %s)." [$group_gate getName] \
   [$group_select getName] [$merge_gate getName] [$pass_select getName]]
 
@@ -725,9 +759,9 @@ utl::info FLW 928 [format "Tie-break chain inputs: %s/%s and %s/%s." \
 
 # Spares
 # The cells of each compare come from the nearest spare group that holds them all, so that the new nets stay
-# short at the head of the argmin's longest path (run 038 took each cell from the nearest spare
-# of its kind, and three groups 60 to 140 um apart cost 2.9 ns of setup). The tie-break cluster lies 300 um
-# from the compares, at the centroid of the best-SAD and pass-result registers.
+# short at the head of the argmin's longest path: single spares of each kind from groups 60 to 140 um apart
+# cost 2.9 ns of setup (run 038). The tie-break cluster lies 300 um from the compares, at the centroid of the
+# best-SAD and pass-result registers.
 proc group_near {needed x y} {
   global groups
   set found ""
@@ -770,7 +804,7 @@ proc spare_gate {pool_name master inputs output} {
 # The row's bit 2 alone marks row 4, as in the patched RTL. The A21OI with both A inputs on one net is a NOR2.
 # The cells come from the group nearest the row, column and bit 0 registers and the chain's next gate, where
 # the decode adds least to the head of the chain. An inverter beside it carries the decode to the merge
-# compare's group, so that the select at the head of the chain drives no long wire.
+# compare's group, so that the group compare's term drives no long wire.
 lassign $group_column column_0 column_1 column_2 column_3
 set sum_x 0
 set sum_y 0
@@ -781,7 +815,7 @@ foreach inst $near {
   incr sum_x $x
   incr sum_y $y
 }
-set group_spares [group_near {sg13g2_mux2_1 1 sg13g2_nand2_1 1 sg13g2_and4_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 \
+set group_spares [group_near {sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_and4_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 \
   sg13g2_inv_1 1} [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]]
 set column_low [spare_gate group_spares sg13g2_nor2_1 [list A [tap [pin_net $column_0 Q]] B [tap [pin_net $column_1 Q]]] \
   revb_center_column_low]
@@ -792,41 +826,39 @@ set center [spare_gate group_spares sg13g2_and4_1 \
   [list A $row_center B $column_low C $column_high D $row_center] revb_center]
 set center_n [spare_gate group_spares sg13g2_inv_1 [list A $center] revb_center_n]
 
-# Group compare: a MUX2 after the existing S0[0] > S1[0] selects S0[0] >= S1[0] for the chain's next gate
-set group_equal [spare_gate group_spares sg13g2_nand2_1 [list A [tap $s0_bit0_n] B [tap $s1_bit0]] revb_group_bit0_ge]
-set group_bit0 [spare_gate group_spares sg13g2_mux2_1 [list S $center A0 [pin_net $group_gate Y] A1 $group_equal] \
+# Group compare: the bit 0 term becomes S0[0] where the two bits differ and the center where they are equal,
+# which is the strict term, or the "greater or equal" one while the center is the operand. A MUX2 selected by
+# their XNOR makes it, and the NAND3 takes it in place of S0[0], and its bit 1 term in place of the inverted
+# S1[0].
+set group_equal [spare_gate group_spares sg13g2_xnor2_1 [list A [tap $s0_bit0] B [tap $s1_bit0]] revb_group_bit0_equal]
+set group_term [spare_gate group_spares sg13g2_mux2_1 [list S $group_equal A0 [tap $s0_bit0] A1 $center] \
   revb_group_bit0]
-attach tie_break [$group_next getInst] [[$group_next getMTerm] getName] $group_bit0
+set s0_pin [pins_on $group_gate $s0_bit0]
+set s1_pin [pins_on $group_gate $s1_bit0_n]
+if {[llength $s0_pin] != 1 || [llength $s1_pin] != 1} {
+  utl::error FLW 926 "[$group_gate getName] reads S0\[0\] on [llength $s0_pin] pins and the inverted S1\[0\] on\
+    [llength $s1_pin]."
+}
+attach tie_break $group_gate $s0_pin $group_term
+attach tie_break $group_gate $s1_pin [tap $group_rest]
 
 # The pass winner is the center where the center won group 16 to 31, that group won the pass, and column 32
 # did not
 lassign [[$merge_next getInst] getLocation] x y
-set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_nor2_1 1 sg13g2_and4_1 1 sg13g2_inv_1 2} $x $y]
+set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_and4_1 1 sg13g2_inv_1 2} $x $y]
 set group_won [spare_gate merge_spares sg13g2_inv_1 [list A [tap $group_select]] revb_group_won]
 set center_merge [spare_gate merge_spares sg13g2_inv_1 [list A $center_n] revb_center_merge]
 set merge_center [spare_gate merge_spares sg13g2_and4_1 \
   [list A $center_merge B [tap $pass_select] C $group_won D $center_merge] revb_merge_center]
 
-# Merge compare: the bit 0 term becomes pass_sad[0] ? ~(best_sad[0] and center) : ~(best_sad[0] or center),
-# inverted, which is the strict term, or the "greater or equal" one while the center is the operand. The
-# inverted pass_sad[0] drives the select of a MUX2 into the chain's next gate, and the existing NAND2 moves its
-# pass_sad[0] input to the center and becomes the mux's low input, so that the late pass select passes one
-# gate before the chain as it did.
-set best_sad_0_q [pin_net $best_sad_0 Q]
-set merge_pin {}
-foreach iterm [$merge_gate getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] eq $pass_sad_0_n} {
-    lappend merge_pin [[$iterm getMTerm] getName]
-  }
-}
-if {[llength $merge_pin] != 1} {
-  utl::error FLW 923 "[$merge_gate getName] takes the inverted pass_sad\[0\] on [llength $merge_pin] pins."
-}
-set merge_low [spare_gate merge_spares sg13g2_nor2_1 [list A [tap $best_sad_0_q] B $merge_center] revb_merge_bit0_low]
-attach tie_break $merge_gate [lindex $merge_pin 0] $merge_center
-set merge_bit0_n [spare_gate merge_spares sg13g2_mux2_1 \
-  [list S $pass_sad_0_n A0 [pin_net $merge_gate Y] A1 $merge_low] revb_merge_bit0_n]
-attach tie_break [$merge_next getInst] [[$merge_next getMTerm] getName] $merge_bit0_n
+# Merge compare: an A21OI of the inverted best_sad[0], pass_sad[0] and the chain's bit 1 term gives the "greater
+# or equal" term beside the NOR3's strict one, and a MUX2 selected by the center passes it into the chain. The
+# late pass select passes the AND4 and the mux select, as it passed the pass mux and the NOR3 before.
+set merge_equal [spare_gate merge_spares sg13g2_a21oi_1 \
+  [list A1 [tap $best_sad_0_n] A2 [tap $pass_sad_0] B1 [tap $merge_rest]] revb_merge_bit0_ge]
+set merge_term [spare_gate merge_spares sg13g2_mux2_1 \
+  [list S $merge_center A0 [pin_net $merge_gate Y] A1 $merge_equal] revb_merge_bit0]
+attach tie_break [$merge_next getInst] [[$merge_next getMTerm] getName] $merge_term
 
 # Gate counts
 set over {}
