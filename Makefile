@@ -246,9 +246,9 @@ power-sources:
 # Every step runs even after a failure and writes one verdict line to build/signoff-verdicts.txt. The flow
 # runs to GDS with the routed-database ECO, the fill stage adds base-layer and metal fill to the GDS, and the
 # feed points must match the committed ones. Two branches then run side by side: sign-off of revision A with
-# the project's own scripts; and revision B's metal-only ECO on revision A's final database, its metal fill, its
-# patched RTL, its sign-off and its checks against revision A, then the hand-off views of both revisions. The
-# patched RTL copy is made before the branches, since both read it.
+# the project's own scripts; and revision B's metal-only ECO on revision A's final database, its metal fill and
+# its patched RTL, after which its sign-off runs beside its checks against revision A and the hand-off views of
+# both revisions. The patched RTL copy is made before the branches, since both read it.
 VERDICTS = build/signoff-verdicts.txt
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_REVB_CORES ?= 6
@@ -283,7 +283,7 @@ signoff:
 	( step revb-eco $(MAKE) --no-print-directory revb-eco; \
 	  step revb-fill $(MAKE) --no-print-directory fill-metal FILL_RESULTS=$(REVB_FILLED_RESULTS) FILL_BASE_FROM=$(RESULTS)/6_filled.gds; \
 	  step revb-synth $(MAKE) --no-print-directory revb-synth; \
-	  step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) --record | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt'; \
+	  ( step revb-signoff sh -c 'signoff run signoff/ivtc_revb.toml -j $(SIGNOFF_REVB_CORES) --record | tee build/signoff-logs/signoff-revb-run.txt; grep -q "^SIGNOFF PASS" build/signoff-logs/signoff-revb-run.txt' ) & \
 	  step revb-timing $(MAKE) --no-print-directory revb-timing; \
 	  step revb-instances $(MAKE) --no-print-directory revb-instances; \
 	  step revb-instances-fault $(MAKE) --no-print-directory revb-instances-fault; \
@@ -292,7 +292,8 @@ signoff:
 	  step revb-bench $(MAKE) --no-print-directory revb-bench; \
 	  step revb-bench-fault $(MAKE) --no-print-directory revb-bench-fault; \
 	  step handoff $(MAKE) --no-print-directory handoff HANDOFF_GDS=6_filled.gds; \
-	  step handoff-fault $(MAKE) --no-print-directory handoff-fault ) & \
+	  step handoff-fault $(MAKE) --no-print-directory handoff-fault; \
+	  wait ) & \
 	wait; \
 	grep -E '^SIGNOFF ' build/signoff-logs/signoff-run.txt | tail -n 1 | sed 's/^/ivtc      /' | tee -a $(VERDICTS); \
 	grep -E '^SIGNOFF ' build/signoff-logs/signoff-revb-run.txt | tail -n 1 | sed 's/^/ivtc-revb /' | tee -a $(VERDICTS); \

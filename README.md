@@ -114,9 +114,10 @@ delay at each corner (`make clock-skew`, `make clock-skew-fault`), clock buffers
 idle-clock-buffers`, `make idle-clock-buffers-fault`), and revision B's new bench runs on revision A's
 netlists, where they must fail (`make revb-gatesim-fault`). The second builds revision B on revision A's
 final database (`make revb-eco`), fills its metals again over revision A's base-layer fill, synthesizes
-the patched RTL (`make revb-synth`), runs `signoff run signoff/ivtc_revb.toml --record`, the vector stage timing of both revisions, the instance list
-and GDS comparisons with their fault cases, revision B's bench runs and their fault case, and then
-`make handoff` and `make handoff-fault` for both revisions. Every step writes one verdict line to
+the patched RTL (`make revb-synth`), and then runs `signoff run signoff/ivtc_revb.toml --record` beside
+the vector stage timing of both revisions, the instance list and GDS comparisons with their fault cases,
+revision B's bench runs and their fault case, and `make handoff` and `make handoff-fault` for both
+revisions. Every step writes one verdict line to
 `build/signoff-verdicts.txt`, and the last lines give each revision's verdict and the count of failed steps.
 
 The routed-database ECO (flow/route_eco.tcl) repairs on sign-off's own extraction. A net that it changes is
