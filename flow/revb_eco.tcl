@@ -738,7 +738,7 @@ set pass_select [mux_select $pass_mux $s2_bit0_n $lane_sad_0]
 set pass_sad_0 [pin_net $pass_mux Y]
 set best_sad_0_n [pin_net [inverter_of [pin_net $best_sad_0 Q]] Y]
 set merge_gate [reader_of $pass_sad_0 $best_sad_0_n sg13g2_nor3_*]
-set merge_rest [other_input $merge_gate [list $pass_sad_0 $best_sad_0_n]]
+other_input $merge_gate [list $pass_sad_0 $best_sad_0_n]
 utl::info FLW 919 [format "Tie-break compares: %s (group select %s) and %s (pass select %s)." [$group_gate getName] \
   [$group_select getName] [$merge_gate getName] [$pass_select getName]]
 
@@ -845,20 +845,30 @@ attach tie_break $group_gate $s1_pin [tap $group_rest]
 # The pass winner is the center where the center won group 16 to 31, that group won the pass, and column 32
 # did not
 lassign [[$merge_next getInst] getLocation] x y
-set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_and4_1 1 sg13g2_inv_1 2} $x $y]
+set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and4_1 1 sg13g2_inv_1 2} $x $y]
 set group_won [spare_gate merge_spares sg13g2_inv_1 [list A [tap $group_select]] revb_group_won]
 set center_merge [spare_gate merge_spares sg13g2_inv_1 [list A $center_n] revb_center_merge]
 set merge_center [spare_gate merge_spares sg13g2_and4_1 \
   [list A $center_merge B [tap $pass_select] C $group_won D $center_merge] revb_merge_center]
 
-# Merge compare: an A21OI of the inverted best_sad[0], pass_sad[0] and the chain's bit 1 term gives the "greater
-# or equal" term beside the NOR3's strict one, and a MUX2 selected by the center passes it into the chain. The
-# late pass select passes the AND4 and the mux select, as it passed the pass mux and the NOR3 before.
-set merge_equal [spare_gate merge_spares sg13g2_a21oi_1 \
-  [list A1 [tap $best_sad_0_n] A2 [tap $pass_sad_0] B1 [tap $merge_rest]] revb_merge_bit0_ge]
-set merge_term [spare_gate merge_spares sg13g2_mux2_1 \
-  [list S $merge_center A0 [pin_net $merge_gate Y] A1 $merge_equal] revb_merge_bit0]
-attach tie_break [$merge_next getInst] [[$merge_next getMTerm] getName] $merge_term
+# Merge compare: the NOR3 takes on both bit 0 inputs pass_sad[0] ? ~(best_sad[0] and center) : ~(best_sad[0] or
+# center), so that its output is the strict bit 0 term, or the "greater or equal" one while the center is the
+# operand. pass_sad[0] drives the select, and the NOR3 keeps its bit 1 input and its short wire into the chain;
+# a mux after it cost 0.9 ns of setup (run 039).
+set merge_inputs [concat [pins_on $merge_gate $pass_sad_0] [pins_on $merge_gate $best_sad_0_n]]
+if {[llength $merge_inputs] != 2} {
+  utl::error FLW 923 "[$merge_gate getName] takes pass_sad\[0\] and the inverted best_sad\[0\] on\
+    [llength $merge_inputs] pins."
+}
+set best_sad_0_q [pin_net $best_sad_0 Q]
+set merge_low [spare_gate merge_spares sg13g2_nor2_1 [list A [tap $best_sad_0_q] B $merge_center] revb_merge_bit0_low]
+set merge_high [spare_gate merge_spares sg13g2_nand2_1 [list A [tap $best_sad_0_q] B $merge_center] \
+  revb_merge_bit0_high]
+set merge_bit0_n [spare_gate merge_spares sg13g2_mux2_1 [list S [tap $pass_sad_0] A0 $merge_low A1 $merge_high] \
+  revb_merge_bit0_n]
+foreach pin $merge_inputs {
+  attach tie_break $merge_gate $pin $merge_bit0_n
+}
 
 # Gate counts
 set over {}
