@@ -150,6 +150,10 @@ with spares, followed by the utilization over the core less the keep-out.
 |     |           | B ECO     |          |           |           |            |         |                  |
 |     |           | stopped   |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 051 | cedae48   | revision  | not      | not       | not       | not routed | not run | as 050           |
+|     |           | B map on  | measured | measured  | measured  |            |         |                  |
+|     |           | placement |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -282,6 +286,8 @@ Records
   which the ECO's limit count misses, and in revision B on that load, two fanouts and the tie-break's setup.
 * :doc:`049_make_signoff`: make signoff of the cadence lock change; the ECO's own limit check finds six pins
   that OpenSTA's count calls clean, and the clock nets that the ECO moves had been timed with no wire.
+* :doc:`051_revb_tie_map`: revision B's tie-break mapped on the present netlist's NAND3 and NOR3 compares in
+  14 gates; signoff's equiv class passes on the rewired placement and fails on revision A's.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine
