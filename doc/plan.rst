@@ -15,7 +15,7 @@ The block is one flat level. The search loop crosses every unit, and a
 metal-only ECO is far simpler on one database than across abstracts, so
 the level's timing is the flat timing and no partition budgets exist.
 
-The RTL is frozen at its state of commit a5f492c, the last change to
+The RTL is frozen at its state of commit c106e72, the last change to
 ``rtl/``. From the freeze on, an RTL change needs a reason from a report,
 a review or a failing test, and the revision B changes stay patches in
 ``eco/`` on the frozen RTL.
