@@ -766,11 +766,12 @@ proc eco_round {round} {
   buffer_violators r$round
   set vector_clocks [get_pins {u_search_engine.vector_x*/CLK u_search_engine.vector_y*/CLK}]
   set_clock_uncertainty -setup [expr {0.25 + 3.1}] $vector_clocks
-  # The argmin's pass and best registers keep 0.4 ns more for revision B, whose tie-break puts a spare AND4 and
-  # MUX2 at the head of the group compare and a MUX2 into the merge compare ahead of them (run 048: -0.055 ns at
-  # best_sad[9] in revision B, where revision A's ECO had left +0.35 ns).
+  # The argmin's pass and best registers keep 1.3 ns more for revision B, whose tie-break puts the center
+  # decode and a MUX2 at the head of the group compare and a MUX2 on pass_sad[0] into the merge compare, each
+  # through spare cells up to 150 um away: on run 050's clock tree database the compares' paths to best_sad lost
+  # 1.30 ns to revision B's map (run 051), and in run 048 0.4 ns had been too little.
   set compare_clocks [get_pins {u_search_engine.u_argmin.pass_*/CLK u_search_engine.u_argmin.best_*/CLK}]
-  set_clock_uncertainty -setup [expr {0.25 + 0.4}] $compare_clocks
+  set_clock_uncertainty -setup [expr {0.25 + 1.3}] $compare_clocks
   # No buffer removal: removing a buffer merges the global routes of its two nets, and on nets whose routes
   # come from the detailed wiring the merge finds no segment at the buffer's pin and stops the round
   # (GRT-0703, run 047; the same repair without removal ran through on run 047's routed database).

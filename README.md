@@ -156,7 +156,7 @@ The ECO's slew and capacitance pins come from the limit and load that OpenSTA's 
 the 400 worst pins of each check, because its violation count and violator list left out the SRAM output
 that failed sign-off in run 048 (64.95 fF against 64 fF). A round fails on any pin over its limit, and
 every pin within 10% of it is upsized or, where no stronger size exists, as for an SRAM output, buffered
-beside its driver (from d039c0b). Setup repair holds the argmin's pass and best registers to 0.4 ns more
+beside its driver (from d039c0b). Setup repair holds the argmin's pass and best registers to 1.3 ns more
 uncertainty for revision B's tie-break (from e31c275), and hold repair keeps 0.1 ns (from 32a5dd2).
 
 The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
