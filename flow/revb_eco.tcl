@@ -174,15 +174,18 @@ proc free_flop {inst} {
   return [expr {$source ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]}]
 }
 
-# Next free spare of a master
+# Next free spare of a master. A pool is a list taken at one time, and two pools can hold the same group, so a
+# cell is taken only while it is still free.
 proc take {pool_name master} {
   upvar $pool_name pool
-  if {![dict exists $pool $master] || ![llength [dict get $pool $master]]} {
-    utl::error FLW 977 "No free $master left in the spare pool."
+  while {[dict exists $pool $master] && [llength [dict get $pool $master]]} {
+    set cells [lassign [dict get $pool $master] inst]
+    dict set pool $master $cells
+    if {[string match *dfrbp* $master] ? [free_flop $inst] : [free_gate $inst]} {
+      return $inst
+    }
   }
-  set cells [lassign [dict get $pool $master] inst]
-  dict set pool $master $cells
-  return $inst
+  utl::error FLW 977 "No free $master left in the spare pool."
 }
 
 proc spare_pool {cells} {
@@ -236,6 +239,27 @@ proc tap {root} {
     }
   }
   utl::error FLW 922 "No net of [$root getName]'s tree has room for another load."
+}
+
+# The net of a buffered tree farthest from its root, by buffer levels, with room under the fanout limit of 8
+proc tap_late {root} {
+  set nets [list $root]
+  set found ""
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {[input_count $net] < 8} {
+      set found $net
+    }
+    foreach load [loads_of $net] {
+      if {[buffer $load]} {
+        lappend nets [pin_net $load X]
+      }
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 936 "No net of [$root getName]'s tree has room for another load."
+  }
+  return $found
 }
 
 # Spare cells by group, ties aside
@@ -801,10 +825,11 @@ proc spare_gate {pool_name master inputs output} {
 }
 
 # Center candidate of the pass: row 4, and group 16 to 31 won by column 16
-# The row's bit 2 alone marks row 4, as in the patched RTL. The A21OI with both A inputs on one net is a NOR2.
-# The cells come from the group nearest the row, column and bit 0 registers and the chain's next gate, where
-# the decode adds least to the head of the chain. An inverter beside it carries the decode to the merge
-# compare's group, so that the group compare's term drives no long wire.
+# The row's bit 2 alone marks row 4, as in the patched RTL. The A21OI with both A inputs on one net is a NOR2,
+# and the row register, which has the most loads, takes one AND4 input. The cells come from the group nearest
+# the row, column and bit 0 registers and the chain's next gate, where the decode adds least to the head of the
+# chain. An inverter beside it carries the decode to the merge compare's group, so that the group compare's
+# term drives no long wire.
 lassign $group_column column_0 column_1 column_2 column_3
 set sum_x 0
 set sum_y 0
@@ -816,59 +841,78 @@ foreach inst $near {
   incr sum_y $y
 }
 set group_spares [group_near {sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_and4_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 \
-  sg13g2_inv_1 1} [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]]
-set column_low [spare_gate group_spares sg13g2_nor2_1 [list A [tap [pin_net $column_0 Q]] B [tap [pin_net $column_1 Q]]] \
-  revb_center_column_low]
+  sg13g2_inv_1 2} [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]]
+set column_low [spare_gate group_spares sg13g2_nor2_1 \
+  [list A [tap [pin_net $column_0 Q]] B [tap [pin_net $column_1 Q]]] revb_center_column_low]
 set column_high [spare_gate group_spares sg13g2_a21oi_1 \
-  [list A1 [tap [pin_net $column_2 Q]] A2 [tap [pin_net $column_2 Q]] B1 [tap [pin_net $column_3 Q]]] revb_center_column_high]
-set row_center [tap [pin_net [dict get $row 2] Q]]
+  [list A1 [tap [pin_net $column_2 Q]] A2 [tap [pin_net $column_2 Q]] B1 [tap [pin_net $column_3 Q]]] \
+  revb_center_column_high]
 set center [spare_gate group_spares sg13g2_and4_1 \
-  [list A $row_center B $column_low C $column_high D $row_center] revb_center]
-set center_n [spare_gate group_spares sg13g2_inv_1 [list A $center] revb_center_n]
+  [list A [tap [pin_net [dict get $row 2] Q]] B $column_low C $column_high D $column_high] revb_center]
+set center_n_merge [spare_gate group_spares sg13g2_inv_1 [list A $center] revb_center_n_merge]
+set s0_bit0_merge_n [spare_gate group_spares sg13g2_inv_1 [list A [tap $s0_bit0]] revb_s0_bit0_merge_n]
 
 # Group compare: the bit 0 term becomes S0[0] where the two bits differ and the center where they are equal,
 # which is the strict term, or the "greater or equal" one while the center is the operand. A MUX2 selected by
 # their XNOR makes it, and the NAND3 takes it in place of S0[0], and its bit 1 term in place of the inverted
-# S1[0].
-set group_equal [spare_gate group_spares sg13g2_xnor2_1 [list A [tap $s0_bit0] B [tap $s1_bit0]] revb_group_bit0_equal]
-set group_term [spare_gate group_spares sg13g2_mux2_1 [list S $group_equal A0 [tap $s0_bit0] A1 $center] \
-  revb_group_bit0]
+# S1[0]. The NAND3 keeps its output wire into the chain.
 set s0_pin [pins_on $group_gate $s0_bit0]
 set s1_pin [pins_on $group_gate $s1_bit0_n]
 if {[llength $s0_pin] != 1 || [llength $s1_pin] != 1} {
   utl::error FLW 926 "[$group_gate getName] reads S0\[0\] on [llength $s0_pin] pins and the inverted S1\[0\] on\
     [llength $s1_pin]."
 }
+set group_equal [spare_gate group_spares sg13g2_xnor2_1 [list A [tap $s0_bit0] B [tap $s1_bit0]] revb_group_bit0_equal]
+set group_term [spare_gate group_spares sg13g2_mux2_1 [list S $group_equal A0 [tap $s0_bit0] A1 $center] \
+  revb_group_bit0]
 attach tie_break $group_gate $s0_pin $group_term
 attach tie_break $group_gate $s1_pin [tap $group_rest]
 
-# The pass winner is the center where the center won group 16 to 31, that group won the pass, and column 32
-# did not
-lassign [[$merge_next getInst] getLocation] x y
-set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and4_1 1 sg13g2_inv_1 2} $x $y]
-set group_won [spare_gate merge_spares sg13g2_inv_1 [list A [tap $group_select]] revb_group_won]
-set center_merge [spare_gate merge_spares sg13g2_inv_1 [list A $center_n] revb_center_merge]
-set merge_center [spare_gate merge_spares sg13g2_and4_1 \
-  [list A $center_merge B [tap $pass_select] C $group_won D $center_merge] revb_merge_center]
-
-# Merge compare: the NOR3 takes on both bit 0 inputs pass_sad[0] ? ~(best_sad[0] and center) : ~(best_sad[0] or
-# center), so that its output is the strict bit 0 term, or the "greater or equal" one while the center is the
-# operand. pass_sad[0] drives the select, and the NOR3 keeps its bit 1 input and its short wire into the chain;
-# a mux after it cost 0.9 ns of setup (run 039).
-set merge_inputs [concat [pins_on $merge_gate $pass_sad_0] [pins_on $merge_gate $best_sad_0_n]]
-if {[llength $merge_inputs] != 2} {
-  utl::error FLW 923 "[$merge_gate getName] takes pass_sad\[0\] and the inverted best_sad\[0\] on\
-    [llength $merge_inputs] pins."
+# Merge compare
+# While the pass select keeps the lane's winner and group 16 to 31 won the lane, pass_sad[0] is S1[0], and the
+# pass winner is the center where the group's column is 16. With K = center and group won, the NOR3's two bit 0
+# inputs become
+#   in place of the inverted best_sad[0]: not (best_sad[0] or K)
+#   in place of pass_sad[0]:              pass select ? (group won ? S1[0] and not (K and best_sad[0]) : S0[0])
+#                                                     : S2[0] or (K and not best_sad[0])
+# and the NOR3 gives the strict bit 0 term, or the "greater or equal" one while the center is the operand. It
+# keeps its bit 1 input and its short wire into the chain. The second input is pass_sad[0] made again from the
+# registers by a MUX2 whose select is taken at the root of the pass select's tree, ahead of the buffers that
+# bring it to the pass mux, so that the late select passes one gate before the NOR3 as it did, and the pass
+# select has no other new load. Neither pass_sad[0] nor the lane's SAD bit, whose O21AI drivers lie on the
+# argmin's longest path, takes a load. The group select is taken where its tree ends, since the pass select
+# comes later. S0[0] reaches the merge's group through an inverter beside the group compare and an XNOR2
+# whose B input stays on its tie-low, so that the group compare's S0[0] drives no long wire.
+set best_pin [pins_on $merge_gate $best_sad_0_n]
+set pass_pin [pins_on $merge_gate $pass_sad_0]
+if {[llength $best_pin] != 1 || [llength $pass_pin] != 1} {
+  utl::error FLW 923 "[$merge_gate getName] takes the inverted best_sad\[0\] on [llength $best_pin] pins and\
+    pass_sad\[0\] on [llength $pass_pin]."
 }
 set best_sad_0_q [pin_net $best_sad_0 Q]
-set merge_low [spare_gate merge_spares sg13g2_nor2_1 [list A [tap $best_sad_0_q] B $merge_center] revb_merge_bit0_low]
-set merge_high [spare_gate merge_spares sg13g2_nand2_1 [list A [tap $best_sad_0_q] B $merge_center] \
-  revb_merge_bit0_high]
-set merge_bit0_n [spare_gate merge_spares sg13g2_mux2_1 [list S [tap $pass_sad_0] A0 $merge_low A1 $merge_high] \
-  revb_merge_bit0_n]
-foreach pin $merge_inputs {
-  attach tie_break $merge_gate $pin $merge_bit0_n
-}
+lassign [$merge_gate getLocation] x y
+set merge_spares [group_near {sg13g2_mux2_1 1 sg13g2_nor2_1 1 sg13g2_nand2_1 1 sg13g2_and4_1 1 sg13g2_a21oi_1 1 \
+  sg13g2_xnor2_1 1 sg13g2_inv_1 2} $x $y]
+set group_won [spare_gate merge_spares sg13g2_inv_1 [list A [tap_late $group_select]] revb_group_won]
+set center_merge [spare_gate merge_spares sg13g2_inv_1 [list A $center_n_merge] revb_center_merge]
+set merge_center [spare_gate merge_spares sg13g2_and4_1 \
+  [list A $center_merge B $group_won C $center_merge D $group_won] revb_merge_center]
+set merge_best [spare_gate merge_spares sg13g2_nor2_1 [list A [tap $best_sad_0_q] B $merge_center] \
+  revb_merge_bit0_best]
+set s0_bit0_merge [spare_gate merge_spares sg13g2_xnor2_1 [list A $s0_bit0_merge_n] revb_merge_s0_bit0]
+set center_kept [spare_gate merge_spares sg13g2_a21oi_1 \
+  [list A1 $merge_center A2 [tap $best_sad_0_q] B1 [tap $s1_bit0_n]] revb_merge_group_bit0]
+set lane_bit0 [spare_gate merge_spares sg13g2_mux2_1 \
+  [list S $group_won A0 $s0_bit0_merge A1 $center_kept] revb_merge_lane_bit0]
+set center_below_n [spare_gate merge_spares sg13g2_nand2_1 [list A [tap $best_sad_0_n] B $merge_center] \
+  revb_merge_center_below_n]
+set pass_spares [group_near {sg13g2_mux2_1 1 sg13g2_nand2_1 1} $x $y]
+set column_32_bit0 [spare_gate pass_spares sg13g2_nand2_1 [list A [tap $s2_bit0_n] B $center_below_n] \
+  revb_merge_column_32_bit0]
+set merge_pass [spare_gate pass_spares sg13g2_mux2_1 \
+  [list S [tap $pass_select] A0 $column_32_bit0 A1 $lane_bit0] revb_merge_bit0_pass]
+attach tie_break $merge_gate $best_pin $merge_best
+attach tie_break $merge_gate $pass_pin $merge_pass
 
 # Gate counts
 set over {}

@@ -767,9 +767,10 @@ proc eco_round {round} {
   set vector_clocks [get_pins {u_search_engine.vector_x*/CLK u_search_engine.vector_y*/CLK}]
   set_clock_uncertainty -setup [expr {0.25 + 3.1}] $vector_clocks
   # The argmin's pass and best registers keep 1.3 ns more for revision B, whose tie-break puts the center
-  # decode and a MUX2 at the head of the group compare and a MUX2 on pass_sad[0] into the merge compare, each
-  # through spare cells up to 150 um away: on run 050's clock tree database the compares' paths to best_sad lost
-  # 1.30 ns to revision B's map (run 051), and in run 048 0.4 ns had been too little.
+  # decode, an XNOR2 and a MUX2 at the head of the group compare and spare cells up to 150 um away on the merge
+  # compare's inputs: on run 050's clock tree database, on the placement estimate, the compares' paths to
+  # best_sad lose 0.69 ns to revision B's map (run 051), and its new nets are routed after this repair. In run
+  # 048, 0.4 ns had been too little.
   set compare_clocks [get_pins {u_search_engine.u_argmin.pass_*/CLK u_search_engine.u_argmin.best_*/CLK}]
   set_clock_uncertainty -setup [expr {0.25 + 1.3}] $compare_clocks
   # No buffer removal: removing a buffer merges the global routes of its two nets, and on nets whose routes
