@@ -286,8 +286,9 @@ Records
   which the ECO's limit count misses, and in revision B on that load, two fanouts and the tie-break's setup.
 * :doc:`049_make_signoff`: make signoff of the cadence lock change; the ECO's own limit check finds six pins
   that OpenSTA's count calls clean, and the clock nets that the ECO moves had been timed with no wire.
-* :doc:`051_revb_tie_map`: revision B's tie-break mapped on the present netlist's NAND3 and NOR3 compares in
-  14 gates; signoff's equiv class passes on the rewired placement and fails on revision A's.
+* :doc:`051_revb_tie_map`: revision B's tie-break mapped on the present netlist's NAND3 and NOR3 compares;
+  with the merge compare's inputs made from the registers, 19 gates lose 0.69 ns at best_sad on the clock
+  tree database where release 1.1's form lost 1.30; equiv passes on each rewired copy and fails on revision A.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine
