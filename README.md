@@ -59,7 +59,8 @@ No release is marked on the new RTL. Release 1.1 (commit 8cb5595, run 040,
 [runs/040_make_signoff.rst](runs/040_make_signoff.rst)) remains the last release, on the RTL before
 a5f492c. Both of its revisions end SIGNOFF OPEN on the TopMetal2 'tool:' row alone, with every project check
 passing. Release 1.0 was commit e7e0ea2 (run 037). Release 1.1's revision B ECO script, which its synthesis
-needs, stays in eco/release-1.1 and runs at 8cb5595.
+needs, stays in eco/release-1.1 and runs at 8cb5595. Run 048's revision B ECO script, whose tie-break map
+fits that netlist alone, stays in eco/run-048 and runs at dfab34d; neither is part of the build or CI.
 
 The table gives run 048's figures, the last complete sign-off, on the RTL before c106e72. They are the
 sign-off command's unless the row names a project check.
@@ -157,7 +158,9 @@ the 400 worst pins of each check, because its violation count and violator list 
 that failed sign-off in run 048 (64.95 fF against 64 fF). A round fails on any pin over its limit, and
 every pin within 10% of it is upsized or, where no stronger size exists, as for an SRAM output, buffered
 beside its driver (from d039c0b). Setup repair holds the argmin's pass and best registers to 1.3 ns more
-uncertainty for revision B's tie-break (from e31c275), and hold repair keeps 0.1 ns (from 32a5dd2).
+uncertainty for revision B's tie-break (from 643f00c; 0.4 ns from e31c275), because revision B's map costs
+those paths 0.69 ns on run 050's clock tree database ([runs/051_revb_tie_map.rst](runs/051_revb_tie_map.rst)),
+and hold repair keeps 0.1 ns (from 32a5dd2).
 
 The scan shift simulation shifts both domains together at 25 MHz (`reg_clk` half a period after `clk`) and
 checks every flop against the position in its chain that the stitching wrote into 3_3_place_gp.odb, and the
@@ -193,7 +196,10 @@ synthesis and final netlist, and checks that all sixteen runs (two runs, two net
 with the missed change's message, every `ties` run in each tie case that differs. `make revb-eco` is the
 metal-only ECO (flow/revb_eco.tcl) on revision A's final database: it finds the gates that it changes by
 query from the registers, stops on any structure that it does not expect, rewires spares and existing cells,
-reads every net where its buffer tree has room under the fanout limit of 8, routes the changed nets again, prints the gate count of each change and fails over 30. `make revb-instances`
+reads every net where its buffer tree has room under the fanout limit of 8, routes the changed nets again, prints the gate count of each change and fails over 30.
+The tie-break's map keeps the argmin's longest path free of new loads: the merge compare's bit 0 inputs are
+made again from the registers, with the pass select taken at the root of its tree
+([runs/051_revb_tie_map.rst](runs/051_revb_tie_map.rst)). `make revb-instances`
 and `make revb-xor` compare the two databases' instance lists and the two GDS files layer by layer (no
 difference allowed below Metal1), each with a fault case (`-fault`), and `make revb-timing` gives the vector
 stage's setup slack and the setup and hold slack through the two compares that the tie-break changes, before
