@@ -909,8 +909,11 @@ set center_below_n [spare_gate merge_spares sg13g2_nand2_1 [list A [tap $best_sa
 set pass_spares [group_near {sg13g2_mux2_1 1 sg13g2_nand2_1 1} $x $y]
 set column_32_bit0 [spare_gate pass_spares sg13g2_nand2_1 [list A [tap $s2_bit0_n] B $center_below_n] \
   revb_merge_column_32_bit0]
+set pass_select_tap [tap $pass_select]
+utl::info FLW 929 "Pass select for the merge compare taken at [$pass_select_tap getName], root\
+  [$pass_select getName]."
 set merge_pass [spare_gate pass_spares sg13g2_mux2_1 \
-  [list S [tap $pass_select] A0 $column_32_bit0 A1 $lane_bit0] revb_merge_bit0_pass]
+  [list S $pass_select_tap A0 $column_32_bit0 A1 $lane_bit0] revb_merge_bit0_pass]
 attach tie_break $merge_gate $best_pin $merge_best
 attach tie_break $merge_gate $pass_pin $merge_pass
 
