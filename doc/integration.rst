@@ -12,9 +12,9 @@ floorplan and clocking in :doc:`plan`. The block is not signed off yet,
 and the open items are listed in the README. The figures below come from
 run 040, the layout of release 1.1. The RTL of commits a5f492c and c106e72
 changes the residual unit and the cadence unit. Its layouts are not signed
-off (run 048 fails sign-off in both revisions, and run 049 had not finished
-when these notes were written), and their hand-off figures are not given
-here.
+off (run 048 fails sign-off in both revisions, and run 050, of the RTL of
+c106e72, had not finished its sign-off when these notes were written), and
+their hand-off figures are not given here.
 
 Two revisions are handed off. Revision A is the block as built from the
 frozen RTL. Revision B is a metal-only ECO on revision A's routed

@@ -150,7 +150,14 @@ with spares, followed by the utilization over the core less the keep-out.
 |     |           | B ECO     |          |           |           |            |         |                  |
 |     |           | stopped   |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
-| 051 | cedae48   | revision  | not      | not       | not       | not routed | not run | as 050           |
+| 050 | 6358a5d,  | ECO round | +0.126   | 0         | +0.055    | 0          | 0       | not measured     |
+|     | 56d4970   | 1, GDS,   |          |           |           |            |         |                  |
+|     |           | sign-off  |          |           |           |            |         |                  |
+|     |           | partial;  |          |           |           |            |         |                  |
+|     |           | revision  |          |           |           |            |         |                  |
+|     |           | B ECO     |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 051 | b4bf0dc   | revision  | not      | not       | not       | not routed | not run | as 050           |
 |     |           | B map on  | measured | measured  | measured  |            |         |                  |
 |     |           | placement |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
@@ -286,6 +293,9 @@ Records
   which the ECO's limit count misses, and in revision B on that load, two fanouts and the tie-break's setup.
 * :doc:`049_make_signoff`: make signoff of the cadence lock change; the ECO's own limit check finds six pins
   that OpenSTA's count calls clean, and the clock nets that the ECO moves had been timed with no wire.
+* :doc:`050_make_signoff`: make signoff of the present RTL repeats run 049 to the routed database; the ECO
+  closes in one round with 1.3 ns held for revision B on the argmin, and revision B's new map runs on the
+  final database in 19 and 13 gates; both sign-offs were unfinished at landing.
 * :doc:`051_revb_tie_map`: revision B's tie-break mapped on the present netlist's NAND3 and NOR3 compares;
   with the merge compare's inputs made from the registers, 19 gates lose 0.69 ns at best_sad on the clock
   tree database where release 1.1's form lost 1.30; equiv passes on each rewired copy and fails on revision A.
@@ -296,4 +306,4 @@ in orange, the residual unit in green, the record store in purple, statistics an
 in brown, the ingests and bands in yellow, spares in red, the pins by interface (current field blue, DMA green,
 records and decisions purple, registers brown, clocks and test black) and the keep-out hatched. Unnamed gates
 take the colour of the named cells on their nets. It is made by make place-image. ivtc_routed.png shows run
-049 (revision A) after its ECO and the flow's fill, as the flow's final report draws it (make route-image).
+050 (revision A) after its ECO and the flow's fill, as the flow's final report draws it (make route-image).

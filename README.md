@@ -14,7 +14,7 @@ The picture shows run 044 (commit a5f492c) after detailed placement (`make place
 columns of four, the units in their bands and corridors, and the pins on their sides: the current field on the west
 (blue), the DMA streams on the north (green), the record and decision links on the east north of the keep-out
 (purple) and the register port on the south west of it (brown). Clock and test pins are black, and the
-keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 049 (revision A
+keep-out for the chip's fuse bank is hatched at the south-east corner. The routed layout of run 050 (revision A
 of the present RTL, after its ECO) is [runs/ivtc_routed.png](runs/ivtc_routed.png). The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the unit interfaces in
 [doc/units.rst](doc/units.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
@@ -31,15 +31,18 @@ of at least two matches and to 2:2 on at least three, whatever LOCK_FIELDS says,
 and 2 clean film of one cadence no longer locks to the other and breaks. The `lock_short` sections at the
 end of the `cadence` run cover it and fail on the RTL before c106e72.
 
-Run 049 is the layout of the present RTL (`make signoff` on a clean clone of c106e72, restarted from the
-routed-database ECO at a7c217a, [runs/049_make_signoff.rst](runs/049_make_signoff.rst)). Its ECO closed in
-one round on the ECO's own extraction: setup +0.062 ns, fast hold +0.053 ns, register spread 0.472 ns,
-memory clocks within +0.176 ns, no pin over a slew or capacitance limit. The flow went on to GDS. At this
-commit 13 of revision A's sign-off classes had passed, among them electrical, slack (setup +0.062 ns, hold
-+0.053 ns), corners, grid and power, drc was open on the TopMetal2 'tool:' row alone, and the rest of its
-sign-off and the project checks had not finished, so revision A is not judged. Revision B
-was not built: its ECO script stops on this netlist, whose argmin compares synthesis mapped differently
-(FLW-0914), so the tie-break's map of their bit 0 terms must be worked out again.
+Run 050 is the layout of the present RTL in both revisions (`make signoff` on a clean clone of 6358a5d,
+brought to 56d4970 before its routed-database ECO, [runs/050_make_signoff.rst](runs/050_make_signoff.rst)).
+Its flow repeats run 049 exactly up to the routed database. Its ECO closed in one round, with 1.3 ns of setup
+held on the argmin's pass and best registers for revision B, on the ECO's own extraction: setup +0.126 ns,
+fast hold +0.055 ns, register spread 0.475 ns, memory clocks within +0.181 ns, no pin over a slew or
+capacitance limit; GDS followed. Revision B's ECO maps the tie-break in 19 gates and the sticky bit in 13 on
+its final database. At this commit, 16 of revision A's sign-off classes had passed (among them
+slack, with setup +0.126 ns and hold +0.055 ns, electrical, clocks, corners, equiv and grid); drc, lvs, ir,
+power, routing, macros, bench, gatesim, coverage, mutants and rtl were still running, and the project checks
+had not started, so revision A is not judged. Revision B's routing had just ended with 0 violations and one
+antenna violation on its new `cadence_break` net (Metal3 ratio 223.8 against 200, OpenROAD's check); its
+GDS, sign-off, comparisons, bench runs and the hand-off had not run.
 
 Run 048 is the last layout with a complete sign-off, of the RTL of a5f492c in both revisions
 ([runs/048_make_signoff.rst](runs/048_make_signoff.rst), verdict lines in [runs/048_signoff.txt](runs/048_signoff.txt)). It is `make signoff` at commit dfab34d, continued
@@ -232,30 +235,31 @@ run, which fail on the RTL before it (on that RTL, the bench's twelve runs of ea
 `signoff run --only coverage,mutants` gives 99.58% of lines, 98.74% of branches, 30 of 30 mutants and 19 of
 20 in control),
 the constraints by mode, the flow from synthesis to GDS with the routed-database ECO, the fill stage, `make
-signoff` with both revisions and the hand-off (run 048 builds both revisions of the present RTL to GDS), the revision B patches, bench runs, ECO script and
-comparisons, the hand-off views and their check, and releases 1.0 (e7e0ea2) and 1.1 (8cb5595) with the open
+signoff` with both revisions and the hand-off (run 048 builds both revisions of a5f492c's RTL to GDS), the revision B patches, bench runs, ECO script (its
+tie-break map fits the present netlist, run 051) and comparisons, the hand-off views and their check, and releases 1.0 (e7e0ea2) and 1.1 (8cb5595) with the open
 items below. On a clean clone of 76ad46e with an empty HOME, `.ci/run` gave 10 passed, 0 failed in 36
 minutes beside run 044 (coverage 99.58% of lines and 98.73% of branches, 30 of 30 mutants and 19 of 20 in
 control).
 
 Open:
 
-- The present RTL is not signed off in either revision. Run 049's revision A reached GDS after one ECO
-  round, and 13 of its sign-off classes passed (setup +0.062 ns, hold +0.053 ns, electrical clean) with drc
-  open on the TopMetal2 'tool:' row alone, but the other classes (lvs, ir, routing, bench, gatesim, mutants
-  and the rest), `make clock-skew` and the
-  other project checks had not finished at this commit. Its ECO extraction gives a spread of 0.472 ns and
-  memory clocks within +0.176 ns against the plan's 0.5 and 0.25 ns; `make clock-skew` has not judged them.
-- Revision B of the present RTL is not built. Its ECO script stops on run 049's netlist in the tie-break
-  (FLW-0914): synthesis mapped the bit 0 terms of the argmin's compares without the inverter that the
-  script's map expects, so that map must be worked out again for this netlist. The script's fanout taps
-  and the STATUS decode's NOR2 ran on run 048's and run 049's databases up to that point, and the 0.4 ns
-  setup reserve that run 049's ECO kept on the argmin's pass and best registers for the tie-break is not yet
-  measured against it. In run 048, revision B failed on two fanouts of 9, which the taps now avoid, and on
-  setup through the tie-break (-0.055 ns).
-- Run 048's failures in revision A (the SRAM output at 64.95 fF, `make clock-skew` at 0.528 ns and +0.307
-  ns) are addressed by the ECO changes of run 049 (limit pins, estimated moved nets), whose effect on
-  sign-off is not yet measured.
+- The present RTL is not signed off in either revision. Run 050 built both: revision A to GDS after one
+  ECO round, and revision B's ECO on its final database. At this commit 16 of revision A's sign-off
+  classes had passed, and the rest (drc, lvs, ir, power, routing, macros, bench, gatesim, coverage,
+  mutants, rtl) and all the project checks with their fault cases had not finished. Revision B's GDS, fill,
+  sign-off, `make revb-timing`, instance and GDS comparisons, bench runs and both hand-offs had not run, so
+  the throughput figure on the present RTL (the bench's FIGURE) is not recorded either. The last finished
+  layout is run 048 (dfab34d), and the last release is 1.1 (8cb5595); the RTL of both has the faults that
+  a5f492c and c106e72 mend.
+- Revision B's ECO routing leaves one antenna violation in OpenROAD's check on the new `cadence_break` net
+  (Metal3, ratio 223.8 against 200, into the sticky flag's spare XNOR2 106.7 um from the status flags). The
+  script only warns, since diodes would add cells; sign-off's antenna class has not judged it.
+- The clock limits that failed run 048 (`make clock-skew`: register spread 0.528 ns, ref_band bank 1's
+  write clock +0.307 ns) read 0.475 ns and within +0.181 ns on run 050's ECO extraction, against the plan's
+  0.5 and 0.25 ns; `make clock-skew` has not judged them at this commit.
+- Revision B's tie-break costs the argmin's paths to best_sad 0.69 ns on the clock tree database's placement
+  estimate (run 051), which the route ECO's reserve of 1.3 ns on those registers is meant to cover; it is
+  not yet measured on run 050's routed and extracted revision B (`make revb-timing`).
 - Release 1.1 is not signed off in either revision. Run 040's sign-off is open on TopMetal2 density alone (a 'tool:' pending
   row, retried with signoff 1.6d in runs 034, 037, 040, 048 and 049): the block holds no TopMetal2, which belongs to the
   chip (requirements, section 6), so the rule is the chip's to meet with its straps and fill over the block
