@@ -94,6 +94,6 @@ cells::
   Net: cadence_break, pin spare_group26_xnor2_1_6/A, Metal3: cumulative area ratio 223.80 against 200.00
 
 cadence_break runs from the pulse flop in spare_group3, beside the lock register, to the sticky flag's XNOR2
-in spare_group26, 106.7 um from the status flags. The fill, final report and GDS of revision B, its metal
-fill, revb-synth, its sign-off, revb-timing, the comparisons, its bench runs and the hand-off had not run
-when this record was written.
+in spare_group26, 106.7 um from the status flags. make revb-eco then went on through the fill, final report and GDS and
+passed (5,542 s), and revision B's metal fill passed (176 s). revb-synth, its sign-off, revb-timing, the
+comparisons, its bench runs and the hand-off had not run when this record was written (12:38).

@@ -40,9 +40,10 @@ capacitance limit; GDS followed. Revision B's ECO maps the tie-break in 19 gates
 its final database. At this commit, 16 of revision A's sign-off classes had passed (among them
 slack, with setup +0.126 ns and hold +0.055 ns, electrical, clocks, corners, equiv and grid); drc, lvs, ir,
 power, routing, macros, bench, gatesim, coverage, mutants and rtl were still running, and the project checks
-had not started, so revision A is not judged. Revision B's routing had just ended with 0 violations and one
-antenna violation on its new `cadence_break` net (Metal3 ratio 223.8 against 200, OpenROAD's check); its
-GDS, sign-off, comparisons, bench runs and the hand-off had not run.
+had not started, so revision A is not judged. Revision B's ECO stage passed (`make revb-eco`, 5,542 s, to GDS) and
+its metal fill (176 s); its routing has 0 violations and one antenna violation on its new `cadence_break`
+net (Metal3 ratio 223.8 against 200, OpenROAD's check); its sign-off, comparisons, bench runs and the
+hand-off had not run.
 
 Run 048 is the last layout with a complete sign-off, of the RTL of a5f492c in both revisions
 ([runs/048_make_signoff.rst](runs/048_make_signoff.rst), verdict lines in [runs/048_signoff.txt](runs/048_signoff.txt)). It is `make signoff` at commit dfab34d, continued
@@ -246,7 +247,7 @@ Open:
 - The present RTL is not signed off in either revision. Run 050 built both: revision A to GDS after one
   ECO round, and revision B's ECO on its final database. At this commit 16 of revision A's sign-off
   classes had passed, and the rest (drc, lvs, ir, power, routing, macros, bench, gatesim, coverage,
-  mutants, rtl) and all the project checks with their fault cases had not finished. Revision B's GDS, fill,
+  mutants, rtl) and all the project checks with their fault cases had not finished. Revision B's
   sign-off, `make revb-timing`, instance and GDS comparisons, bench runs and both hand-offs had not run, so
   the throughput figure on the present RTL (the bench's FIGURE) is not recorded either. The last finished
   layout is run 048 (dfab34d), and the last release is 1.1 (8cb5595); the RTL of both has the faults that
