@@ -122,8 +122,8 @@ $(IVTC_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)
 $(IVTC_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/supply_check.tcl
 $(IVTC_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/search_region.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_chains.tcl
 $(IVTC_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place_repair.tcl
-$(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
-$(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl
+$(IVTC_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/macro_diodes.tcl
+$(IVTC_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_memories.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_diodes.tcl
 $(IVTC_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/router_settings.tcl $(FLOW_DIR)/global_route_post.tcl $(FLOW_DIR)/diode_fanout.tcl $(FLOW_DIR)/macro_diodes.tcl
 $(IVTC_RESULTS)/6_1_fill.odb: $(FLOW_DIR)/fill.json $(FLOW_DIR)/fill_keepout.tcl
 $(IVTC_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/router_settings.tcl $(FLOW_DIR)/diode_fanout.tcl $(FLOW_DIR)/macro_diodes.tcl

@@ -68,8 +68,9 @@ foreach iterm $trunk_registers {
 utl::info FLW 945 "[llength $trunk_registers] registers on trunk nets of the clock trees, $moved moved to leaves."
 
 # Memory clock pins onto register leaves
-# Each pin joins the nearest leaf of the ungated tree with room under the fanout limit of 8, so the memory is
-# clocked with the registers around it. Write ports behind their clock gates stayed on the gates.
+# Each pin joins the nearest leaf of the ungated tree with room under the fanout limit of 8 for the pin and the
+# antenna diode that the pin gets beside it (a diode's pin is one load), so the memory is clocked with the
+# registers around it. Write ports behind their clock gates stayed on the gates.
 proc ungated {net} {
   while {![llength [$net getBTerms]]} {
     set driver NULL
@@ -103,7 +104,7 @@ foreach iterm $::memory_clock_pins {
   set best_distance 1e12
   dict for {net entry} $leaves {
     lassign $entry buffer loads
-    if {$loads >= 8} continue
+    if {$loads + 2 > 8} continue
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
@@ -115,7 +116,7 @@ foreach iterm $::memory_clock_pins {
     utl::error FLW 941 "No register leaf with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
   }
   $iterm connect $best
-  dict set leaves $best 1 [expr {[lindex [dict get $leaves $best] 1] + 1}]
+  dict set leaves $best 1 [expr {[lindex [dict get $leaves $best] 1] + 2}]
   utl::info FLW 942 [format "%s/%s on leaf %s, %.0f um from its buffer." [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns [expr {round($best_distance)}]]]
 }
@@ -134,7 +135,8 @@ estimate_parasitics -placement
 # A memory's clock must arrive within 0.25 ns of the registers within 150 um of its pin. A write port's clock
 # comes through its clock gate, which adds about 0.3 ns to the leaf that feeds it, and a read port's pin can
 # hang at the end of a long leaf wire. Where a pin (or its gate) arrives more than 0.1 ns late, it moves to the
-# net that drives its leaf buffer, one buffer earlier, as long as that net stays within the fanout limit of 8.
+# net that drives its leaf buffer, one buffer earlier, as long as that net stays within the fanout limit of 8
+# with the diode that a memory pin gets after this step.
 proc clock_arrival {pin_name} {
   set latest ""
   set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
@@ -201,7 +203,8 @@ foreach memory [$block getInsts] {
       set leaf [net_driver [$mover getNet]]
       if {$leaf eq "NULL" || ![string match sg13g2_buf* [[[$leaf getInst] getMaster] getName]]} break
       set parent [[[$leaf getInst] findITerm A] getNet]
-      if {$parent eq "NULL" || [load_count $parent] >= 8} break
+      set room [expr {$mover eq $pin ? 2 : 1}]
+      if {$parent eq "NULL" || [load_count $parent] + $room > 8} break
       $mover disconnect
       $mover connect $parent
       estimate_parasitics -placement
@@ -226,6 +229,11 @@ unset_clock_uncertainty -setup $vector_clocks
 
 # Hold repair at both corners
 repair_timing_helper -hold
+
+# Antenna diodes beside the memory clock pins on their leaves, and beside any gate that the repairs put on a
+# memory's net (flow/macro_diodes.tcl), legalized with the repair's buffers
+source [file join $::env(FLOW_DIR) macro_diodes.tcl]
+macro_diodes::add cts
 detailed_placement
 check_placement -verbose
 

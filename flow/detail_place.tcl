@@ -12,5 +12,10 @@ if {$group ne "NULL"} {
   }
 }
 
-# Supplies for the buffers that repair added since the grid was built
+# Antenna diodes at the memories' pins, legalized by this stage's detailed placement ahead of the clock tree
+# (flow/macro_diodes.tcl)
+source [file join $::env(FLOW_DIR) macro_diodes.tcl]
+macro_diodes::add dpl
+
+# Supplies for the buffers that repair added since the grid was built, and for the diodes
 global_connect

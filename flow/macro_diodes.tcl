@@ -4,15 +4,19 @@
 # nets that break the kit's antenna rule in the GDS, where the macro's metal and gates count: a memory input can
 # carry only part of the wire that the LEF allows it, and a gate that a memory drives is unprotected on the
 # layers below the memory's internal join. Each memory input and each gate that a memory output drives gets an
-# sg13g2_antennanp of its own beside it, joined by a short wire, so that a diode protects the gate from the
-# lowest metal up. The pass adds only what is missing: it runs ahead of global routing and again after every
-# repair that can put a new gate on a memory's net or move a memory pin to a new net.
+# sg13g2_antennanp beside it, joined by a short wire, so that a diode protects the gate from the lowest metal up.
+# A memory input whose standard-cell driver stands as near as a diode would (mostly the tie cells of the unused
+# and fixed inputs) is protected by that driver's own diffusion from its Metal1 pin up, and gets none.
+#
+# The pass adds only what is missing. It runs in the detailed placement stage, so that the diodes are legalized
+# before the clock tree is built, then in the tree stage once the memories' clock pins hang on their register
+# leaves (each leaf keeps room for the pin and its diode under the fanout limit of 8, flow/cts.tcl), and again
+# after every repair that can put a new gate on a memory's net or move a memory pin to a new net.
 namespace eval macro_diodes {
   variable diode sg13g2_antennanp
   # A memory pin's diode goes just outside the macro's edge, and a gate's onto the gate, and legalization moves
-  # them to free sites: on the placed database of the present RTL, 140 of 3,977 new diodes landed over 40 um
-  # from their memory pin or over 15 um from their gate, with cells moved up to 44 um. A diode within these
-  # distances counts; beyond them the pin gets another.
+  # them to free sites, some of them over 40 um from their memory pin or over 15 um from their gate. A diode (or,
+  # for a memory input, a standard-cell driver) within these distances counts; beyond them the pin gets a diode.
   variable near_pin 60
   variable near_gate 25
 }
@@ -22,7 +26,9 @@ proc macro_diodes::center {iterm} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
-# The iterms that need a diode of their own: memory inputs, and the inputs of the cells that memory outputs drive
+# The iterms that need protection: memory inputs, and the inputs of the cells that memory outputs drive. A memory
+# clock pin on the clock port's net is off the net during the tree step (flow/cts_memories.tcl), and is left for
+# the pass after the tree has put it on a leaf.
 proc macro_diodes::wanted {} {
   variable diode
   variable near_pin
@@ -35,6 +41,7 @@ proc macro_diodes::wanted {} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
       if {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [llength [$net getBTerms]]} continue
         lappend wanted [list $iterm $near_pin]
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
@@ -49,19 +56,31 @@ proc macro_diodes::wanted {} {
   return $wanted
 }
 
-# True if a diode on the iterm's net stands within the distance (um) of it
+# What protects the iterm within the distance (um): "diode" for a diode on its net, "driver" for the output of a
+# standard cell that drives a memory input's net, and "" for neither
 proc macro_diodes::protected {iterm distance} {
   variable diode
   set reach [ord::microns_to_dbu $distance]
   lassign [center $iterm] x y
+  set memory_input [[[$iterm getInst] getMaster] isBlock]
+  set found ""
   foreach other [[$iterm getNet] getITerms] {
-    if {[[[$other getInst] getMaster] getName] ne $diode} continue
-    lassign [[$other getInst] getLocation] dx dy
-    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
-      return 1
+    set master [[$other getInst] getMaster]
+    if {[$master getName] eq $diode} {
+      set kind diode
+    } elseif {$memory_input && [$other isOutputSignal] && ![$master isBlock]} {
+      set kind driver
+    } else {
+      continue
     }
+    lassign [[$other getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $reach} continue
+    if {$kind eq "diode"} {
+      return diode
+    }
+    set found driver
   }
-  return 0
+  return $found
 }
 
 # Where a new diode goes before legalization: beside a standard cell's pin, or just outside the macro edge nearest
@@ -95,12 +114,17 @@ proc macro_diodes::add {tag} {
     utl::error FLW 905 "No master $diode for the memories' antenna diodes."
   }
   set added 0
+  set drivers 0
   set pins 0
   set gates 0
   set index 0
   foreach entry [wanted] {
     lassign $entry iterm distance
-    if {[protected $iterm $distance]} continue
+    set by [protected $iterm $distance]
+    if {$by eq "driver"} {
+      incr drivers
+    }
+    if {$by ne ""} continue
     while {[$block findInst macro_diode_${tag}_$index] ne "NULL"} {
       incr index
     }
@@ -120,16 +144,16 @@ proc macro_diodes::add {tag} {
     }
   }
   utl::info FLW 906 "Memory antenna diodes ($tag): $added added, $pins at memory inputs, $gates at gates that\
-    memories drive."
+    memories drive; $drivers memory inputs protected by their drivers."
   return $added
 }
 
-# Number of memory inputs and memory-driven gates without a diode beside them
+# Number of memory inputs and memory-driven gates with neither a diode nor (for a memory input) a driver beside them
 proc macro_diodes::missing {} {
   set count 0
   foreach entry [wanted] {
     lassign $entry iterm distance
-    if {![protected $iterm $distance]} {
+    if {[protected $iterm $distance] eq ""} {
       incr count
     }
   }

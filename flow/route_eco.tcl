@@ -879,6 +879,6 @@ if {[check_antennas]} {
 }
 set unprotected [macro_diodes::missing]
 if {$unprotected} {
-  utl::warn FLW 907 "$unprotected memory inputs or memory-driven gates have no diode beside them."
+  utl::warn FLW 907 "$unprotected memory inputs or memory-driven gates have no diode (or driver) beside them."
 }
 file delete [file join $::env(OBJECTS_DIR) route_eco.spef.slow] [file join $::env(OBJECTS_DIR) route_eco.spef.fast]
