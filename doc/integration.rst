@@ -11,12 +11,14 @@ registers and their behaviour are given in :doc:`interface`, and the
 floorplan and clocking in :doc:`plan`. The block is not signed off yet,
 and the open items are listed in the README. The figures below come from
 run 040, the layout of release 1.1. The RTL of commits a5f492c and c106e72
-changes the residual unit and the cadence unit. Its latest layout, run 052,
-carries an antenna diode beside every memory input and every gate that a
-memory output drives; its revision A sign-off is open on the TopMetal2 row
-alone, but it fails three of the project's checks (utilization, register
-clock spread and one clock leaf's pin count, listed in the README), so it is
-not released, and its hand-off figures are not given here.
+changes the residual unit and the cadence unit. Its latest finished layout,
+run 052, carries an antenna diode beside every memory input and every gate
+that a memory output drives; its revision A sign-off is open on the
+TopMetal2 row alone, but it fails three of the project's checks
+(utilization, register clock spread and one clock leaf's pin count, listed
+in the README), so it is not released, and its hand-off figures are not
+given here. The flow of commit 56a9617, which places those diodes before
+the clock tree, has not yet been taken through sign-off.
 
 Two revisions are handed off. Revision A is the block as built from the
 frozen RTL. Revision B is a metal-only ECO on revision A's routed

@@ -166,6 +166,11 @@ with spares, followed by the utilization over the core less the keep-out.
 |     |           | revisions |          |           |           |            |         |                  |
 |     |           | OPEN      |          |           |           |            |         |                  |
 +-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
+| 053 | 56a9617   | ECO round | +0.164   | 0         | +0.028    | 0          | 0       | 1.288 mm2, 53.8% |
+|     |           | 1, not    |          |           |           |            |         |                  |
+|     |           | signed    |          |           |           |            |         |                  |
+|     |           | off       |          |           |           |            |         |                  |
++-----+-----------+-----------+----------+-----------+-----------+------------+---------+------------------+
 
 Runs 001 to 003 used the specification's outline of 2,640 x 1,890 um, and runs 004 to 012 the derived
 outline of 2,894.4 x 2,067.66 um. A commit marked + means that the run also had changes that were not yet
@@ -308,6 +313,10 @@ Records
   drives, and spare diodes for revision B; both revisions end SIGNOFF OPEN on the TopMetal2 row alone and the
   GDS antenna check marks no memory pin, but utilization, the register spread and one clock leaf fail the
   project's checks.
+* :doc:`053_diodes_before_tree`: the flow with the memories' diodes placed before the clock tree and a
+  memory input's own nearby driver counted as its protection: 1,064 diodes, 53.8% from global route to the
+  ECO, no clock net over 8 loads, the spread 0.675 ns before the ECO and 0.420 ns after it, and the strict
+  GDS antenna check clean at the memories on the routed database; not a make signoff run.
 * :doc:`revision_b_cones`: the gate counts of the two revision B changes.
 
 The picture ivtc_placed.png shows run 044 after detailed placement, with the macros in blue, the search engine

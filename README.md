@@ -31,35 +31,45 @@ of at least two matches and to 2:2 on at least three, whatever LOCK_FIELDS says,
 and 2 clean film of one cadence no longer locks to the other and breaks. The `lock_short` sections at the
 end of the `cadence` run cover it and fail on the RTL before c106e72.
 
-Run 052 is the layout of the present RTL in both revisions, with a diode beside every memory input and every
-gate that a memory drives and two spare diodes in every spare group (`make signoff` on a clean clone, the
-flow at 13a6aac and the routed-database ECO onward at 892271d,
+**No layout of the present flow has finished sign-off.** From commit 56a9617 the flow places the memories'
+antenna diodes before the clock tree is built, gives each memory clock pin's diode room on its register leaf
+under the fanout limit of 8, and lets a memory input's own standard-cell driver within 60 um (mostly a tie
+cell) protect it in place of a diode. Run 053 ([runs/053_diodes_before_tree.rst](runs/053_diodes_before_tree.rst))
+took that flow from synthesis through routing and the routed-database ECO in a copy of the work tree at
+56a9617, not by `make signoff` on a clean clone: 1,064 memory diodes in place of run 052's 4,073, utilization
+53.8% at global route, no clock net over 8 loads, and a register spread of 0.675 ns on the routed database
+before the ECO. After the ECO's one round, on its own extraction: setup +0.164 ns (slow), hold +0.028 ns
+(fast), register spread 0.420 ns, memory clocks within +0.096 ns, utilization 53.8% with every item of the
+floorplan check passing. `make signoff` has not run on this flow, so its sign-off, the project's checks on
+its final database, revision B's ECO on it and the hand-offs are not done.
+
+Run 052 is the last finished layout of the present RTL, made by the flow before 56a9617 (`make signoff` on
+a clean clone, the flow at 13a6aac and the routed-database ECO onward at 892271d,
 [runs/052_make_signoff.rst](runs/052_make_signoff.rst), verdict lines in
-[runs/052_signoff.txt](runs/052_signoff.txt)). Revision A's sign-off ends **SIGNOFF OPEN** on the TopMetal2
-'tool:' row alone: 27 classes pass, among them slack (setup +0.011 ns, hold +0.087 ns), electrical,
-antenna, lvs, drc's other rules, bench, gatesim and mutants. `make antenna-gds` on its filled GDS passes:
-no memory pin is marked, and one register input behind a memory output reads 201.1 on Metal3, within the
-strict deck's 220. Three of the project's checks fail on it: `make check-floorplan-final` on utilization
-(54.1% against 52 to 54%), and `make clock-skew` on the register spread of `clk` (0.552 ns against the
-plan's 0.5 ns) and on a clock leaf with 9 pins, `clknet_leaf_185_clk_regs`, whose ninth is the diode beside
-ref_band bank 2's read clock pin. All three come from the diodes, which add 0.7 points of area and were
-legalized after the clock tree was built (the routed spread read 1.023 ns before the ECO, against 0.703 ns
-in run 050). `make scan-shift-fault` failed at that commit on its cut-chain case, whose expected spread of
-501 flops was that of earlier layouts; the damaged netlist was rejected, and from the next commit the case
-takes the spread from the clean chains and passes on the same netlist. Revision B's ECO maps the
-tie-break in 19 gates and the sticky bit in 13, routes 69 nets to 0 violations with no antenna violation,
-so no spare diode was needed, and passes `make revb-timing`, the instance and GDS comparisons and its bench
-runs; its sign-off ends **SIGNOFF OPEN** on the same 'tool:' row alone (28 classes pass, antenna among them;
-setup +0.013 ns, hold +0.090 ns), and `make antenna-gds` on its filled GDS gives revision A's result.
-`make handoff` and `make handoff-fault` pass for both revisions. The two `make antenna-gds` figures come
-from runs beside make signoff on its GDS files; make signoff's own antenna steps, on the same files, pass too.
+[runs/052_signoff.txt](runs/052_signoff.txt)), with a diode beside every memory input and every gate that a
+memory drives and two spare diodes in every spare group. Revision A's sign-off ends **SIGNOFF OPEN** on the
+TopMetal2 'tool:' row alone: 27 classes pass, among them slack (setup +0.011 ns, hold +0.087 ns),
+electrical, antenna, lvs, drc's other rules, bench, gatesim and mutants. `make antenna-gds` on its filled
+GDS passes: no memory pin is marked, and one register input behind a memory output reads 201.1 on Metal3,
+within the strict deck's 220. Three of the project's checks fail on it: `make check-floorplan-final` on
+utilization (54.1% against 52 to 54%), and `make clock-skew` on the register spread of `clk` (0.552 ns
+against the plan's 0.5 ns) and on a clock leaf with 9 pins, `clknet_leaf_185_clk_regs`, whose ninth is the
+diode beside ref_band bank 2's read clock pin. `make scan-shift-fault` failed in that run on its cut-chain
+case and passes on the same netlist from 6a57ba7. Revision B's ECO maps the tie-break in 19 gates and the
+sticky bit in 13, routes 69 nets to 0 violations with no antenna violation, so no spare diode was needed,
+and passes `make revb-timing`, the instance and GDS comparisons and its bench runs; its sign-off ends
+**SIGNOFF OPEN** on the same 'tool:' row alone (28 classes pass, antenna among them; setup +0.013 ns, hold
++0.090 ns), and `make antenna-gds` on its filled GDS gives revision A's result. `make handoff` and `make
+handoff-fault` pass for both revisions.
 
 The last release is 1.1 (commit 8cb5595, run 040, [runs/040_make_signoff.rst](runs/040_make_signoff.rst)),
-on the RTL before a5f492c. Both of its revisions end SIGNOFF OPEN on the TopMetal2 'tool:' row alone, with
+on the RTL before a5f492c, which still has the three faults that a5f492c and c106e72 mend (film panning
+left by 1 or 3 pixels a frame never classed as film, no use of the blocks' verdict histories, and a lock to
+the wrong cadence at LOCK_FIELDS 1 and 2). Both of its revisions end SIGNOFF OPEN on the TopMetal2 'tool:' row alone, with
 every project check passing. Release 1.0 was commit e7e0ea2 (run 037). Release 1.1's revision B ECO script,
 which its synthesis needs, stays in eco/release-1.1 and runs at 8cb5595. Run 048's revision B ECO script,
 whose tie-break map fits that netlist alone, stays in eco/run-048 and runs at dfab34d; neither is part of
-the build or CI. No release is marked on the present RTL, since its project checks above fail.
+the build or CI. No release is marked on the present RTL, since no layout of it passes every check.
 
 The table gives run 052's figures. They are the sign-off command's unless the row names a project check.
 
@@ -124,11 +134,15 @@ in the first branch its fault case `make antenna-gds-fault`). Every step writes 
 Antennas at the memories: the SRAMs' LEFs give each pin's gate area but not the metal inside the macro, and
 a memory's output driver joins its pin only through the macro's own upper metal, so OpenROAD's
 check_antennas and sign-off's antenna class, which read the LEF, pass nets that break the kit's antenna
-rule in the GDS. The flow puts an `sg13g2_antennanp` beside every memory input and beside every gate that a
-memory output drives (flow/macro_diodes.tcl, from 88fc308): before global routing, after the global-route
-repairs, and after each routed-database ECO round, adding only where no diode on the net stands within 60 um
-of the memory pin or 25 um of the gate. On the placed database of the present RTL that is 3,977 diodes,
-3,581 of them at memory inputs, every tied input included. `make antenna-gds` measures the whole filled GDS,
+rule in the GDS. The flow protects every memory input and every gate that a memory output drives with an
+`sg13g2_antennanp` beside it, or for a memory input with its driver (flow/macro_diodes.tcl), in passes: in the detailed placement stage, so that the diodes are
+legalized before the clock tree is built; in the tree stage, beside each memory clock pin once it hangs on
+its register leaf (each such leaf keeps room for the pin and its diode under the fanout limit of 8) and
+beside any gate that the tree stage's repairs put on a memory's net; after the global-route repairs; and
+after each routed-database ECO round. A pass adds a diode only where no diode on the net stands within
+60 um of the memory pin or 25 um of the gate. A memory input whose standard-cell driver stands within 60 um
+(mostly the tie cells of its fixed inputs) gets none, since that driver's own diffusion protects the net
+from its Metal1 pin up, as a diode does. `make antenna-gds` measures the whole filled GDS,
 macros included, with a strict copy of the kit's antenna deck, made in build/ at run time, in which a net's
 metal on a layer counts unless a diode or driver is joined to the gate through the layers up to that one
 (the kit's own deck counts a driver that only a higher metal joins). It fails on any gate whose cumulative
@@ -263,14 +277,16 @@ control).
 
 Open:
 
-- The present RTL is neither signed off nor released. Run 052's revisions end SIGNOFF OPEN on the
-  TopMetal2 'tool:' row alone, but revision A fails three project checks, each from the memories' antenna diodes: utilization 54.1% against
-  52 to 54% (`make check-floorplan-final`; the diodes add about 0.7 points), the register spread of `clk`
-  0.552 ns against the plan's 0.5 ns, and `clknet_leaf_185_clk_regs` with 9 pins, the ninth the diode
-  beside ref_band bank 2's read clock pin (`make clock-skew`). The diodes are legalized after the clock
-  tree is built, which moved cells up to 44 um and took the routed spread to 1.023 ns before the ECO;
-  adding them before the tree, and leaving a memory clock pin's diode out of the leaf's fanout, is not yet
-  done.
+- The present RTL is neither signed off nor released. `make signoff` has not run on the flow of 56a9617,
+  which places the memories' diodes before the clock tree; run 053 took that flow through the routed-database ECO only
+  (runs/053_diodes_before_tree.rst). Run 052, the last finished layout, fails `make check-floorplan-final`
+  (54.1%) and `make clock-skew` (0.552 ns, and a clock leaf with 9 pins), from its diodes placed after the
+  tree. Until `make signoff` passes on a clean clone at one commit, the three RTL mends of a5f492c and
+  c106e72 are in no signed-off layout.
+- A memory input counts as protected when its own standard-cell driver stands within 60 um, as a diode
+  would; that rule rests on the driver's diffusion protecting the net from its Metal1 pin up. `make
+  antenna-gds` on run 053's routed database before its ECO, unfilled, marks no memory pin (one register input
+  stands at 201.5 on Metal4); no filled GDS of this flow has been checked.
 - `make antenna-gds` passes run 052 with one register input, `u_cur_band.g_bank[0].capture[16]`'s data
   input behind a memory output, at a cumulative Metal3 ratio of 201.1 against the kit's 200 (two gate
   shapes); the check lets a ratio up to 220 stand, the strict deck's known overstatement, so this gate is
