@@ -287,6 +287,10 @@ Open:
   would; that rule rests on the driver's diffusion protecting the net from its Metal1 pin up. `make
   antenna-gds` on run 053's routed database before its ECO, unfilled, marks no memory pin (one register input
   stands at 201.5 on Metal4); no filled GDS of this flow has been checked.
+- In run 053 the ECO's fast-corner hold margin was +0.028 ns on its own extraction (run 052: +0.087 ns),
+  thin for sign-off's fast corner. A memory clock pin that the ECO moves to another leaf leaves its old
+  diode on the old leaf (a load with no purpose there, within the fanout limit in run 053) and takes a new
+  one beside it.
 - `make antenna-gds` passes run 052 with one register input, `u_cur_band.g_bank[0].capture[16]`'s data
   input behind a memory output, at a cumulative Metal3 ratio of 201.1 against the kit's 200 (two gate
   shapes); the check lets a ratio up to 220 stand, the strict deck's known overstatement, so this gate is
